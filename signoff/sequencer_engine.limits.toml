@@ -1,0 +1,27 @@
+# sequencer engine partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the planned 24,000: a ceiling, not a target
+
+[limits]
+ir_drop_pct = 0.75                 # engine share of the 2.5% static drop per rail
+
+[routing]
+top_layer = "M6"                   # engines route on M1 to M6
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0      # action-store bank
+macro_mw.fakeregfile_128x64 = 2.0  # header-vector bank
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                  # 900 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.030]
