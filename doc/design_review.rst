@@ -1,0 +1,178 @@
+=============
+Design review
+=============
+
+Before design work, the specification was reviewed against the customer's
+targets by readers who had no part in writing it. Each finding was
+shown with a concrete failing case, and the specification was changed as
+the table states. Rows R1 to R8 come from that review. Rows S1 to S4 come
+from a second reading of the changed specification, which worked the same
+kind of cases through the late changes and the resets.
+
+Every row names the testbench run (``+test=NAME``) or the layout check that
+covers it. None of them has run yet, so every row says so, and the run
+table in runs/ will carry the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 32 14
+
+   * - Case
+     - Finding and failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - R1
+     - With one vector buffer in each gearbox an engine can't turn a vector
+       round in 32 cycles. At 0.7 actions per bank per cycle a
+       header-vector port is free on about half the cycles, so the 16 words
+       of a vector take 30 to 35 cycles, and the credit or grant round trip
+       through the spine adds 9 to 12. An engine then sustains 1.1 to 1.3
+       actions per cycle, and the cluster takes a vector every 4.6 cycles
+       instead of 4. No mix of operations helps, because every operation
+       but a set reads and every operation but a compare writes.
+     - serious
+     - Each gearbox has one buffer for each header-vector bank. Each bank
+       then has 64 cycles for its vector, and one vector's port work
+       overlaps the other's round trip. The extra 2,100 or so flip-flops
+       per engine are in the planned cell count behind the outline, and the
+       reference model includes the gearboxes and round trips.
+     - ``+test=workload``. At 45 actions a packet the cluster must take a
+       vector every four cycles, and the saturated phase prints the worst
+       engine's actions per 1,000 cycles (at least 1,400). Not run yet.
+   * - R2
+     - Unload requests and load credits signalled as levels go stale in
+       the spine. An engine in column 1 that is granted at cycle 0 still
+       shows its request at the arbiter until cycle 11, so the grants at
+       cycles 4 and 8 send the same vector again. A level credit lets the
+       dispatcher overrun the engine's load buffer in the same way.
+     - serious
+     - Requests and credits are one-cycle pulses, counted for each engine
+       at the arbiter and at the dispatcher. Every beat carries
+       ``unload_valid``, and the egress buffer counts its space on it.
+     - ``+test=one_per_column``, with one packet at a time in each engine
+       column, checking that every tag leaves exactly once and nothing is
+       lost. Not run yet.
+   * - R3
+     - A registered ``out_ready`` sends every beat twice. The traffic
+       manager takes beat 0 at edge k, the cluster learns of it at k+1 and
+       presents beat 1 only then, so beat 0 is taken again at k+1.
+     - moderate
+     - ``out_ready`` moves the egress output register in the same cycle. It
+       is the one cluster input not registered at the edge, and its 560 ps
+       budget leaves 433 ps inside for the input buffer and the enable
+       fan-out.
+     - ``+test=backpressure``, with random ``out_ready``, a valid/ready
+       checker and comparison against the reference model. Not run yet.
+   * - R4
+     - A two-flop synchronizer on ``hresetn`` keeps the AHB front end in
+       reset for two cycles after the bus has left reset, so a write in the
+       first cycle after reset ends with OKAY and is lost. After a reset of
+       the AHB domain alone during a transfer, the old transfer's
+       acknowledge completes the first new one, and a read returns the
+       wrong register.
+     - serious
+     - ``hresetn`` resets the front end directly as an ``hclk`` input, with
+       ``ahb_hreadyout`` high while it is low. The acknowledge synchronizer
+       is not cleared by ``hresetn``, and after reset the front end holds a
+       new transfer until it has seen the acknowledge low. Only the core
+       gets a synchronized copy of ``hresetn``.
+     - ``+test=ahb_reset``, with a write and a read in the first cycle
+       after ``hresetn`` rises, and a reset during a read followed at once
+       by a read of another register. Not run yet.
+   * - R5
+     - A core reset in mid-vector misframes both links, which carry no
+       first-beat mark. Beats 2 and 3 of a vector that the parser holds
+       through the reset become beats 0 and 1 of the next vector after it.
+     - serious
+     - The parser's and the traffic manager's link state are reset by the
+       same ``rst_n``. The specification and the integration notes state
+       it, and the testbench's link models restart at beat 0 with it.
+     - ``+test=core_reset``, with a core reset alone in mid-traffic at each
+       beat position on both links, followed by traffic checked against the
+       model. Not run yet.
+   * - R6
+     - A sticky flag that reads an any-thread-live bit several cycles old
+       is wrong around the edges of traffic. A program write carried out
+       one cycle after a thread goes live is missed, and one carried out
+       just after the last thread is freed is flagged.
+     - moderate
+     - The status counts are kept at the top and are exact in the cycle in
+       which a program write is carried out. Program writes and load beats
+       share the column stages, so their order holds in every engine. S1
+       later moved the flag from busy to the live count.
+     - ``+test=program_writes``, with program writes in the cycles around
+       a vector's first accepted beat and its last departing beat, checking
+       busy and live. Not run yet.
+   * - R7
+     - The cluster's 1.75% share of the static drop fails if each bump is
+       modelled as one source point. Scaled from a recorded ASAP7 grid
+       (2.7% at 1.6 W/mm2 and a 50 um bump pitch), one point per bump gives
+       2.7% x (2.0 / 1.6) x (40 / 50)^2 = 2.2% at 2 W/mm2 and 40 um.
+     - moderate
+     - Each bump is modelled as several source points on the M9 straps
+       under its 16 um pad, which brings the estimate to about 1%.
+     - Sign-off ir on the cluster with the stated sources, in the first
+       full pass. Not run yet.
+   * - R8
+     - Sized at 53% on the scan netlist, the engine ends at 55 to 60% once
+       routed, because the clock tree, repair and about five hold buffers
+       on each of the 584 macro inputs add 8 to 24% of cell area.
+     - moderate
+     - 53% is defined on the routed engine (standard cells with clock and
+       repair buffers, taps and macros, over the core). The first outline
+       is sized from synthesis area times 1.2, about 88 x 149.5 um at the
+       planned size, and re-derived from the first synthesis and the first
+       routed engine. The die follows at about 388 x 349 um from the cores
+       alone, or about 396 x 353 um with the engines' 1.08 um margins.
+     - The project's utilization check on the routed engine, and the
+       die-area goal set at RTL freeze. Not run yet.
+   * - S1
+     - A sticky flag built on busy is set when no thread is live. Busy
+       stays 1 while a finished vector waits in the unload or egress
+       buffer with ``out_ready`` low, or while a vector is still in the
+       ingress buffer, so a program write in that window is flagged
+       although no running program can see it.
+     - moderate
+     - The top keeps a live count, incremented at dispatch and decremented
+       by each unload request that reaches it, shown as ``STATUS`` bit 2.
+       The late change's flag reads this bit instead of busy.
+     - ``+test=program_writes`` (program writes with ``out_ready`` held
+       low and with a vector waiting at ingress, checking busy and live).
+       Not run yet.
+   * - S2
+     - After a short AHB reset, an old acknowledge can still complete a
+       new transfer. The old pulse is still inside the synchronizer when
+       the front end first sees the acknowledge low, and it arrives high
+       after the new request has risen.
+     - serious
+     - After ``hresetn`` rises, the front end waits 8 ``hclk`` cycles and
+       then also needs the acknowledge low before it serves a new
+       transfer.
+     - ``+test=ahb_reset`` (a short reset during a transfer, then an access
+       in the first cycle after it). Not run yet.
+   * - S3
+     - ``hresetn`` may fall asynchronously in the setup window of the edge
+       that starts a program write. The request flip-flop then captures 1
+       while the address or data flip-flops capture their reset value, and
+       the register block writes a wrong word at a wrong address.
+     - serious
+     - The crossing's address, data and direction registers have no
+       reset. They are loaded at least one ``hclk`` cycle before the
+       request rises and held until the acknowledge falls, so a request
+       that survives the reset always carries a complete transfer.
+     - Sign-off crossings (the scheme of the handshake), and
+       ``+test=ahb_reset`` with a reset in the cycle a request rises. The
+       race itself can't be reproduced in RTL simulation. Not run yet.
+   * - S4
+     - A short core reset lets old beats, credits and AHB requests into
+       the restarted logic. Column 3 sees the reset two cycles after the
+       top, so a credit or beat sent in those cycles reaches logic that has
+       already left reset, and a request that crossed before the reset is
+       served after it.
+     - serious
+     - The synchronized core reset is stretched to 32 ``clk`` cycles, and
+       the stretched signal drives the top, the engines and the front end's
+       view of the core reset.
+     - ``+test=core_reset`` (one-cycle resets at ``rst_n`` in mid-traffic
+       and during AHB transfers). Not run yet.

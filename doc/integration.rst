@@ -1,0 +1,214 @@
+=================
+Integration notes
+=================
+
+The header-vector action sequencer cluster (``sequencer_cluster``) is a hard
+block of about 396 x 353 um in ASAP7 at its planned size, placed four times
+on the chip. It takes
+header vectors from the parser on its west edge, returns them to the traffic
+manager on its east edge, and is programmed over AHB-Lite from its north
+edge. Its eight engines (``sequencer_engine``) are hardened inside it and
+need no work at chip level. Ports, pin timing and registers are specified
+in the interface specification.
+
+
+Pins by edge
+============
+
+The link pins lie on the west and east edges within the 50 um spine between
+the two rows of engines (y from about 151.7 to 201.7 um in the cluster's
+frame, origin at its south-west corner). The AHB, clock, reset and scan pins
+lie on the north edge above the central channel, between columns 1 and 2.
+The measured outline and pin positions are those of the hand-off LEF. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Clock
+     - Budget outside the cluster
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_data[255:0]``, ``in_tag[15:0]``
+     - 274
+     - M4, M6
+     - ``clk``
+     - 450 ps each way
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_data[255:0]``, ``out_tag[15:0]``
+     - 274
+     - M4, M6
+     - ``clk``
+     - 560 ps each way
+   * - north
+     - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``,
+       ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - 97
+     - M5, M7
+     - ``hclk``
+     - 1.5 ns each way
+   * - north, middle
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - 4
+     - M5
+     -
+     -
+   * - north
+     - ``scan_en``, ``scan_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 36
+     - M5, M7
+     -
+     - 3 ns each way in shift mode
+
+The budgets are the share of the ``clk`` period (1.111 ns) or the ``hclk``
+period (3.333 ns) left to the logic outside the cluster, counted from the
+mean clock arrival at the cluster's port registers. Every input is
+registered at the edge except ``out_ready``, which moves the egress output
+register in the same cycle, so the traffic manager should drive
+``out_ready`` from a register. Every output comes from a register.
+
+The cluster routes signals on M1 to M7 and uses M8 and M9 for power, so
+chip-level signals must not cross it.
+
+Keep-out
+--------
+
+A region of 25 x 35 um in the spine, centred vertically in it and ending
+2 um east of the channel between columns 0 and 1 (x from about 79 to 104 um
+and y from about 159 to 194 um at the planned size), is kept free of cells and of the cluster's routing on M1 to M4, for
+the process monitor and droop detector that power management reads. The
+cluster routes on M5 to M7 over it.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Integration provides
+   * - ``clk``
+     - 1.111 ns (900 MHz) in functional use, 10 ns in scan shift. The
+       constraints allow 30 ps of uncertainty for setup and 8 ps for hold.
+   * - ``hclk``
+     - 3.333 ns (300 MHz) in functional use, 10 ns in scan shift,
+       asynchronous to ``clk``, with 100 ps of uncertainty.
+   * - ``rst_n``
+     - Active low and asynchronous at the pin, held low for at least two
+       rising edges of ``clk``. The parser and the traffic manager must be
+       reset by the same ``rst_n``.
+   * - ``hresetn``
+     - Active low, deasserted on an ``hclk`` edge as AHB-Lite requires. It
+       may assert at any time.
+
+``rst_n`` is synchronized inside and then held for 32 more ``clk`` cycles,
+so the cluster leaves reset about 34 ``clk`` cycles after ``rst_n`` rises,
+with ``in_ready`` and ``out_valid`` low until then. A core reset drops
+every vector in the cluster, and both links restart at beat 0, which is
+correct only if the parser and the traffic manager restart with it. A core
+reset clears the registers but not the action stores. The program therefore
+survives it, except that a program word whose write ended with ERROR must
+be written again.
+
+A reset of the AHB domain alone leaves traffic running. After ``hresetn``
+rises, the first transfer is held in wait states for at least 8 ``hclk``
+cycles.
+
+
+AHB address window
+==================
+
+The cluster decodes ``ahb_haddr[15:0]`` as a byte offset, so the fabric
+gives it a window of 64 KB and decodes the upper address bits into
+``ahb_hsel``. The registers lie at offsets 0x000 to 0x028 and 0x040 to
+0x07C. Every other offset in the window, any access that is not a whole
+aligned word, and any access while the core is in reset ends with an ERROR
+response. Every served transfer has wait states, whose number depends on
+the phase of the two clocks.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - ``clk`` and ``hclk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.111 ns and 3.333 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns each
+
+Every flip-flop is a scan flip-flop, and every clock gate is opened by
+``scan_en`` in shift. ``scan_in[15:0]`` and ``scan_out[15:0]`` are 16 chains
+on ``clk``. Chains 0 to 7 run through engine chains 0 to 7 of the north
+row's four engines, chains 8 to 15 through those of the south row, and each
+also holds a share of the top's own flip-flops. ``scan_in[16]`` and
+``scan_out[16]`` are one chain on ``hclk`` through the AHB front end. The
+chain lengths are in the scan run of each level (run table in runs/).
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of both levels from a clean checkout into
+``build/<level>/handoff/``, where ``<level>`` is ``sequencer_engine`` or
+``sequencer_cluster``. The metal-only respin is handed off the same way from
+its own build, with the same outline and pins and a layer comparison showing
+no change below M1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the routed layout, with the engines' layouts merged at the cluster
+   * - LEF
+     - abstract with outline, pins and routing obstructions (M1 to M6 for
+       the engine, M1 to M7 and the power pins on M9 for the cluster)
+   * - Liberty
+     - one timing view for each corner, slow (SS, 0.63 V, 100 C) and fast
+       (FF, 0.77 V, 0 C)
+   * - netlist
+     - the routed Verilog netlist, scan chains stitched
+   * - SPEF
+     - parasitics of the routed level (ASAP7 has one set of RC rules, so
+       one file serves both corners)
+   * - SDC
+     - one file for each mode, ``func`` and ``shift``
+
+The Liberty views of the SRAM macros inside the engines are typical only
+and are derated by 10% at every corner, so the timing of paths through the
+macros in these views is an estimate.
+
+
+Power
+=====
+
+The cluster's supplies are VDD and VSS. Inside, the engines have M1 and M2
+rails with M5 and M6 straps, M7 straps over the engines join their M6 pins,
+and M8 and M9 form a mesh over the whole cluster. The power pins are the
+M9 straps. The IR sign-off assumes VDD and VSS bumps each on a 40 um pitch
+over the whole cluster, with 16 um pads, each modelled as several source
+points on the M9 straps under its pad. A chip bump map that differs from
+this needs a new IR run of the cluster.
+
+The static drop limit of 2.5% per rail, measured from the bumps, is divided
+into 0.75% inside each engine and 1.75% in the cluster's own grid, because the
+two drops add. Drop in the package and the bumps themselves is outside
+this budget. The estimate for planning is 30 mW per engine and 250 mW for
+the whole cluster. The signed-off figure comes from the workload run and
+stands in the run table in runs/.

@@ -1,0 +1,780 @@
+=======================================
+Header-vector action sequencer cluster
+=======================================
+
+The cluster runs short action programs on packet header vectors. A 1,024-bit
+vector arrives from the parser as four 256-bit beats, is handed to one of
+eight identical engines, is rewritten there by a linked program of 64-bit
+action words, and leaves as four beats for the traffic manager. The 16-bit
+packet tag travels with the vector. Vectors may leave in any order, and the
+tag identifies them.
+
+The design is built in ASAP7 for a 900 MHz core clock, in two levels. The
+engine (``sequencer_engine``) is hardened once and placed eight times. The
+cluster (``sequencer_cluster``) holds the dispatcher, the egress arbiter, the
+program broadcast path, the AHB-Lite register slave and the eight engines.
+Ports, pin timing and registers are specified in the interface
+specification, and this document refers to them by name.
+
+.. list-table:: Levels and sizes
+   :header-rows: 1
+
+   * - Level
+     - Cells, planned
+     - Cells, ceiling
+     - Cells, synthesized
+     - Macros
+   * - ``sequencer_engine``
+     - 24,000
+     - 48,000
+     - see the run table in runs/
+     - 4 ``fakeram_256x64``, 2 ``fakeregfile_128x64``
+   * - ``sequencer_cluster``
+     - 14,000 of its own
+     - 28,000 of its own
+     - see the run table in runs/
+     - 8 engines
+
+The planned total is 8 x 24,000 + 14,000 = 206,000 placed cells and
+8 x 6 = 48 SRAM macros.
+
+
+Action programs
+===============
+
+Vector layout
+-------------
+
+A vector is kept as 16 words of 64 bits. Vector bit ``b`` lies in word
+``b / 64`` at bit ``b % 64``. Beat ``k`` (0 to 3) carries vector bits
+``[256k+255:256k]``, which are words ``4k`` to ``4k+3``, with word ``4k`` in
+beat bits ``[63:0]``.
+
+Action word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - operation (0 compare, 1 mask, 2 add, 3 set)
+   * - 61:52
+     - next pointer
+   * - 51
+     - last action of the program
+   * - 50:41
+     - field offset in the vector, in bits (word is ``offset[9:6]``, bit is ``offset[5:0]``)
+   * - 40:36
+     - field width minus one (width 1 to 32)
+   * - 35:32
+     - reserved, written as zero and ignored
+   * - 31:0
+     - immediate
+
+To read a field, the engine shifts the selected word right by ``offset[5:0]``.
+Bits shifted in from above bit 63 read as ones, and every bit of the 32-bit
+result at and above the field width is set to one. The immediate also has
+the bits at and above the width set to one. A field that crosses bit 63 of
+its word therefore reads its missing bits as ones, and only its bits inside
+the word are written back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Result
+     - Next pointer
+   * - compare
+     - nothing is written
+     - next pointer when the two 32-bit values are equal (taken), else pointer + 1, wrapping at 10 bits
+   * - mask
+     - field AND immediate
+     - next pointer
+   * - add
+     - field + immediate, modulo 2^width
+     - next pointer
+   * - set
+     - immediate (the vector is not read)
+     - next pointer
+
+Because both operands carry ones above the width, a compare is a plain
+32-bit equality. An add carries into those bits, and the write mask drops
+them. The write mask also drops bits beyond bit 63 of the word.
+
+A program starts at the start pointer (``START_POINTER``) and ends after an
+action with bit 51 set, or when the thread has executed the action limit
+(``ACTION_LIMIT``, where 0 means 1,024), counting the action that reaches
+it. The action count of a thread is 10 bits wide. A program that ends on the
+limit leaves the cluster as it stands at that point, with its tag, and counts
+one limit event (``LIMIT_EVENTS`` and ``STATUS`` bit 1).
+
+
+Engine
+======
+
+Threads and the action store
+----------------------------
+
+An engine holds ``THREADS`` packet threads. A thread owns one vector and a
+10-bit pointer into the action store, which is four 256x64 banks (1,024
+words). Pointer bits ``[1:0]`` select the bank and bits ``[9:2]`` the row, so
+consecutive actions fall in consecutive banks.
+
+``THREADS`` is a parameter of the engine with a default of 16, and the
+cluster never overrides it. Its usable range is 12 to 16. At 16 the threads
+fill both header-vector banks (2 x 128 rows of 16 words each). At 12 the
+engine still has the ten threads in flight that the throughput needs (see
+below) and one thread in each half for a vector being loaded or unloaded.
+Threads are the parameter that moves the engine's size most.
+
+Header-vector banks and slots
+-----------------------------
+
+Thread ``t`` keeps its vector in header-vector bank ``t[0]``, rows
+``{t[3:1], word[3:0]}``. Slot 0 executes the even threads on bank 0, and
+slot 1 the odd threads on bank 1. The header-vector bank of a thread is
+known when it is picked, and the two slots never meet on a header-vector
+port. Each bank is a 128x64 register file with one read port and one write
+port with a bit mask.
+
+Pointer loop
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - pick
+     - at most one even and one odd ready thread, whose action banks differ
+   * - 1
+     - fetch
+     - pointer row to the chosen action bank, through a 2-to-4 address crossbar
+   * - 2
+     - action
+     - bank output steered to its slot and registered
+   * - 3
+     - decode
+     - header-vector read address, immediate with the bits above the width set to one
+   * - 4
+     - extract
+     - field shifted to bit 0, bits above its width set to one
+   * - 5
+     - execute
+     - 32-bit ALU, compare result, next pointer
+   * - 6
+     - write
+     - result and mask shifted back, masked header-vector write, pointer table update
+   * - 7
+     - pick
+     - the same thread can be picked again
+
+The next fetch of a thread depends on its own action word and on a header
+field read after it, so a thread is picked at most once every 7 cycles. A
+thread is not ready while it has an action in the loop, so a header-vector
+read never meets its own earlier write.
+
+Two-slot pick
+-------------
+
+The pick must finish in one cycle. For each slot and each action bank, a
+round-robin candidate is found among the slot's ready threads whose next
+action lies in that bank. A pair of candidates on differing banks is then
+chosen. When the best candidates of both slots want the same bank, the slot
+that lost the previous collision is given the bank, so priority alternates
+between the slots. A program write held in an engine's one-word write
+buffer masks its bank for one pick.
+
+Gearboxes
+---------
+
+The load gearbox and the unload gearbox each have one 1,024-bit vector
+buffer for each header-vector bank, four buffers in all.
+
+The load gearbox takes the four beats of a vector, which arrive on four
+consecutive cycles, into a free buffer. It chooses the half with more free
+threads, and half 0 on a tie. The buffer waits for a free thread of its
+half, writes the 16 words into that half's bank, and is then freed. The
+thread becomes ready at the start pointer with an action count of zero, and
+starts only while ``config_enable`` is 1. Every buffer that becomes free
+sends one ``load_credit`` pulse, and after reset each buffer sends one.
+
+The unload gearbox reads the 16 words of a finished thread into its half's
+free unload buffer, frees the thread and sends one ``unload_request`` pulse.
+Each ``unload_grant`` sends the oldest requested vector as four beats.
+
+A gearbox uses a header-vector port only in a cycle that the slot leaves
+free. The read port is free when the decode stage holds no action or a set,
+and the write port is free when the write stage holds no action or a
+compare. A gearbox that has waited 8 cycles for a port makes its slot skip
+one pick, which frees that port 3 cycles (read) or 6 cycles (write) later.
+
+Credits and requests are one-cycle pulses, counted for each engine by the
+dispatcher and the arbiter, so a signal in flight along the spine is never
+read twice.
+
+Wide registers with an enable (the gearbox buffers above all) are clocked
+through the project's clock-gate wrapper, whose test enable is ``scan_en``.
+
+
+Throughput
+==========
+
+A thread is picked at most once in 7 cycles, so 1.4 actions per cycle need
+1.4 x 7 = 9.8, that is ten threads with actions in flight. Ten threads give
+10 / 7 = 1.43 actions per cycle. The peak of two actions a cycle would need
+14. Sixteen threads leave room for threads that are being loaded, waiting
+to be unloaded or waiting for the pick.
+
+At 45 actions a packet and 1.4 actions per cycle, an engine finishes a
+vector every 45 / 1.4 = 32 cycles. Eight engines then take
+8 / 32 = one vector every 4 cycles, which is the full rate of the 256-bit
+ingress link (four beats a vector).
+
+Each half of an engine turns a vector round every 64 cycles, because the
+two halves work side by side. In that time its bank must take 16 writes and
+give 16 reads through ports that the slot leaves free. At 0.7 actions per
+slot per cycle and an even mix of operations, the read port is busy on
+0.7 x 3/4 = 0.53 of the cycles (every operation but a set reads) and so is
+the write port (every operation but a compare writes). About 0.47 of the
+cycles are free, so 16 words need about 34 cycles. The second buffer of
+each gearbox lets the port work of one vector overlap the credit or grant
+round trip of the other through the spine. The reference model estimates the
+sustained rate with gearboxes and round trips included, and the workload
+run of the testbench measures it (run table in runs/).
+
+
+Cluster top
+===========
+
+Ingress and dispatcher
+----------------------
+
+The ingress inputs are registered at the west edge. A buffer of two vectors
+follows, whose fill level drives ``in_ready`` from a register. An engine
+takes the beats of a vector on four consecutive cycles while the link may
+leave gaps, so the dispatcher starts a vector only when all four of its
+beats are in the buffer. It gives each vector to an engine that holds a
+counted load credit, in round-robin order, and sends the four beats down
+the spine. Each engine's credit count is at most two, one for each load
+buffer.
+
+Column stages
+-------------
+
+Each engine column has one register stage in the spine, which serves both
+its north and south engines, for load beats, program writes and
+configuration. Column ``c`` is reached ``c + 1`` cycles after the
+dispatcher, and the stages form one pipeline from west to east. Load
+credits, unload requests and status come back on the same pipeline. Program
+writes and load beats travel in the same pipeline, so a vector dispatched
+after a write meets the new word in every engine.
+
+Egress arbiter and collection chain
+-----------------------------------
+
+The arbiter at the east end grants one counted unload request at a time, in
+round-robin order over the engines, and at most one grant every four cycles.
+Grants travel west with a delay for each column that makes the
+grant-to-data round trip equal for every engine, so a grant every four
+cycles never makes two vectors meet. The collection path is a chain of one
+register stage per column. Each stage selects its column's granted engine
+or the stage to its west, so only one 256-bit bus runs past the keep-out.
+
+Egress buffer
+-------------
+
+Every beat in the collection chain carries ``unload_valid``, and the egress
+buffer counts its space on these valid beats. It holds the beats in flight
+plus one vector, and the arbiter grants only when the buffer has room for
+the beats already in flight plus the four beats of one more vector. Because
+of this, ``out_ready`` can fall in any cycle without loss. The output
+register moves on ``out_ready`` in the same cycle. A registered ready would
+present each beat twice.
+
+Program broadcast
+-----------------
+
+A write to ``PROGRAM_DATA_HIGH`` makes the register block send the word
+``{PROGRAM_DATA_HIGH, PROGRAM_DATA_LOW}`` at ``PROGRAM_ADDRESS`` to all eight
+action stores at once. It enters the column pipeline at the dispatcher's
+output stage, beside the load beats, and reaches column ``c`` in the same
+cycle as a beat dispatched with it. ``PROGRAM_ADDRESS`` then increments. The
+AHB response is given only after the word has entered the pipeline. An
+engine keeps the word in its one-word write buffer and writes it within two
+cycles of its arrival, so the top needs no back-pressure.
+
+AHB-Lite front end and register block
+-------------------------------------
+
+The front end runs on ``hclk``. It takes each transfer and passes it to the
+register block on ``clk`` with a four-phase request and acknowledge, each
+through a two-flop synchronizer. ``ahb_hreadyout`` stays low until the
+acknowledge returns. The crossing's address, data and direction registers
+have no reset. They are loaded at least one ``hclk`` cycle before the
+request rises and held until the acknowledge falls.
+
+The registers live in the core domain, so everything the engines set or
+read is synchronous to ``clk``. The status register keeps two counts. Busy
+counts vectors from the cycle a first beat is accepted at ``in_*`` until
+the cycle their last beat leaves at ``out_*``. Live counts vectors from
+dispatch until the unload request of their engine reaches the top, and it
+is exact in the cycle in which the register block carries out a program
+write. The register map is in the interface specification.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Uncertainty, setup and hold
+     - Logic
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - 30 ps and 8 ps
+     - engines, dispatcher, column stages, arbiter, register block
+   * - ``hclk``
+     - 3.333 ns (300 MHz)
+     - 10 ns
+     - 100 ps and 100 ps
+     - AHB-Lite front end
+
+The clocks are asynchronous to each other. Every path between them goes
+through a two-flop synchronizer or is held stable by the handshake, and is
+bounded by a maximum delay of 1 ns, less than one ``clk`` period.
+
+Both resets are active low and used as synchronous resets, because ASAP7's
+scan flip-flops have no asynchronous reset. The flip-flops of a synchronizer
+that carries a reset have no reset of their own.
+
+``rst_n`` is asynchronous at its pin and is synchronized by two flip-flops on
+``clk``. The synchronized signal is then stretched, so that the core reset
+is asserted while it is low and for 32 ``clk`` cycles after it rises. The
+stretched reset drives the top's logic and the engines, which receive it
+through their column stage, and a third synchronizer gives the front end
+its view of it. The stretch covers the two cycles by which column 3 sees
+the reset later than the top, and lets every beat, credit and request of
+the old traffic drain before any logic leaves reset.
+
+``hresetn`` is deasserted on an ``hclk`` edge, as AHB-Lite requires, so it
+resets the front end directly as an ``hclk`` input. ``ahb_hreadyout`` is
+high while it is low. A second synchronizer gives the core its view of
+``hresetn``, and the register block starts no new access while that view is
+low.
+
+Reset of the core alone
+-----------------------
+
+``in_ready`` and ``out_valid`` are low, every vector in the cluster is
+dropped, the counters clear and every register returns to its reset value.
+The action stores keep their contents. The parser and the traffic manager
+are reset by the same ``rst_n``, so both links restart at beat 0. An AHB
+transfer that starts while the front end's view of the core reset is
+asserted, or is in flight when it asserts, ends with an ERROR response. The
+front end itself is not reset.
+
+Reset of the AHB domain alone
+-----------------------------
+
+Traffic keeps running and the registers keep their values. The register
+block completes any access in progress and drops its acknowledge when the
+request falls. The acknowledge synchronizer into the front end is not
+cleared by ``hresetn``. After ``hresetn`` rises, the front end holds any new
+transfer in wait states for 8 ``hclk`` cycles and until it sees the
+acknowledge low, so an acknowledge left from the old transfer can never
+complete a new one.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.111 ns, ``hclk`` 3.333 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns, under the same SDC names
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Kit macro
+     - Per engine
+     - Size (um)
+     - Ports
+     - Power for IR drop
+   * - action store
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.00
+     - one read-write port
+     - 3 mW
+   * - header vectors
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.60
+     - one read, one write with bit mask
+     - 2 mW
+
+Every macro stands behind a wrapper (``action_store_bank`` and
+``header_vector_bank``). The kit's model of the register file has the wrong
+ports, so the project has its own behavioural models of both macros. Both
+Liberty views are typical only, so timing derates them by 10% at every
+corner. Clock to output is 218 ps, or 240 ps derated, and setup is 50 ps,
+or 55 ps derated. Every figure that rests on these views (macro timing,
+macro power and the IR drop that follows) is an estimate.
+
+
+Floorplan
+=========
+
+Engine outline
+--------------
+
+The engine's core is a rectangle of 1.7:1, taller than wide, sized so that
+standard cells (clock and repair buffers included, fill and decap excluded),
+taps and macros fill 53% of it in the routed engine. Cell area grows by
+about a fifth from the scan netlist to routing (clock tree, hold buffers on
+the 584 data and control inputs of the macros, repair), so the outline is
+sized from the synthesized area times 1.2::
+
+    core area = (1.2 x synthesized cell area + macro area) / 0.53
+    width     = sqrt(core area / 1.7)
+    height    = 1.7 x width
+
+The macro area is 4 x 16.72 x 42.00 + 2 x 8.36 x 33.60 = 3,371 um2. At the
+planned 24,000 cells of about 0.125 um2 (3,000 um2 after scan, 3,600 um2
+routed) the core is (3,600 + 3,371) / 0.53 = 13,150 um2, or about 88 x 149.5
+um. Taps and end caps are under 1% of the core and are left out of the first
+outline. The outline is recomputed with the same formula from the first
+synthesis (cell area in the run table in runs/), and checked on the first
+routed engine by the utilization check. The core is rounded to whole sites
+and rows of 0.27 um. The engine's block outline adds a margin of 1.08 um
+(four rows) on every side of the core and has no ring, so at the planned
+size it is about 90.2 x 151.7 um.
+
+Engine placement
+----------------
+
+The spine-facing edge is the south edge in the engine's own frame and
+carries every signal pin, on M3 and M5. The macros stand in two columns
+along the west and east edges, their pin edges facing the centre (the west
+column flipped). From the pin edge north come the header-vector bank and
+the two action-store banks of each column. The gearboxes fill the band at
+the pin edge and the space between the header-vector banks. The scheduler
+and both slots sit in the centre column between the macro pin edges.
+
+Engine pin field
+----------------
+
+The engine has 673 pins, with ``clk`` on M5 at the middle of the edge. The
+load and program pins and the scan pins of chains 0 to 3 (357 pins) lie
+west of it. The configuration, status, reset, scan control and unload pins
+and the scan pins of chains 4 to 7 (315 pins) lie east of it. Load beats
+come from the dispatcher in the west and vectors leave for the arbiter in
+the east, so this order keeps both buses short. The two rows see the same
+order, since the south row is mirrored only about the x axis. On about
+42 um of each half, pins alternate between M3 and M5, so each layer holds a
+pin about every 0.23 um, at least four tracks apart on M3 (0.036 um pitch)
+and on M5 (0.048 um pitch).
+
+Die
+---
+
+Two rows of four engines lie along an east-west spine, the north row in R0
+facing south and the south row flipped (MX) facing north. Engine ``e`` is
+in column ``e / 2`` (0 west to 3 east), in the north row for even ``e``.
+The engines' outer edges lie on the die edge, because the cluster has no
+pins, ring or cells beyond them. Its pins are in the spine and the central
+channel, and power comes from above. The margins are therefore the engines'
+own 1.08 um on each side of their cores.
+
+With ``W`` and ``H`` the engine's block outline, the column pitch ``p`` is
+``W + 12`` rounded down to a multiple of 0.432 um, the smallest step that
+keeps the engines' M3 (0.036 um) and M5 (0.048 um) pins on the top's tracks
+(0.432 = 12 x 0.036 = 9 x 0.048)::
+
+    width  = 3 p + W
+    height = 2 H + 50, the north row rounded up to whole rows
+
+From the cores alone (88 x 149.5 um, 12 um channels, no margins) these sums
+give 388 x 349 um. With the engines' margins, ``W`` = 90.16 um, ``H`` =
+151.66 um and ``p`` = 101.952 um, so the die is about 396 x 353 um and each
+channel 11.8 um. The die follows any change of the engine outline by the
+same sums.
+
+.. list-table:: Coordinates (origin at the south-west corner, figures in um at the planned size)
+   :header-rows: 1
+
+   * - Object
+     - x
+     - y
+   * - column ``c`` engines
+     - ``c p`` to ``c p + W``
+     - south row 0 to ``H`` (151.7), north row ``H + 50`` (201.7) to the top
+   * - channels
+     - ``c p + W`` to ``(c + 1) p``, c = 0 to 2
+     - whole height
+   * - spine
+     - whole width
+     - ``H`` to ``H + 50`` (151.7 to 201.7)
+   * - keep-out
+     - ``p - 23`` to ``p + 2`` (79.0 to 104.0)
+     - centred in the spine, 35 tall (159.2 to 194.2)
+
+Channels are at most 12 um, the most that the floorplan allows. The central
+channel carries the north pin field and the clock trunk, and the others are
+kept at the same width so that the columns repeat at one pitch.
+
+Spine
+-----
+
+The spine holds, west to east, the ingress registers and dispatcher, the
+column stages (each under its column's clock pins), the register block and
+the AHB front end under the central channel, and the egress arbiter and
+buffer. Its height is the keep-out's 35 um plus a band of 7.5 um above and
+below it, in which cells and routing on M1 to M4 pass the keep-out.
+
+About 670 signals pass the keep-out. They are the load beats, program word
+and configuration bound for columns 1 to 3 (about 375), the collection chain
+from column 0 (273), and the credits, requests, grants and status that cross
+between column 0 and the rest. The horizontal tracks at that point are M2
+and M4 in the two bands (15 um / 0.036 um = 416 and 15 um / 0.048 um = 312)
+and M6 over the whole spine (50 um / 0.064 um = 781), about 1,500 in all.
+The demand is about 45% of them before the power straps.
+
+Keep-out
+--------
+
+The keep-out for the process monitor and droop detector is 25 um east-west
+by 35 um north-south, centred vertically in the spine below the channel
+between columns 0 and 1, ending 2 um east of that channel (x from about 79
+to 104 um at the planned size, 77 to 102 um from the cores alone). It is
+a hard placement blockage and a routing blockage on M1 to M4. Only M5 and
+above cross it. The column 0 stage lies west of it, and the unload pins of
+column 0 nearest to it reach that stage through the 7.5 um bands.
+
+Pin fields of the cluster
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Place
+   * - west
+     - ``in_*``
+     - 274
+     - M4 and M6
+     - within the spine
+   * - east
+     - ``out_*``
+     - 274
+     - M4 and M6
+     - within the spine
+   * - north
+     - ``ahb_*``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``
+     - 137
+     - M5 and M7
+     - above the central channel, clock pins in the middle
+
+Each field keeps 1 um clear at its ends. On the west and east edges, 137
+pins on each layer at 0.192 um (four M4 tracks, three M6 tracks) take about
+26 um of the 48 um left in the spine. On the north edge, the 11.8 um channel
+leaves 9.8 um, and pins on every second track give 9.8 / 0.096 = 102 places
+on M5 and 9.8 / 0.128 = 76 on M7, 178 in all for 137 pins.
+
+Layers
+------
+
+The engine routes on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power. Over the engines the top has M7 alone.
+
+
+Power grid and IR drop
+======================
+
+The engine has M1 and M2 rails, M5 straps running north-south and M6
+straps running east-west. The M6 straps are the engine's power pins. In the
+cluster, M7 straps cross the engines and join their M6 pins, the spine and
+channels have their own rails and straps joined to M7, and M8 and M9 form a
+mesh fed from a bump array on M9. VDD and VSS bumps are each on a 40 um
+pitch, with pads of 16 um.
+
+The static drop limit of 2.5% per rail is divided between the levels, since
+their drops add. The engine's own grid takes 0.75% and the cluster's grid
+1.75%, measured from the bumps.
+
+For sign-off each bump is modelled as several source points on the M9
+straps under its 16 um pad. One point per bump overstates the drop by about
+a factor of two, because all of the bump's current then enters the mesh
+through one via stack. At an estimated 30 mW per engine and 250 mW for the
+whole cluster, the power density is 250 mW / (0.396 mm x 0.353 mm) = 1.8
+W/mm2 at the typical corner. Scaled from a recorded ASAP7 grid (2.7% at
+1.6 W/mm2 with one point on each bump of a 50 um pitch), one point per bump
+would give 2.7% x (2.0 / 1.6) x (40 / 50)^2 = 2.2%, above the cluster's
+share. Several points per pad bring the estimate to about 1%. The power of
+the workload run replaces these estimates once it exists. The macros' part
+(16 mW per engine) rests on typical-only views and stays an estimate.
+
+
+Timing budget
+=============
+
+All figures are for the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+
+A flop-to-flop stage has 1,111 ps less 30 ps of uncertainty, 90 ps of scan
+flip-flop clock to output, 40 ps of setup, 18 ps of scan multiplexer and
+30 ps of derate on the clock paths, which leaves about 900 ps for logic and
+wire, less 5% derate on the data path. A stage launched from an SRAM starts
+with 240 ps of derated clock to output instead of 90 ps, which leaves about
+750 ps. The action and extract stages of the pointer loop are of this kind.
+
+Every engine port is registered next to its pin, and the engine's
+constraints give 60% of the period (667 ps) to the top. The remaining
+444 ps covers the path from the pin to its register inside the engine.
+
+.. list-table:: Cluster ports
+   :header-rows: 1
+
+   * - Path
+     - Budget outside
+     - Left inside (period less budget, uncertainty, clock to output or setup and scan mux, clock derate)
+   * - ``in_*`` pin to edge register
+     - 450 ps
+     - 543 ps
+   * - ``in_ready`` register to pin
+     - 450 ps
+     - 511 ps
+   * - ``out_ready`` pin to output register enable
+     - 560 ps
+     - 433 ps
+   * - ``out_*`` register to pin
+     - 560 ps
+     - 401 ps
+   * - ``ahb_*`` pin to register
+     - 1.5 ns
+     - 1,645 ps
+   * - ``ahb_*`` register to pin
+     - 1.5 ns
+     - 1,613 ps
+
+``out_ready`` is the one cluster input that is not registered at the edge.
+Its 433 ps cover the input buffer and the enable fan-out to the 273 bits of
+the output register.
+
+
+Clock distribution
+==================
+
+``clk`` enters at the north edge above the central channel and runs down a
+trunk in that channel to the middle of the spine. From there it is balanced
+east and west to the four columns, and in each column to the column stage
+and to the clock pins of the north and south engines, which lie at the
+middle of their pin edges (x = ``c p + W / 2``), 25 um above and below the
+spine's centre line. The west branch point falls over the keep-out, so its
+buffer is placed in the band north of the keep-out. The top's tree allows
+for each engine's own insertion delay, taken from the engine's timing view.
+``hclk`` has a small tree of its own from the north pins to the front end
+under the central channel.
+
+
+Threshold voltages
+==================
+
+SLVT cells are at most 28% of the cells at each level. They are reserved
+for the pick, the pointer loop and the paths out of the macros.
+
+
+Test
+====
+
+Every flip-flop is a scan flip-flop, and every clock gate has its test
+enable on ``scan_en``. The engine has 8 chains. The cluster has 16 chains on
+``clk`` and one on ``hclk``. Chain ``i`` (0 to 7) joins engine chain ``i`` of
+the four engines in the north row, chain ``8 + i`` joins engine chain ``i``
+of the south row, and each takes a share of the top's ``clk`` flip-flops.
+Chain 16 holds the front end's ``hclk`` flip-flops. No chain ends on the
+first stage of a synchronizer.
+
+
+Spare cells
+===========
+
+Spare groups of scan flip-flops, 2- and 4-input NAND and NOR, inverters,
+multiplexers and XOR make 2% of the cell area at each level. They are
+placed so that every flip-flop is within 25 um of a group. Spare
+flip-flops sit on existing clock leaves with their inputs tied.
+
+In the engine, a grid of 3 x 5 groups at pitches of 29.3 um and 29.9 um
+puts every point within sqrt(14.7^2 + 15.0^2) = 21 um of a group. A group
+that falls on a macro moves to the nearest free rows, and the distance rule
+is checked on the placed engine. At the
+planned 3,000 um2 of cells, 2% is 60 um2, or about 4 um2 a group. In
+addition, a group is placed beside the execute stage of each slot, with at
+least 8 NAND4, 2 NOR4 and 3 two-input gates for the all-ones compare below.
+
+In the cluster, groups are placed in two rows in the spine, 12.5 um from its
+edges and 40 um apart, so every flip-flop is within sqrt(20^2 + 12.5^2) =
+23.6 um of one. Groups that fall in the keep-out move to its nearest edge,
+where the band flip-flops still lie within 25 um. A group with a spare
+flip-flop stands beside the status register.
+
+
+Late changes designed in
+========================
+
+The metal-only respin carries two changes, each built from spare cells and
+metal with at most 30 gates. Any new flip-flop joins an existing scan
+chain.
+
+All-ones compare
+----------------
+
+A compare whose extracted field is all ones (the parser's mark for an
+absent field) is taken instead of falling through. In each slot an AND of
+the 32 extracted bits (8 NAND4 and 2 NOR4, then an AND of the two) is
+combined with the operation and ORed into the compare result, 13 gates a
+slot and 26 an engine. The change lies inside the pointer loop of both
+slots. It adds about four gate levels and the wires to the spare group, so
+the base keeps at least 150 ps of slack on the path from the extracted
+field through the compare to the next pointer.
+
+Sticky flag
+-----------
+
+``STATUS`` bit 3, a spare bit that reads zero in the base, becomes a sticky
+flag. It is set by a program write carried out while the top's live count is
+non-zero (``STATUS`` bit 2), and cleared by writing one to it. It uses a
+spare flip-flop beside the status register and about six gates, reusing the
+status register's write decode and the live bit. The live count, not busy,
+is read because busy stays set while no thread is live (a finished vector
+waiting in an unload or egress buffer, or one still in the ingress buffer).
+
+Both changes are tried on the trial layout before the base is frozen.
