@@ -6,7 +6,6 @@ package sequencer_pkg;
   localparam int VECTOR_WORDS = VECTOR_BITS / WORD_BITS;
   localparam int BEAT_BITS = 256;
   localparam int BEATS = VECTOR_BITS / BEAT_BITS;
-  localparam int WORDS_PER_BEAT = BEAT_BITS / WORD_BITS;
   localparam int TAG_BITS = 16;
 
   // engine sizes
