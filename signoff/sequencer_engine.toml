@@ -1,0 +1,37 @@
+include = "signoff/sequencer_engine.limits.toml"
+design = "designs/sequencer_engine.json"
+
+[files]
+synth = "build/sequencer_engine/1_synth.v"
+def = "build/sequencer_engine/final.def"
+gds = "build/sequencer_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sequencer_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sequencer_engine/shift.sdc"]
+
+# every pin is registered next to it, and the cluster keeps 60% of the period
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the rtl ties scan_out low"
