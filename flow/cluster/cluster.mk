@@ -1,0 +1,39 @@
+# engine views for the cluster: the abstract, and a timing view for each corner,
+# each corner in a session of its own so that no view takes another's delays
+ENGINE_BUILD := $(CURDIR)/build/sequencer_engine
+ENGINE_HANDOFF := $(ENGINE_BUILD)/handoff
+ENGINE_VIEW_STAGE ?= place
+ENGINE_VIEW_CORNERS := slow typical fast
+ENGINE_SDC_FILES := $(wildcard constraints/sequencer_engine/*.sdc)
+
+# the views are written from constraints without the driving cells, which the
+# timing model would count into every arc
+$(ENGINE_HANDOFF)/sequencer_engine.lef: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb flow/engine/abstract.tcl \
+    $(ENGINE_SDC_FILES) $(COMMON_FILES)
+	@mkdir -p $(ENGINE_HANDOFF)/constraints $(ENGINE_BUILD)/logs
+	@for file in $(ENGINE_SDC_FILES); do \
+	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_HANDOFF)/constraints/$$(basename $$file); \
+	done
+	@for corner in $(ENGINE_VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  DESIGN=sequencer_engine CORNER=$$corner INPUT_DB=$< FLOW_SDC=$(ENGINE_HANDOFF)/constraints/flow.sdc \
+	  VIEW_DIR=$(ENGINE_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(call LAYOUT,flow/engine/abstract.tcl) > $(ENGINE_BUILD)/logs/abstract_$$corner.log 2>&1 || \
+	  { tail -20 $(ENGINE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	  echo "abstract_$$corner $$(( $$(date +%s) - start )) s" >> $(ENGINE_BUILD)/logs/runtimes.txt; \
+	done
+	@ls -l $(ENGINE_HANDOFF)/sequencer_engine*
+
+.PHONY: engine-views synth-cluster place-cluster checks-cluster equivalence-cluster
+engine-views:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_HANDOFF)/sequencer_engine.lef LEVEL=sequencer_engine
+
+# cluster shortcuts, each after the engine views
+synth-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth LEVEL=sequencer_cluster
+place-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place LEVEL=sequencer_cluster
+checks-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks LEVEL=sequencer_cluster
+equivalence-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence LEVEL=sequencer_cluster

@@ -1,0 +1,49 @@
+source $::env(FLOW_DIR)/common/open.tcl
+
+set block [ord::get_db_block]
+set design $::env(DESIGN)
+set tag [dict get $corner_files $::env(CORNER)]
+
+# The top derates every cell for on-chip variation, the engine's arcs too, so the
+# view leaves that out and keeps only the memories' wider derate.
+foreach kind {-cell_delay -cell_check -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+
+# wires as routed, else as placed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# clocks propagate once a tree stands between the clock pin and the registers
+set tree_built 1
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    set tree_built 0
+    break
+  }
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(VIEW_DIR)/${design}_$tag.spef
+  read_spef $::env(VIEW_DIR)/${design}_$tag.spef
+} else {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  estimate_parasitics -placement
+}
+puts "abstract: $design at corner $::env(CORNER) ($tag), wires [expr {$routed ? {extracted} : {estimated from placement}}],\
+ clocks [expr {$tree_built ? {propagated} : {ideal}}]"
+
+write_timing_model -library_name ${design}_$tag -cell_name $design $::env(VIEW_DIR)/${design}_$tag.lib
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+}
