@@ -101,6 +101,10 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_outside -max 0 [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+  # scan_en and scan_mode only change while shifting at 10 ns, so their setup gets the nine core periods that the
+  # shift mode times them against; the func mode holds them at 0 and never times them
+  set_multicycle_path -setup 9 -from [get_ports {scan_en scan_mode}]
+  set_multicycle_path -hold 8 -from [get_ports {scan_en scan_mode}]
 }
 
 # asynchronous resets

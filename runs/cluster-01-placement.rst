@@ -1,0 +1,32 @@
+cluster-01: first placement of the top on the placed engine's views
+===================================================================
+
+State: commit 633dc1b, ``make place-cluster``, with the engine's views written
+from its placed database (ideal clocks inside the engine). The top's own logic
+is 31,224 cells after placement. Every engine sits on the pin grid, the
+keep-out holds no instance, and the worst flop lies 23.6 um from a spare
+group.
+
+Setup missed by far::
+
+    setup wns           -158.8 ps
+    setup tns           -183546.1 ps
+    hold wns            19.9 ps, ideal clocks
+
+Every failing path starts at ``scan_en``::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_engine_6 (rising edge-triggered flip-flop clocked by clk)
+                                -158.8   slack (VIOLATED)
+
+The flow's own constraint mode leaves ``scan_en`` and ``scan_mode`` free, so
+that hold repair sees the shift paths, and it timed them against the 1.111 ns
+core period. ``scan_en`` fans out to every top flop and to all eight engines
+from one pin on the north edge, which cannot meet one core period and never
+has to: the mission mode holds it at 0, and the shift mode times it against
+the 10 ns shift clock.
+
+Fix: in the flow's mode only, paths from ``scan_en`` and ``scan_mode`` get a
+setup multicycle of 9 core periods (10 ns, the shift period that sign-off's
+shift mode times them against) and the matching hold multicycle of 8. Sign-off
+reads the func and shift modes, which do not contain this exception.
