@@ -14,6 +14,9 @@ LOGS := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 
 include tools/tools.mk
+PYTHON_EXE ?= python3
+STREAM = $(PYTHON_EXE) $(CURDIR)/flow/common/stream.py --technology $(STREAM_TECHNOLOGY) \
+  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --empty $(STREAM_EMPTY)
 -include $(LEVEL_DIR)/settings.mk
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(level_files.$(LEVEL)))
@@ -26,9 +29,10 @@ export FLOW_DIR BUILD_DIR REPORT_DIR FLOW_SDC NETLIST THREADS
 export DESIGN := $(LEVEL)
 export CORNER := slow
 
-.PHONY: synth $(LAYOUT_STAGES) place report
+.PHONY: synth $(LAYOUT_STAGES) $(ROUTE_STAGES) place report gds
 .PHONY: checks equivalence equivalence-placed clean-level ci FORCE
 .PHONY: synth-engine place-engine ci-engine equivalence-engine equivalence-placed-engine
+.PHONY: route-engine gds-engine signoff-engine
 
 # engine shortcuts
 synth-engine:
@@ -41,6 +45,12 @@ equivalence-engine:
 	$(MAKE) equivalence LEVEL=sequencer_engine
 equivalence-placed-engine:
 	$(MAKE) equivalence-placed LEVEL=sequencer_engine
+route-engine:
+	$(MAKE) $(lastword $(ROUTE_STAGES)) LEVEL=sequencer_engine
+gds-engine:
+	$(MAKE) gds LEVEL=sequencer_engine
+signoff-engine: gds-engine engine-views
+	signoff run signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
 
 ci: ci-engine equivalence-engine equivalence-placed-engine
 
@@ -97,6 +107,23 @@ $(REPORT_DIR)/summary.rpt: $(STAMPS)/report.inputs
 report: $(REPORT_DIR)/summary.rpt
 place: report
 
+# clock tree, routing and fill, each from the database of the one before
+previous := $(PLACED)
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage),$(previous),$(VARIABLES.$(stage))))$(eval previous := $(BUILD_DIR)/$(stage).odb))
+FINAL := $(BUILD_DIR)/$(lastword $(ROUTE_STAGES)).odb
+$(FINAL:.odb=.def) $(FINAL:.odb=.v): $(FINAL)
+
+# layout stream: the routed design with the cells' own drawings
+$(BUILD_DIR)/final.gds: $(FINAL) flow/common/stream.py
+	$(call timed,$(STREAM) --def $(FINAL:.odb=.def) --output $@.new,stream)
+	@mv $@.new $@
+
+# the synthesized netlist under the name that sign-off reads
+$(BUILD_DIR)/1_synth.v: $(NETLIST)
+	cp $< $@
+
+gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/1_synth.v
+
 # checks that fail the build, on the stage that continuous integration reaches
 CHECKED := $(BUILD_DIR)/$(CHECKED_STAGE).odb
 $(STAMPS)/checks.inputs: $(CHECKED) $(LEVEL_DIR)/checks.tcl $(SDC_FILES) $(COMMON_FILES) FORCE
@@ -136,3 +163,6 @@ FORCE:
 
 # cluster targets and the engine views that they read
 -include $(FLOW_DIR)/cluster/cluster.mk
+
+# the project's own checks of what sign-off does not measure
+include $(FLOW_DIR)/checks.mk

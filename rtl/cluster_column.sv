@@ -182,9 +182,9 @@ module cluster_column
   end
 
   // grants are four cycles apart, so no two beats meet here
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(north_unload_valid && (south_unload_valid || west_collect_valid)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(south_unload_valid && west_collect_valid));
 
   // status

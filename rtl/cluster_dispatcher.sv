@@ -126,7 +126,7 @@ module cluster_dispatcher
       destination <= chosen;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(start && credit_count[chosen] == 2'd0));
 
   // spine head register

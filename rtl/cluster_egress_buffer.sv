@@ -110,7 +110,7 @@ module cluster_egress_buffer
   end
 
   // the arbiter reserves the space before it grants
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(collect_valid && beat_count - (ENTRY_BITS+1)'(read_pending) == (ENTRY_BITS+1)'(BUFFER_BEATS)));
 
   // output register

@@ -54,7 +54,7 @@ module cluster_ingress
   assign last_beat_accepted = edge_valid & (write_pointer[BEAT_INDEX_BITS-1:0] == LAST_BEAT);
   assign vector_start = beat_read & (read_pointer[BEAT_INDEX_BITS-1:0] == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(edge_valid && beat_count == (ENTRY_BITS+1)'(DEPTH) && !beat_read));
 
   // buffer, one clock gate per entry

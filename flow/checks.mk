@@ -1,0 +1,151 @@
+# the project's own checks beside sign-off, on the netlists and layouts named here
+include tools/checks.mk
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHONDONTWRITEBYTECODE := 1
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+CHECKS_DIR := $(CURDIR)/build/checks
+CHECK_THREADS := 4
+ENGINE_NETLIST ?= $(CURDIR)/build/sequencer_engine/place.v
+CLUSTER_NETLIST ?= $(CURDIR)/build/sequencer_cluster/place.v
+ENGINE_DEF ?= $(CURDIR)/build/sequencer_engine/place.def
+CLUSTER_DEF ?= $(CURDIR)/build/sequencer_cluster/place.def
+ENGINE_LEF ?= $(CURDIR)/build/sequencer_engine/handoff/sequencer_engine.lef
+
+# flat timing; without both SPEFs the wires count zero
+ENGINE_SPEF ?=
+CLUSTER_SPEF ?=
+FLAT_CLOCKS ?= ideal
+FLAT_CORNERS := slow typical fast
+FLAT_SDC := $(CURDIR)/constraints/sequencer_cluster/func.sdc
+
+.PHONY: scripted-checks scan-shift scan-shift-engine scan-shift-cluster
+.PHONY: four-state four-state-engine four-state-cluster four-state-netlists
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) cell-targets cell-targets-engine cell-targets-cluster
+.PHONY: check-cases check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases
+
+scripted-checks: scan-shift four-state flat-timing cell-targets
+
+# scan shift through every chain
+scan-shift: scan-shift-engine scan-shift-cluster
+
+scan-shift-engine:
+	@mkdir -p $(CHECKS_DIR)/scan_engine
+	python3 scripts/scan_shift.py $(ENGINE_NETLIST) --work $(CHECKS_DIR)/scan_engine
+	python3 scripts/sim_files.py $(ENGINE_NETLIST) --work $(CHECKS_DIR)/scan_engine --bench scripts/scan_shift_tb.sv
+	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) scan_shift_tb $(CHECKS_DIR)/scan_engine/sim.log \
+	  $(CHECKS_DIR)/scan_engine/files.f $(CHECKS_DIR)/scan_engine/scan_defines.f
+
+scan-shift-cluster:
+	@mkdir -p $(CHECKS_DIR)/scan_cluster
+	python3 scripts/scan_shift.py $(CLUSTER_NETLIST) --block $(ENGINE_NETLIST) --work $(CHECKS_DIR)/scan_cluster
+	python3 scripts/sim_files.py $(ENGINE_NETLIST) $(CLUSTER_NETLIST) --work $(CHECKS_DIR)/scan_cluster \
+	  --bench scripts/scan_shift_tb.sv
+	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) scan_shift_tb $(CHECKS_DIR)/scan_cluster/sim.log \
+	  $(CHECKS_DIR)/scan_cluster/files.f $(CHECKS_DIR)/scan_cluster/scan_defines.f
+
+# four-state runs: rtl of each level, then the netlists
+RTL_MODELS := model/ICGx1_ASAP7_75t_R.v model/fakeram_256x64.v model/fakeregfile_128x64.v
+rtl_list = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1) | \
+  sed 's|^rtl/|$(2)/|'; for file in $(RTL_MODELS) $(3); do echo $(CURDIR)/$$file; done
+
+four-state: four-state-engine four-state-cluster four-state-netlists
+
+four-state-engine:
+	@mkdir -p $(CHECKS_DIR)/four_state_engine
+	@{ $(call rtl_list,designs/sequencer_engine.json,$(CURDIR)/rtl,scripts/four_state_engine_tb.sv); } \
+	  > $(CHECKS_DIR)/four_state_engine/files.f
+	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_engine_tb $(CHECKS_DIR)/four_state_engine/sim.log \
+	  $(CHECKS_DIR)/four_state_engine/files.f
+
+four-state-cluster:
+	@mkdir -p $(CHECKS_DIR)/four_state_cluster
+	@{ $(call rtl_list,design.json,$(CURDIR)/rtl,scripts/four_state_cluster_tb.sv); } \
+	  > $(CHECKS_DIR)/four_state_cluster/files.f
+	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_cluster_tb $(CHECKS_DIR)/four_state_cluster/sim.log \
+	  $(CHECKS_DIR)/four_state_cluster/files.f
+
+four-state-netlists:
+	@mkdir -p $(CHECKS_DIR)/four_state_engine_netlist $(CHECKS_DIR)/four_state_cluster_netlist
+	python3 scripts/sim_files.py $(ENGINE_NETLIST) --work $(CHECKS_DIR)/four_state_engine_netlist \
+	  --bench scripts/four_state_engine_tb.sv
+	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_engine_tb \
+	  $(CHECKS_DIR)/four_state_engine_netlist/sim.log $(CHECKS_DIR)/four_state_engine_netlist/files.f
+	python3 scripts/sim_files.py $(ENGINE_NETLIST) $(CLUSTER_NETLIST) --work $(CHECKS_DIR)/four_state_cluster_netlist \
+	  --bench scripts/four_state_cluster_tb.sv
+	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_cluster_tb \
+	  $(CHECKS_DIR)/four_state_cluster_netlist/sim.log $(CHECKS_DIR)/four_state_cluster_netlist/files.f
+
+# flat timing across the engine boundary, one corner a session
+define flat_timing_corner
+flat-timing-$(1)$(2):
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@FLOW_DIR=$(CURDIR)/flow THREADS=$(CHECK_THREADS) CORNER=$(1) FLAT_REPORT=$(CHECKS_DIR)/flat_timing/$(1)$(2).rpt \
+	  ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) ENGINE_SPEF="$(ENGINE_SPEF)" \
+	  CLUSTER_SPEF="$(CLUSTER_SPEF)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) FLAT_EXTRA_SDC="$(3)" \
+	  $(call FLAT_TIMER,$(CURDIR)/scripts/flat_timing.tcl) > $(CHECKS_DIR)/flat_timing/$(1)$(2).log 2>&1 || \
+	  { tail -20 $(CHECKS_DIR)/flat_timing/$(1)$(2).log; exit 1; }
+	@cat $(CHECKS_DIR)/flat_timing/$(1)$(2).rpt
+	@tail -1 $(CHECKS_DIR)/flat_timing/$(1)$(2).rpt | grep -q PASS
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_corner,$(corner),,)))
+
+# every corner runs, and the target fails if one did
+flat-timing:
+	@failed=""; for corner in $(FLAT_CORNERS); do \
+	  $(CHECKS_MAKE) flat-timing-$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing fails at:$$failed"; exit 1; fi
+
+# threshold mix and spare cells at each level
+cell-targets: cell-targets-engine cell-targets-cluster
+
+cell-targets-engine:
+	openroad -python -exit scripts/check_cells.py $(ENGINE_DEF)
+
+cell-targets-cluster:
+	openroad -python -exit scripts/check_cells.py $(CLUSTER_DEF) --lef $(ENGINE_LEF)
+
+# each check fails on its bad input
+check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases
+
+check-scan-cases:
+	@mkdir -p $(CHECKS_DIR)/scan_broken
+	python3 tests/cases/scan_broken_link.py $(ENGINE_NETLIST) $(CHECKS_DIR)/scan_broken/engine.v
+	@if $(CHECKS_MAKE) scan-shift-engine ENGINE_NETLIST=$(CHECKS_DIR)/scan_broken/engine.v \
+	  CHECKS_DIR=$(CHECKS_DIR)/scan_broken; then echo "the broken link was not caught"; exit 1; fi
+	@grep -q "SCAN FAIL" $(CHECKS_DIR)/scan_broken/scan_engine/sim.log
+	@echo "ok: the broken scan link fails the shift"
+
+check-four-state-cases:
+	@rm -rf $(CHECKS_DIR)/four_state_case && mkdir -p $(CHECKS_DIR)/four_state_case
+	@cp -r rtl $(CHECKS_DIR)/four_state_case/rtl
+	patch -s -p1 -d $(CHECKS_DIR)/four_state_case < tests/cases/four_state_dropped_reset.patch
+	@{ $(call rtl_list,design.json,$(CHECKS_DIR)/four_state_case/rtl,scripts/four_state_cluster_tb.sv); } \
+	  > $(CHECKS_DIR)/four_state_case/files.f
+	@if SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_cluster_tb $(CHECKS_DIR)/four_state_case/sim.log \
+	  $(CHECKS_DIR)/four_state_case/files.f; then echo "the dropped reset was not caught"; exit 1; fi
+	@grep -q "unknown control output: in_ready x" $(CHECKS_DIR)/four_state_case/sim.log
+	@echo "ok: the dropped reset leaves in_ready unknown"
+
+$(eval $(call flat_timing_corner,slow,_slowed,$(CURDIR)/tests/cases/flat_timing_slow_boundary.sdc))
+check-flat-timing-cases:
+	@if $(CHECKS_MAKE) flat-timing-slow_slowed; then echo "the slowed path was not caught"; exit 1; fi
+	@grep -q "^top to engine  setup *-.*u_engine_3/unload_grant" $(CHECKS_DIR)/flat_timing/slow_slowed.rpt
+	@echo "ok: the slowed grant into u_engine_3 fails setup across the boundary"
+
+check-cell-cases:
+	python3 tests/cases/cells_cases.py $(CHECKS_DIR)/cells_cases
+	@passed=0; failed=0; \
+	while read name failing; do \
+	  openroad -python -exit scripts/check_cells.py $(CHECKS_DIR)/cells_cases/$$name.def \
+	    > $(CHECKS_DIR)/cells_cases/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$failing = none ] && [ $$status = 0 ]; then result=ok; \
+	  elif [ $$failing != none ] && [ $$status = 1 ] && grep -q "^FAIL $$failing:" $(CHECKS_DIR)/cells_cases/$$name.log; then result=ok; \
+	  else result=wrong; fi; \
+	  echo "$$result $$name (exit $$status, expected failure: $$failing)"; \
+	  if [ $$result = ok ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done < $(CHECKS_DIR)/cells_cases/cases.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
