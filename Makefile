@@ -52,7 +52,6 @@ gds-engine:
 signoff-engine: gds-engine engine-views
 	signoff run signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
 
-ci: ci-engine equivalence-engine equivalence-placed-engine
 
 # Each stage reruns only when the content of its inputs changes: the stamp holds
 # the values of its settings and the hashes of its scripts and of the stage before.
@@ -166,3 +165,6 @@ FORCE:
 
 # the project's own checks of what sign-off does not measure
 include $(FLOW_DIR)/checks.mk
+
+# continuous integration
+include $(FLOW_DIR)/ci.mk

@@ -235,7 +235,7 @@ def follow(iterm_net, visited):
             continue
         visited.add(net.getId())
         for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
                 targets.append(("port", bterm.getName()))
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
@@ -244,7 +244,8 @@ def follow(iterm_net, visited):
             master = instance.getMaster().getName()
             pin = iterm.getMTerm().getName()
             if instance.getMaster().isBlock():
-                targets.append(("block", iterm))
+                if pin.startswith("scan_in"):
+                    targets.append(("block", iterm))
             elif SCAN_MASTERS.match(master) and pin == "SI":
                 targets.append(("flop", instance))
             elif THROUGH_MASTERS.match(master) and pin in ("A", "D"):

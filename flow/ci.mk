@@ -1,0 +1,45 @@
+# continuous integration: function at both levels, the engine through placement
+# with equivalence, early sign-off at both levels, and the project's own checks
+SIGNOFF ?= signoff
+CI_DIR := $(CURDIR)/build/ci
+
+.PHONY: ci ci-function ci-function-engine ci-function-cluster ci-flow ci-early ci-early-engine ci-early-cluster ci-own-checks
+
+ci: ci-function ci-flow ci-early ci-own-checks
+
+# testbench, lock, design and mutants at each level
+ci-function: ci-function-engine ci-function-cluster
+
+ci-function-engine:
+	$(SIGNOFF) run -j 8 signoff/sequencer_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_engine
+
+ci-function-cluster:
+	$(SIGNOFF) run -j 8 signoff/sequencer_cluster.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_cluster
+
+# the engine through placement, its flow checks and equivalence of its last netlist
+ci-flow:
+	$(MAKE) --no-print-directory ci-engine equivalence-placed-engine
+
+# constraints and taps of each level before routing; the top reads the placed engine's views
+ci-early: ci-early-engine ci-early-cluster
+
+ci-early-engine: ci-flow
+	$(SIGNOFF) run -j 8 signoff/sequencer_engine.toml --early build/sequencer_engine/place.def --out $(CI_DIR)/early_engine
+
+ci-early-cluster: ci-flow
+	$(MAKE) --no-print-directory place-cluster ENGINE_VIEW_STAGE=place
+	$(SIGNOFF) run -j 8 signoff/sequencer_cluster.toml --early build/sequencer_cluster/place.def --out $(CI_DIR)/early_cluster
+
+# floorplan and scan targets on both placed levels, four-state runs, and the cases each check must fail
+ci-own-checks: ci-early-cluster
+	$(MAKE) --no-print-directory floorplan-checks check-floorplan-cases four-state-engine four-state-cluster cell-targets check-cases
+
+# floorplan and scan targets of both placed levels
+ENGINE_CHAIN_LENGTH = $(shell awk '{ if ($$5 > longest) longest = $$5 } END { print longest }' build/sequencer_engine/reports/scan_chains.rpt)
+.PHONY: floorplan-checks
+floorplan-checks:
+	openroad -python -exit scripts/check_floorplan.py sequencer_engine build/sequencer_engine/place.def
+	openroad -python -exit scripts/check_floorplan.py sequencer_cluster build/sequencer_cluster/place.def \
+	  --lef build/sequencer_engine/handoff/sequencer_engine.lef --engine-chain $(ENGINE_CHAIN_LENGTH)
+
+include tests/cases/floorplan.mk
