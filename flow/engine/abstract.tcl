@@ -46,4 +46,15 @@ puts "abstract: $design at corner $::env(CORNER) ($tag), wires [expr {$routed ? 
 write_timing_model -library_name ${design}_$tag -cell_name $design $::env(VIEW_DIR)/${design}_$tag.lib
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+
+  # netlist without the physical-only cells
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical] $::env(VIEW_DIR)/$design.v
 }

@@ -79,6 +79,28 @@ set columns [list \
   west [list [lindex $header_banks 0] [lindex $action_banks 0] [lindex $action_banks 1]] \
   east [list [lindex $header_banks 1] [lindex $action_banks 2] [lindex $action_banks 3]]]
 
+# The router reaches a macro pin only on a track of its layer, so each macro goes
+# down row by row until its first pin lies on one.
+proc on_pin_tracks {master y} {
+  global row_height dbu
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set layer [$box getTechLayer]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[[ord::get_db_block] findTrackGrid $layer] getGridPatternY 0] origin count step
+  for {set row 0} {$row < 64} {incr row} {
+    set bottom [expr {round(($y - $row * $row_height) * $dbu)}]
+    if {($bottom + $pin_y - $origin) % $step == 0} {
+      return [expr {double($bottom) / $dbu}]
+    }
+  }
+  error "no row puts the pins of [$master getName] on the [$layer getName] tracks"
+}
+
 set gap $::env(MACRO_STACK_GAP)
 dict for {side stack} $columns {
   set top $core_top
@@ -87,6 +109,7 @@ dict for {side stack} $columns {
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
     set y [expr {$core_bottom + floor(($top - $height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+    set y [on_pin_tracks $master $y]
     if {$side eq "west"} {
       set x $core_left
       set orientation MY

@@ -1,5 +1,6 @@
 THREADS := 8
 LAYOUT_STAGES := floorplan scan_swap power_grid global_place spares scan_stitch place
+ROUTE_STAGES := cts route final
 CHECKED_STAGE := global_place
 VARIABLES.checks :=
 
@@ -62,6 +63,45 @@ CAP_MARGIN := 10
 SETUP_MARGIN := 0
 PORT_BUFFER := BUFx3_ASAP7_75t_R
 VARIABLES.place := SLEW_MARGIN CAP_MARGIN SETUP_MARGIN PORT_BUFFER
+
+# clock tree and repair at both corners
+# The macros hang on the register tree through buffers of their own, strong enough
+# for the 51 fF of a register file's two clock pins. Hold is repaired with a margin
+# for the routed wires.
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
+CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_R
+CTS_MAX_SKEW := 20
+CTS_MAX_SLEW := 60
+CTS_CLUSTER_SIZE := 24
+CTS_CLUSTER_DIAMETER := 20
+HOLD_MARGIN := 10
+VARIABLES.cts := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN
+
+# routing
+ROUTE_LAYER_ADJUSTMENT := M2-M6 0.25
+ROUTE_ITERATIONS := 64
+DECAP_CAPACITANCE := 0
+DECAP_CELLS := DECAPx10_ASAP7_75t_R 1.6 DECAPx6_ASAP7_75t_R 1.0 DECAPx4_ASAP7_75t_R 0.7
+VARIABLES.route := ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS DECAP_CAPACITANCE DECAP_CELLS \
+  SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN
+
+# fill and final reports
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TIMING_CORNERS := slow typical fast
+POWER_INPUT_ACTIVITY := 0.1
+VARIABLES.final := FILL_CELLS TIMING_CORNERS SLVT_LIMIT POWER_INPUT_ACTIVITY
+
+# layout stream
+# The kit draws no layout for the memories, which sign-off takes as black boxes
+# at their LEF pins.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+STREAM_TECHNOLOGY := $(PLATFORM)/KLayout/asap7.lyt
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY := fakeram_* fakeregfile_*
 
 # reports
 REPORT_PATHS := 20

@@ -1,0 +1,145 @@
+source $::env(FLOW_DIR)/common/corners.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORT_DIR)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+estimate_parasitics -placement
+
+# Port buffers left some inner nets with the name of the port they used to
+# reach, which reads as a second driver of that port's net. They are renamed.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename [string map {[ _ ] {}} [$bterm getName]]_inner
+  }
+}
+
+# memories off the tree
+# The tree builder gives macros a tree of their own, which clocks them well ahead
+# of the registers. Their clock pins leave the clock net here and join a leaf of
+# the register tree once it stands.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clocks $iterm
+  }
+}
+foreach iterm $macro_clocks {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the clock net"
+
+# register tree
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# memories beside the leaves
+# Each macro gets a buffer of its own, driven by the parent of the nearest leaf
+# buffer of the ungated tree, so that it is clocked at the same level as the
+# registers. The buffer stands at its clock pins.
+proc ungated {net clock_net} {
+  while {$net ne $clock_net} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set output [[$inst getFirstOutput] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL" || ![ungated $input $clock_net]} {
+    continue
+  }
+  foreach load [$output getITerms] {
+    if {[[[$load getInst] getMaster] isSequential]} {
+      set box [$inst getBBox]
+      lappend leaves [list $inst $input [$box xCenter] [$box yCenter]]
+      break
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  error "no leaf of the clock tree found"
+}
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
+  set pins {}
+  foreach iterm $macro_clocks {
+    if {[$iterm getInst] eq $macro} {
+      lappend pins $iterm
+    }
+  }
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set nearest {}
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst parent lx ly
+    set length [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set nearest $leaf
+    }
+  }
+  lassign $nearest leaf parent
+  set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer getFirstOutput] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+
+  # beside the pins, just off the macro
+  set box [$macro getBBox]
+  set left [expr {abs($x - [$box xMin]) < abs($x - [$box xMax])}]
+  set bx [expr {$left ? [$box xMin] - 2 * $dbu - [$macro_buffer getWidth] : [$box xMax] + 2 * $dbu}]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s from %s, whose leaf %s stands %.1f um away" [$macro getName] \
+    [$buffer getName] [$parent getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# constraints again, port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/common/derate.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+file delete $reports/cts.rpt
+report_corner_slack $reports/cts.rpt "clock tree built, before repair (ps)"
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+
+# setup at the slow corner, hold at both
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_corner_slack $reports/cts.rpt "after repair (ps)"
+report_design_area >> $reports/cts.rpt
+
+write_db $::env(OUTPUT_DB)
