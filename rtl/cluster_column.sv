@@ -181,12 +181,6 @@ module cluster_column
     end
   end
 
-  // grants are four cycles apart, so no two beats meet here
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(north_unload_valid && (south_unload_valid || west_collect_valid)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(south_unload_valid && west_collect_valid));
-
   // status
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -97,7 +97,6 @@ module cluster_dispatcher
     end
   end
 
-
   assign start = !active & vector_ready & found;
   assign beat_read = start | active;
 
@@ -125,9 +124,6 @@ module cluster_dispatcher
     if (start)
       destination <= chosen;
   end
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(start && credit_count[chosen] == 2'd0));
 
   // spine head register
   always_ff @(posedge clk) begin

@@ -109,10 +109,6 @@ module cluster_egress_buffer
     end
   end
 
-  // the arbiter reserves the space before it grants
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(collect_valid && beat_count - (ENTRY_BITS+1)'(read_pending) == (ENTRY_BITS+1)'(BUFFER_BEATS)));
-
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n)

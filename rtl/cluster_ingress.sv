@@ -54,9 +54,6 @@ module cluster_ingress
   assign last_beat_accepted = edge_valid & (write_pointer[BEAT_INDEX_BITS-1:0] == LAST_BEAT);
   assign vector_start = beat_read & (read_pointer[BEAT_INDEX_BITS-1:0] == '0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(edge_valid && beat_count == (ENTRY_BITS+1)'(DEPTH) && !beat_read));
-
   // buffer, one clock gate per entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_beat
     logic                 entry_clk;

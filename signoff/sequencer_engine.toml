@@ -35,3 +35,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the rtl ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the engine has no test multiplexers; the port keeps both levels' test controls alike and the top drives it"
