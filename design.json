@@ -56,24 +56,25 @@
   "bench": {
     "top": "sequencer_cluster_tb",
     "files": [
+      "model/sequencer_reference.sv",
       "tb/ahb_checker.sv",
       "tb/ahb_master.sv",
       "tb/link_sink.sv",
       "tb/link_source.sv",
       "tb/sequencer_cluster_tb.sv",
-      "tb/valid_ready_checker.sv",
-      "model/sequencer_reference.sv"
+      "tb/valid_ready_checker.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": null,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=one_per_column",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=single",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=program_writes",
+      "+test=program",
       "+test=ahb_rules",
       "+test=priming"
     ]

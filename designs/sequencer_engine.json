@@ -44,13 +44,13 @@
       "rtl/cluster_reset.sv",
       "rtl/sequencer_synchronizer.sv",
       "rtl/sequencer_cluster.sv",
+      "model/sequencer_reference.sv",
       "tb/ahb_checker.sv",
       "tb/ahb_master.sv",
       "tb/link_sink.sv",
       "tb/link_source.sv",
       "tb/sequencer_cluster_tb.sv",
-      "tb/valid_ready_checker.sv",
-      "model/sequencer_reference.sv"
+      "tb/valid_ready_checker.sv"
     ],
     "inc": [],
     "data": [],
@@ -58,11 +58,12 @@
     "instance": "dut.u_engine_0",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=one_per_column",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=single",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=program_writes",
+      "+test=program",
       "+test=ahb_rules",
       "+test=priming"
     ]

@@ -69,7 +69,7 @@ def main():
     rtl = read_sources("rtl/*.sv")
     cluster_files = dependency_order(rtl)
     engine_files = dependency_order(rtl, "sequencer_engine")
-    bench_files = sorted(glob.glob("tb/*.sv")) + ["model/sequencer_reference.sv"]
+    bench_files = ["model/sequencer_reference.sv"] + sorted(glob.glob("tb/*.sv"))
 
     def cluster(design):
         design["files"] = cluster_files

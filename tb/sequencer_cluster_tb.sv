@@ -1,0 +1,1375 @@
+module sequencer_cluster_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sequencer_pkg::*;
+  import sequencer_reference::*;
+
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] BUSY = 2'd1;
+  localparam logic [1:0] NONSEQ = 2'd2;
+  localparam logic [1:0] SEQ = 2'd3;
+
+  // clocks and resets
+  real clk_period_ns = 1.111;
+  real hclk_period_ns = 3.333;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic judge = 1'b0;
+  longint cycle = 0;
+
+  logic         in_valid;
+  logic         in_ready;
+  logic [255:0] in_data;
+  logic [15:0]  in_tag;
+  logic         out_valid;
+  logic         out_ready;
+  logic [255:0] out_data;
+  logic [15:0]  out_tag;
+  logic         ahb_hsel;
+  logic [15:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [2:0]   ahb_hburst;
+  logic [3:0]   ahb_hprot;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [16:0]  scan_out;
+
+  logic         first_accepted;
+  logic         last_accepted;
+  logic [1023:0] accepted_vector;
+  logic [15:0]  accepted_tag;
+  logic [1:0]   ingress_beat;
+  logic         first_departed;
+  logic         vector_done;
+  logic [1023:0] departed_vector;
+  logic [15:0]  departed_tag;
+  logic [1:0]   egress_beat;
+
+  sequencer_cluster dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (17'b0),
+    .scan_out      (scan_out),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_tag        (in_tag),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_tag       (out_tag),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  link_source u_source (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_ready        (in_ready),
+    .in_valid        (in_valid),
+    .in_data         (in_data),
+    .in_tag          (in_tag),
+    .first_accepted  (first_accepted),
+    .last_accepted   (last_accepted),
+    .accepted_vector (accepted_vector),
+    .accepted_tag    (accepted_tag),
+    .beat_position   (ingress_beat)
+  );
+
+  link_sink u_sink (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .out_tag        (out_tag),
+    .out_ready      (out_ready),
+    .first_departed (first_departed),
+    .vector_done    (vector_done),
+    .vector_data    (departed_vector),
+    .vector_tag     (departed_tag),
+    .beat_position  (egress_beat)
+  );
+
+  valid_ready_checker #(.NAME("ingress")) u_ingress_checker (
+    .clk    (clk),
+    .active (judge && rst_n),
+    .valid  (in_valid),
+    .ready  (in_ready),
+    .data   (in_data),
+    .tag    (in_tag)
+  );
+
+  valid_ready_checker #(.NAME("egress")) u_egress_checker (
+    .clk    (clk),
+    .active (judge && rst_n),
+    .valid  (out_valid),
+    .ready  (out_ready),
+    .data   (out_data),
+    .tag    (out_tag)
+  );
+
+  ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  ahb_checker u_ahb_checker (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .active    (judge),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hready    (ahb_hready),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  int random_state = 32'h3c6e_f372;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >>> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state & 32'h7fff_ffff;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    return low + (next_random() % (high - low + 1));
+  endfunction
+
+  // clocks, hclk with an odd phase offset
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      clk_period_ns = value;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.417;
+    forever begin
+      #(hclk_period_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // expected vectors by tag
+  logic [1023:0] expected_input [int];
+  int expected_low [int];
+  logic [9:0] expected_start [int];
+  logic [9:0] expected_limit [int];
+
+  logic [9:0] model_start = '0;
+  logic [9:0] model_limit = '0;
+  int variant_address = -1;
+  logic [63:0] variant_words [$];
+  int versions_completed = 0;
+  int versions_issued = 0;
+  int first_version = 0;
+
+  // expected counters since the last core reset
+  int vectors_in_count = 0;
+  int vectors_out_count = 0;
+  int limit_count = 0;
+  logic [31:0] actions_count = '0;
+  int measured_vectors = 0;
+  longint measured_actions = 0;
+  logic [15:0] tag_counter;
+
+  // vectors between first accepted beat and last departing beat
+  int vectors_inside = 0;
+  realtime last_nonzero_time = 0;
+  realtime last_zero_time = 0;
+  int reset_low_cycles = 0;
+  int since_rise = 1000;
+  int first_ready_after_rise = -1;
+  bit generator_enable = 1'b0;
+  int generator_depth = 2;
+
+  function automatic logic [1023:0] random_vector();
+    logic [1023:0] vector;
+    for (int i = 0; i < 32; i++)
+      vector[32 * i +: 32] = next_random() ^ (next_random() << 16);
+    return vector;
+  endfunction
+
+  task automatic send(input logic [1023:0] vector);
+    u_source.push(vector, tag_counter);
+    tag_counter++;
+  endtask
+
+  function automatic void check_output(input logic [1023:0] data, input logic [15:0] tag);
+    logic [1023:0] result;
+    logic [1023:0] first_result;
+    logic [15:0] result_tag;
+    int actions;
+    bit limit_event;
+    bit last_at_limit;
+    bit unprimed;
+    bit matched;
+    int high;
+
+    if (!expected_input.exists(tag)) begin
+      fail($sformatf("vector tagged %h left the cluster but is not expected (never sent, already out or dropped)", tag));
+      return;
+    end
+    matched = 1'b0;
+    high = (variant_address >= 0) ? versions_issued : expected_low[tag];
+    for (int version = expected_low[tag]; version <= high && !matched; version++) begin
+      if (variant_address >= 0)
+        program_image[variant_address] = variant_words[version];
+      run(expected_input[tag], tag, expected_start[tag], expected_limit[tag], result, result_tag,
+          actions, limit_event, last_at_limit, unprimed);
+      if (version == expected_low[tag])
+        first_result = result;
+      if (unprimed)
+        fail($sformatf("tag %h: the program reads an action word that was never written", tag));
+      if (last_at_limit)
+        fail($sformatf("tag %h: last action coincides with the limit, which this bench avoids", tag));
+      if (result === data) begin
+        matched = 1'b1;
+        actions_count += 32'(actions);
+        limit_count += int'(limit_event);
+        measured_vectors++;
+        measured_actions += actions;
+      end
+    end
+    if (variant_address >= 0)
+      program_image[variant_address] = variant_words[versions_completed];
+    if (!matched) begin
+      for (int word = 0; word < 16; word++)
+        if (first_result[64 * word +: 64] !== data[64 * word +: 64]) begin
+          fail($sformatf("tag %h word %0d: expected %h seen %h (versions %0d to %0d)", tag, word,
+                         first_result[64 * word +: 64], data[64 * word +: 64], expected_low[tag], high));
+          break;
+        end
+    end
+    expected_input.delete(tag);
+    expected_low.delete(tag);
+    expected_start.delete(tag);
+    expected_limit.delete(tag);
+    vectors_out_count++;
+  endfunction
+
+  // link bookkeeping
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (vector_done)
+      check_output(departed_vector, departed_tag);
+    if (first_accepted)
+      first_version = versions_completed;
+    if (last_accepted) begin
+      if (expected_input.exists(accepted_tag))
+        fail($sformatf("tag %h accepted twice", accepted_tag));
+      expected_input[accepted_tag] = accepted_vector;
+      expected_low[accepted_tag] = first_version;
+      expected_start[accepted_tag] = model_start;
+      expected_limit[accepted_tag] = model_limit;
+      vectors_in_count++;
+    end
+    if (judge && rst_n && reset_low_cycles == 0 && out_valid === 1'b1 && vectors_inside == 0)
+      fail("out_valid with no vector inside the cluster");
+    if (in_valid && in_ready && ingress_beat == 2'd0)
+      vectors_inside++;
+    if (out_valid && out_ready && egress_beat == 2'd3)
+      vectors_inside--;
+
+    if (!rst_n) begin
+      reset_low_cycles++;
+      since_rise = 0;
+      expected_input.delete();
+      expected_low.delete();
+      expected_start.delete();
+      expected_limit.delete();
+      vectors_inside = 0;
+      vectors_in_count = 0;
+      vectors_out_count = 0;
+      limit_count = 0;
+      actions_count = '0;
+    end else begin
+      reset_low_cycles = 0;
+      if (since_rise < 1000)
+        since_rise++;
+      if (since_rise == 1)
+        first_ready_after_rise = -1;
+      if (in_ready === 1'b1 && first_ready_after_rise < 0)
+        first_ready_after_rise = since_rise;
+    end
+
+    if (vectors_inside > 0)
+      last_nonzero_time = $realtime;
+    else
+      last_zero_time = $realtime;
+
+    // both links quiet through the core reset and its 32-cycle stretch
+    if (judge && (reset_low_cycles >= 6 || (rst_n && since_rise <= RESET_STRETCH_CYCLES)) &&
+        (in_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("in_ready %b out_valid %b during core reset (%0d cycles after rst_n rose)",
+                     in_ready, out_valid, since_rise));
+    if (judge && rst_n && $isunknown({in_ready, out_valid}))
+      fail("in_ready or out_valid unknown after reset");
+
+    if (generator_enable && rst_n && u_source.pending() < generator_depth)
+      send(random_vector());
+  end
+
+  // register access
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic resp;
+    u_ahb.write(addr, data, resp);
+    if (resp !== 1'b0)
+      fail($sformatf("write %h to %h: ERROR response", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    logic resp;
+    u_ahb.read(addr, data, resp);
+    if (resp !== 1'b0)
+      fail($sformatf("read of %h: ERROR response", addr));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s (%h): read %h, expected %h", what, addr, data, value));
+  endtask
+
+  // STATUS sampled somewhere between the address phase and the response
+  function automatic void check_status(input logic [31:0] status, input realtime address_time,
+                                       input realtime done_time);
+    realtime earliest;
+    earliest = address_time - 3.0 * clk_period_ns;
+    if (status[31:3] !== '0)
+      fail($sformatf("STATUS spare bits read %h", status));
+    if (status[STATUS_BUSY] === 1'b1 && last_nonzero_time < earliest)
+      fail($sformatf("STATUS busy set with no vector inside between %0t and %0t", address_time, done_time));
+    if (status[STATUS_BUSY] === 1'b0 && last_zero_time < earliest)
+      fail($sformatf("STATUS busy clear while a vector was inside from %0t to %0t", address_time, done_time));
+    if (status[STATUS_LIVE] === 1'b1 && last_nonzero_time < earliest)
+      fail("STATUS live set with no vector inside");
+    if ($isunknown(status))
+      fail($sformatf("STATUS unknown bits %b", status));
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+    check_status(status, u_ahb.item_address_time[0], u_ahb.item_done_time[0]);
+  endtask
+
+  // program broadcast, pipelined on the bus
+  task automatic load_program(input int base, input logic [63:0] words [$]);
+    int index;
+    index = 0;
+    while (index < words.size()) begin
+      u_ahb.clear_items();
+      u_ahb.add_write(REG_PROGRAM_ADDRESS, 32'(base + index));
+      for (int i = 0; i < 1000 && index < words.size(); i++) begin
+        u_ahb.add_write(REG_PROGRAM_DATA_LOW, words[index][31:0]);
+        u_ahb.add_write(REG_PROGRAM_DATA_HIGH, words[index][63:32]);
+        write_word(base + index, words[index]);
+        index++;
+      end
+      u_ahb.run_items();
+      for (int i = 0; i < u_ahb.item_count; i++)
+        if (!u_ahb.item_done[i] || u_ahb.item_resp[i] !== 1'b0)
+          fail($sformatf("program write %0d at %h not completed with OKAY", i, u_ahb.item_addr[i]));
+    end
+  endtask
+
+  task automatic configure(input logic [9:0] start_pointer, input logic [9:0] limit, input bit enable);
+    reg_write(REG_START_POINTER, 32'(start_pointer));
+    reg_write(REG_ACTION_LIMIT, 32'(limit));
+    reg_write(REG_CONTROL, 32'(enable));
+    model_start = start_pointer;
+    model_limit = limit;
+  endtask
+
+  // a straight program with data-dependent skips, ending on its last word or looping
+  function automatic void make_program(input int base, input int length, input int skips,
+                                       input bit loop_back, output logic [63:0] words [$]);
+    bit skip_here [1024];
+    words.delete();
+    for (int i = 0; i < length; i++)
+      skip_here[i] = 1'b0;
+    for (int k = 0; k < skips; k++)
+      skip_here[(k * (length - 3)) / skips + 1] = 1'b1;
+    for (int i = 0; i < length; i++) begin
+      int next_pointer;
+      int kind;
+      int offset;
+      int width;
+      logic [31:0] immediate;
+      logic [1:0] operation;
+      bit last;
+      next_pointer = base + i + 1;
+      last = (i == length - 1) && !loop_back;
+      if (i == length - 1 && loop_back)
+        next_pointer = base;
+      offset = pick(0, 1023);
+      width = pick(1, 32);
+      immediate = next_random() ^ (next_random() << 16);
+      kind = pick(0, 99);
+      if (skip_here[i] && !last) begin
+        operation = OP_COMPARE;
+        next_pointer = base + i + 2;
+        if (kind < 30) begin
+          // bit 1 of this field lies above bit 63 and reads as one
+          offset = (offset & 10'h3c0) | 63;
+          width = 2;
+          immediate = {30'(next_random()), 1'b1, 1'(next_random())};
+        end else begin
+          width = 1;
+        end
+      end else if (kind < 20 && !(loop_back && i == length - 1)) begin
+        operation = OP_COMPARE;
+      end else if (kind < 45) begin
+        operation = OP_MASK;
+      end else if (kind < 75) begin
+        operation = OP_ADD;
+      end else begin
+        operation = OP_SET;
+      end
+      words.push_back(action_word(operation, next_pointer, last, offset, width, immediate));
+    end
+  endfunction
+
+  // waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((expected_input.num() > 0 || u_source.pending() > 0 || vectors_inside > 0) && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(8);
+    if (expected_input.num() > 0 || u_source.pending() > 0)
+      fail($sformatf("%0d vectors still inside and %0d not taken after %0d cycles",
+                     expected_input.num(), u_source.pending(), limit_cycles));
+  endtask
+
+  task automatic read_engine_actions(output logic [31:0] actions [8], output realtime sample_time [8]);
+    u_ahb.clear_items();
+    for (int e = 0; e < 8; e++)
+      u_ahb.add_item(1'b1, (e == 0) ? NONSEQ : SEQ, REG_ACTIONS_ENGINE + 16'(4 * e), 1'b0, 3'd2, 3'd5, '0);
+    u_ahb.run_items();
+    for (int e = 0; e < 8; e++) begin
+      actions[e] = u_ahb.item_rdata[e];
+      sample_time[e] = (u_ahb.item_address_time[e] + u_ahb.item_done_time[e]) / 2.0;
+      if (!u_ahb.item_done[e] || u_ahb.item_resp[e] !== 1'b0)
+        fail($sformatf("ACTIONS_ENGINE_%0d read failed", e));
+    end
+  endtask
+
+  // counters, threads and status once the cluster is empty
+  task automatic check_counters(input bit limit_seen);
+    logic [31:0] actions [8];
+    realtime sample_time [8];
+    logic [31:0] total;
+    logic [31:0] status;
+    read_engine_actions(actions, sample_time);
+    total = '0;
+    for (int e = 0; e < 8; e++)
+      total += actions[e];
+    if (total !== actions_count)
+      fail($sformatf("ACTIONS_ENGINE sum %0d, model %0d", total, actions_count));
+    reg_expect(REG_VECTORS_IN, 32'(vectors_in_count), "VECTORS_IN");
+    reg_expect(REG_VECTORS_OUT, 32'(vectors_out_count), "VECTORS_OUT");
+    reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS");
+    for (int e = 0; e < 8; e++)
+      reg_expect(REG_THREADS_ENGINE + 16'(4 * e), 32'd0, $sformatf("THREADS_ENGINE_%0d", e));
+    read_status(status);
+    if (status !== {29'b0, 1'b0, limit_seen, 1'b0})
+      fail($sformatf("STATUS %h when empty, limit_seen expected %0d", status, limit_seen));
+  endtask
+
+  // first access actions_after a core reset: ERROR while the core is held, then OKAY
+  task automatic access_after_core_reset(input realtime rise_time);
+    logic [31:0] data;
+    logic resp;
+    realtime reset_end;
+    realtime latest;
+    bit done;
+    reset_end = rise_time + (RESET_STRETCH_CYCLES - 2) * clk_period_ns;
+    latest = rise_time + (RESET_STRETCH_CYCLES + 6) * clk_period_ns + 8.0 * hclk_period_ns;
+    u_ahb.write(REG_START_POINTER, 32'h155, resp);
+    if (u_ahb.item_address_time[0] < reset_end && resp !== 1'b1)
+      fail("write during core reset did not end with ERROR");
+    done = (resp === 1'b0);
+    while (!done) begin
+      u_ahb.read(REG_ID, data, resp);
+      if (u_ahb.item_address_time[0] < reset_end && resp !== 1'b1)
+        fail($sformatf("read %0.1f ns after rst_n rose, inside the core reset, ended with OKAY",
+                       u_ahb.item_address_time[0] - rise_time));
+      if (resp === 1'b1 && u_ahb.item_address_time[0] > latest)
+        fail($sformatf("read %0.1f ns after rst_n rose still ended with ERROR",
+                       u_ahb.item_address_time[0] - rise_time));
+      if (resp === 1'b0 && data !== ID_VALUE)
+        fail($sformatf("ID read %h after core reset", data));
+      if (resp === 1'b1 && u_ahb.item_waits[0] == 0)
+        fail("ERROR without its first cycle");
+      done = (resp === 1'b0) || (u_ahb.item_address_time[0] > latest + 100.0);
+    end
+    reg_expect(REG_START_POINTER, 32'd0, "START_POINTER after a write refused in core reset");
+    reg_expect(REG_CONTROL, 32'd0, "CONTROL after core reset");
+    reg_expect(REG_ACTION_LIMIT, 32'd0, "ACTION_LIMIT after core reset");
+  endtask
+
+  task automatic start_bench();
+    tag_counter = 16'(seed * 4099);
+    clear_image();
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (8) @(posedge clk);
+    judge = 1'b1;
+    repeat (4) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #(0.3 * clk_period_ns);
+    rst_n = 1'b1;
+    access_after_core_reset($realtime);
+  endtask
+
+  task automatic finish_bench();
+    int total;
+    total = errors + u_ahb.errors + u_ahb_checker.errors + u_ingress_checker.errors + u_egress_checker.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("summary: %0d vectors out, %0d actions, %0d AHB transfers, %0d AHB errors seen, %0d errors",
+             measured_vectors, measured_actions, u_ahb_checker.transfers, u_ahb_checker.error_responses, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // reference workload
+  task automatic test_workload();
+    logic [63:0] words [$];
+    logic [31:0] start_actions [8];
+    logic [31:0] end_actions [8];
+    realtime start_time [8];
+    realtime end_time [8];
+    int beats_before;
+    int vectors;
+    int worst;
+    make_program(0, 49, 8, 1'b0, words);
+    load_program(0, words);
+    make_program(256, 64, 8, 1'b0, words);
+    load_program(256, words);
+    configure(10'd0, 10'd0, 1'b1);
+
+    // phase 1, 45 actions a vector, full link rate
+    generator_depth = 3;
+    generator_enable = 1'b1;
+    wait_cycles(1200);
+    measured_vectors = 0;
+    measured_actions = 0;
+    beats_before = u_source.beats_accepted;
+    wait_cycles(3000);
+    vectors = (u_source.beats_accepted - beats_before) / 4;
+    $display("workload phase 1: %0d vectors taken in 3000 cycles, %0.1f actions a vector",
+             vectors, real'(measured_actions) / real'(measured_vectors > 0 ? measured_vectors : 1));
+    if (vectors < 3000 / 4 - 1)
+      fail($sformatf("phase 1 took %0d vectors in 3000 cycles, less than one every four cycles", vectors));
+    generator_enable = 1'b0;
+    drain(20000);
+
+    // phase 2, 60 actions a vector, every engine saturated
+    configure(10'd256, 10'd0, 1'b1);
+    generator_enable = 1'b1;
+    wait_cycles(1500);
+    measured_vectors = 0;
+    measured_actions = 0;
+    read_engine_actions(start_actions, start_time);
+    wait_cycles(3000);
+    read_engine_actions(end_actions, end_time);
+    worst = 1 << 30;
+    for (int e = 0; e < 8; e++) begin
+      real window;
+      int rate;
+      window = (end_time[e] - start_time[e]) / clk_period_ns;
+      rate = int'(1000.0 * real'(end_actions[e] - start_actions[e]) / window);
+      $display("workload phase 2: engine %0d %0d actions per 1000 cycles", e, rate);
+      if (rate < worst)
+        worst = rate;
+    end
+    $display("workload phase 2: %0.1f actions a vector", real'(measured_actions) / real'(measured_vectors > 0 ? measured_vectors : 1));
+    $display("FIGURE worst_engine_actions_per_kcycle %0d", worst);
+    generator_enable = 1'b0;
+    drain(20000);
+    check_counters(1'b0);
+  endtask
+
+  // random gaps on ingress and random out_ready on egress
+  task automatic test_backpressure();
+    logic [63:0] words [$];
+    logic [31:0] status;
+    int ready_choices [6];
+    ready_choices = '{5, 30, 50, 70, 95, 100};
+    make_program(0, 24, 3, 1'b0, words);
+    load_program(0, words);
+    configure(10'd0, 10'd0, 1'b1);
+    generator_depth = 2;
+    generator_enable = 1'b1;
+    for (int segment = 0; segment < 14; segment++) begin
+      u_sink.ready_percent = ready_choices[pick(0, 5)];
+      u_sink.hold = (segment % 5 == 3);
+      u_source.gap_percent = pick(0, 60);
+      wait_cycles(pick(120, 360));
+      read_status(status);
+    end
+    u_sink.hold = 1'b0;
+    generator_enable = 1'b0;
+    u_sink.ready_percent = 60;
+    drain(20000);
+    u_sink.ready_percent = 100;
+    check_counters(1'b0);
+  endtask
+
+  // one vector at a time, then one for every engine
+  task automatic test_single();
+    logic [63:0] words [$];
+    logic [31:0] actions_before [8];
+    logic [31:0] actions_after [8];
+    realtime sample_time [8];
+    make_program(0, 10, 0, 1'b0, words);
+    load_program(0, words);
+    configure(10'd0, 10'd0, 1'b1);
+    for (int i = 0; i < 16; i++) begin
+      send(random_vector());
+      drain(3000);
+      wait_cycles(pick(20, 120));
+    end
+    read_engine_actions(actions_before, sample_time);
+    for (int i = 0; i < 8; i++)
+      send(random_vector());
+    drain(3000);
+    read_engine_actions(actions_after, sample_time);
+    for (int e = 0; e < 8; e++)
+      if (actions_after[e] - actions_before[e] != 32'd10)
+        fail($sformatf("engine %0d ran %0d actions for eight vectors sent to an idle cluster, expected 10",
+                       e, actions_after[e] - actions_before[e]));
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 4 * (round + 1); i++)
+        send(random_vector());
+      drain(5000);
+      wait_cycles(pick(0, 40));
+    end
+    for (int i = 0; i < 64; i++)
+      send(random_vector());
+    drain(10000);
+    wait_cycles(200);
+    check_counters(1'b0);
+  endtask
+
+  // core reset alone at every beat position of both links
+  task automatic test_core_reset();
+    logic [63:0] words [$];
+    realtime rise_time;
+    make_program(0, 12, 2, 1'b0, words);
+    load_program(0, words);
+    configure(10'd0, 10'd0, 1'b1);
+    generator_depth = 2;
+    generator_enable = 1'b1;
+    for (int position = 0; position < 8; position++) begin
+      int beat;
+      int waited;
+      bit on_egress;
+      bit found;
+      beat = position % 4;
+      on_egress = (position >= 4);
+      u_sink.ready_percent = on_egress ? 70 : 100;
+      wait_cycles(pick(60, 250));
+      waited = 0;
+      found = 1'b0;
+      while (!found && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+        if (on_egress)
+          found = out_valid && egress_beat == 2'(beat);
+        else
+          found = in_valid && ingress_beat == 2'(beat) && vectors_inside > 0;
+      end
+      if (!found)
+        fail($sformatf("%s never reached beat %0d", on_egress ? "egress" : "ingress", beat));
+      #(0.2 * clk_period_ns);
+      $display("core reset at %s beat %0d, %0d vectors inside", on_egress ? "egress" : "ingress", beat, vectors_inside);
+      generator_enable = 1'b0;
+      rst_n = 1'b0;
+      wait_cycles(pick(8, 24));
+      #(0.1 * pick(1, 9) * clk_period_ns);
+      send(random_vector());
+      rst_n = 1'b1;
+      rise_time = $realtime;
+      generator_enable = 1'b1;
+      access_after_core_reset(rise_time);
+      if (first_ready_after_rise < 0 || first_ready_after_rise > RESET_STRETCH_CYCLES + 12)
+        fail($sformatf("in_ready not back %0d cycles after rst_n rose", first_ready_after_rise));
+      load_program(0, words);
+      configure(10'd0, 10'd0, 1'b1);
+    end
+    generator_enable = 1'b0;
+    u_sink.ready_percent = 100;
+    drain(10000);
+    check_counters(1'b0);
+  endtask
+
+  // AHB reset alone during reads, with traffic running
+  task automatic test_ahb_reset();
+    logic [63:0] words [$];
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic resp;
+    int outs_before;
+    make_program(0, 20, 3, 1'b0, words);
+    load_program(0, words);
+    configure(10'd0, 10'd0, 1'b1);
+    generator_depth = 2;
+    generator_enable = 1'b1;
+    u_source.gap_percent = 10;
+    u_sink.ready_percent = 80;
+    wait_cycles(300);
+    for (int i = 0; i < 10; i++) begin
+      pattern = next_random() ^ (next_random() << 15);
+      reg_write(REG_PROGRAM_DATA_LOW, pattern);
+      reg_write(REG_PROGRAM_ADDRESS, 32'(i + 100));
+      outs_before = vectors_out_count;
+      fork
+        begin
+          u_ahb.read((i % 3 == 2) ? REG_ACTION_LIMIT : REG_ID, data, resp);
+          if (!u_ahb.aborted && (resp !== 1'b0 || data !== ((i % 3 == 2) ? 32'd0 : ID_VALUE)))
+            fail($sformatf("read before AHB reset returned %h", data));
+        end
+        begin
+          repeat (i % 7) @(posedge hclk);
+          #(0.37 * hclk_period_ns);
+          hresetn = 1'b0;
+        end
+      join
+      repeat (pick(2, 6)) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      u_ahb.start_now = 1'b1;
+      u_ahb.clear_items();
+      if (i % 2 == 0) begin
+        u_ahb.add_read(REG_PROGRAM_DATA_LOW);
+      end else begin
+        u_ahb.add_write(REG_PROGRAM_ADDRESS, 32'(i + 300));
+        u_ahb.add_read(REG_PROGRAM_ADDRESS);
+      end
+      u_ahb.run_items();
+      if (u_ahb.item_waits[0] < AHB_RESET_HOLDOFF_CYCLES - 2)
+        fail($sformatf("first transfer after hresetn rose held only %0d wait states", u_ahb.item_waits[0]));
+      if (i % 2 == 0) begin
+        if (u_ahb.item_resp[0] !== 1'b0 || u_ahb.item_rdata[0] !== pattern)
+          fail($sformatf("read of PROGRAM_DATA_LOW in the first cycle after hresetn rose: %h resp %b, expected %h",
+                         u_ahb.item_rdata[0], u_ahb.item_resp[0], pattern));
+      end else begin
+        if (u_ahb.item_resp[0] !== 1'b0 || u_ahb.item_resp[1] !== 1'b0 || u_ahb.item_rdata[1] !== 32'(i + 300))
+          fail($sformatf("write and read in the first cycle after hresetn rose: read %h, expected %h",
+                         u_ahb.item_rdata[1], i + 300));
+      end
+      wait_cycles(pick(50, 150));
+      if (vectors_out_count == outs_before)
+        fail("traffic stopped across an AHB reset");
+    end
+    generator_enable = 1'b0;
+    u_sink.ready_percent = 100;
+    drain(10000);
+    check_counters(1'b0);
+  endtask
+
+  task automatic variant_write(input logic [63:0] word);
+    logic resp;
+    versions_issued = variant_words.size();
+    variant_words.push_back(word);
+    u_ahb.write(REG_PROGRAM_DATA_HIGH, word[63:32], resp);
+    if (resp !== 1'b0)
+      fail("program write ended with ERROR");
+    versions_completed = versions_issued;
+    write_word(variant_address, word);
+  endtask
+
+  // program writes against vectors, status, limit and loops
+  task automatic test_program();
+    logic [63:0] words [$];
+    logic [63:0] loop_words [$];
+    logic [31:0] status;
+    logic [31:0] threads;
+    logic [31:0] total;
+
+    // status while loaded, waiting and empty
+    make_program(10'h300, 12, 0, 1'b0, words);
+    words[5] = action_word(OP_SET, 10'h306, 1'b0, 200, 16, 32'd0);
+    load_program(10'h300, words);
+    configure(10'h300, 10'd0, 1'b0);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h before any vector", status));
+    send(random_vector());
+    wait_cycles(150);
+    read_status(status);
+    if (status !== 32'h5)
+      fail($sformatf("STATUS %h with a vector loaded and CONTROL enable clear, expected busy and live", status));
+    total = '0;
+    for (int e = 0; e < 8; e++) begin
+      reg_read(REG_THREADS_ENGINE + 16'(4 * e), threads);
+      total += threads;
+    end
+    if (total !== 32'd1)
+      fail($sformatf("THREADS_ENGINE sum %0d with one vector waiting", total));
+    u_sink.hold = 1'b1;
+    reg_write(REG_CONTROL, 32'd1);
+    wait_cycles(400);
+    read_status(status);
+    if (status !== 32'h1)
+      fail($sformatf("STATUS %h with a finished vector held at egress, expected busy alone", status));
+    u_sink.hold = 1'b0;
+    drain(2000);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %h after the vector left", status));
+
+    // program writes around the first accepted and the last departing beat
+    variant_address = 10'h305;
+    variant_words.delete();
+    variant_words.push_back(words[5]);
+    versions_completed = 0;
+    versions_issued = 0;
+    for (int i = 0; i < 24; i++) begin
+      logic [63:0] word;
+      int offset;
+      offset = 3 * (i % 12) - 18;
+      word = action_word(OP_SET, 10'h306, 1'b0, 200, 16, 32'(i + 1));
+      reg_write(REG_PROGRAM_ADDRESS, 32'h305);
+      reg_write(REG_PROGRAM_DATA_LOW, word[31:0]);
+      if (i < 12) begin
+        fork
+          begin
+            wait_cycles(20 + offset);
+            send(random_vector());
+          end
+          begin
+            wait_cycles(2);
+            variant_write(word);
+            read_status(status);
+          end
+        join
+      end else begin
+        u_sink.hold = 1'b1;
+        send(random_vector());
+        wait_cycles(250);
+        fork
+          begin
+            wait_cycles(20 + offset);
+            u_sink.hold = 1'b0;
+          end
+          begin
+            wait_cycles(2);
+            variant_write(word);
+            read_status(status);
+          end
+        join
+      end
+      drain(2000);
+    end
+    variant_address = -1;
+
+    // a loop ended by the action limit
+    make_program(10'h380, 5, 0, 1'b1, loop_words);
+    load_program(10'h380, loop_words);
+    configure(10'h380, 10'd37, 1'b1);
+    for (int i = 0; i < 12; i++)
+      send(random_vector());
+    drain(4000);
+    reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS after looping programs");
+    read_status(status);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %h after limit events, expected limit_seen", status));
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after writing zero");
+    reg_write(REG_STATUS, 32'hFFFF_FFFD);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after writing ones beside limit_seen");
+    reg_write(REG_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after clearing limit_seen");
+
+    // limit 0 stands for 1024
+    configure(10'h380, 10'd0, 1'b1);
+    for (int i = 0; i < 8; i++)
+      send(random_vector());
+    drain(12000);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after 1024-action loops");
+    reg_write(REG_STATUS, 32'h2);
+
+    // limit of one, and a limit past the last action
+    configure(10'h300, 10'd1, 1'b1);
+    for (int i = 0; i < 4; i++)
+      send(random_vector());
+    drain(2000);
+    reg_write(REG_STATUS, 32'h2);
+    configure(10'h300, 10'd13, 1'b1);
+    for (int i = 0; i < 4; i++)
+      send(random_vector());
+    drain(2000);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after programs that end before the limit");
+    reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS");
+
+    // program writes while threads are live, outside the running program
+    configure(10'h380, 10'd300, 1'b1);
+    for (int i = 0; i < 16; i++)
+      send(random_vector());
+    wait_cycles(200);
+    read_status(status);
+    if (status[STATUS_LIVE] !== 1'b1)
+      fail($sformatf("STATUS %h while threads run, expected live", status));
+    make_program(10'h200, 16, 2, 1'b0, words);
+    load_program(10'h200, words);
+    read_status(status);
+    if (status[STATUS_LIVE] !== 1'b1)
+      fail($sformatf("STATUS %h while threads run, expected live", status));
+    drain(8000);
+    configure(10'h200, 10'd0, 1'b1);
+    for (int i = 0; i < 16; i++)
+      send(random_vector());
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // AHB-Lite transfers, bursts, errors and the register map
+  task automatic test_ahb_rules();
+    logic [63:0] words [$];
+    logic [31:0] data;
+    logic [31:0] single_reads [32];
+    logic resp;
+    logic [15:0] unmapped [10];
+    logic [15:0] wrap_start;
+    unmapped = '{16'h002C, 16'h0030, 16'h003C, 16'h0080, 16'h00A0, 16'h0100, 16'h0400, 16'h1000, 16'h8000, 16'hFFFC};
+
+    // register map
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_write(REG_ID, ~ID_VALUE);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL");
+    for (int b = 0; b < 10; b++) begin
+      reg_write(REG_START_POINTER, 32'h1 << b);
+      reg_write(REG_ACTION_LIMIT, ~(32'h1 << b));
+      reg_write(REG_PROGRAM_ADDRESS, 32'h3FF ^ (32'h1 << b));
+      reg_expect(REG_START_POINTER, 32'h1 << b, "START_POINTER");
+      reg_expect(REG_ACTION_LIMIT, 32'h3FF & ~(32'h1 << b), "ACTION_LIMIT");
+      reg_expect(REG_PROGRAM_ADDRESS, 32'h3FF ^ (32'h1 << b), "PROGRAM_ADDRESS");
+    end
+    for (int b = 0; b < 32; b += 4) begin
+      data = 32'h1111_1111 << (b % 4) ^ (32'hF << b);
+      reg_write(REG_PROGRAM_DATA_LOW, data);
+      reg_expect(REG_PROGRAM_DATA_LOW, data, "PROGRAM_DATA_LOW");
+    end
+    reg_write(REG_PROGRAM_ADDRESS, 32'h3FF);
+    reg_write(REG_PROGRAM_DATA_LOW, 32'h0000_0001);
+    reg_write(REG_PROGRAM_DATA_HIGH, 32'hC00F_F000);
+    write_word(1023, 64'hC00F_F000_0000_0001);
+    reg_expect(REG_PROGRAM_DATA_HIGH, 32'hC00F_F000, "PROGRAM_DATA_HIGH");
+    reg_expect(REG_PROGRAM_ADDRESS, 32'h0, "PROGRAM_ADDRESS after a program write at 1023");
+    for (int i = 0; i < 5; i++) begin
+      logic [15:0] read_only;
+      read_only = (i < 3) ? REG_VECTORS_IN + 16'(4 * i) : ((i == 3) ? REG_ACTIONS_ENGINE + 16'h8 : REG_THREADS_ENGINE + 16'h1C);
+      reg_write(read_only, 32'hFFFF_FFFF);
+      reg_expect(read_only, 32'h0, "read-only register after a write");
+    end
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after writing ones");
+    reg_write(REG_START_POINTER, 32'h0);
+    reg_write(REG_ACTION_LIMIT, 32'h0);
+
+    // refused transfers: two-cycle ERROR, nothing written
+    foreach (unmapped[i]) begin
+      u_ahb.read(unmapped[i], data, resp);
+      if (resp !== 1'b1)
+        fail($sformatf("read of unmapped %h not refused", unmapped[i]));
+      u_ahb.write(unmapped[i], 32'h1, resp);
+      if (resp !== 1'b1)
+        fail($sformatf("write to unmapped %h not refused", unmapped[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] addr;
+      logic [2:0] size;
+      size = (i < 2) ? 3'd0 : 3'd1;
+      addr = (i == 0) ? REG_CONTROL : ((i == 1) ? REG_CONTROL + 16'd1 : ((i == 2) ? REG_CONTROL : REG_START_POINTER + 16'd2));
+      u_ahb.clear_items();
+      u_ahb.add_item(1'b1, NONSEQ, addr, 1'b1, size, 3'd0, 32'hFFFF_FFFF);
+      u_ahb.add_item(1'b1, NONSEQ, addr, 1'b0, size, 3'd0, '0);
+      u_ahb.run_items();
+      if (u_ahb.item_resp[0] !== 1'b1 || u_ahb.item_resp[1] !== 1'b1)
+        fail($sformatf("size %0d access at %h not refused", size, addr));
+    end
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after refused narrow writes");
+    reg_expect(REG_START_POINTER, 32'h0, "START_POINTER after refused narrow writes");
+
+    // unselected transfers to another slave, idle transfers with hsel high
+    u_ahb.other_wait_percent = 60;
+    u_ahb.clear_items();
+    u_ahb.add_item(1'b0, NONSEQ, REG_CONTROL, 1'b1, 3'd2, 3'd0, 32'h1);
+    u_ahb.add_item(1'b1, NONSEQ, REG_ID, 1'b0, 3'd2, 3'd0, '0);
+    u_ahb.add_item(1'b1, IDLE, REG_START_POINTER, 1'b1, 3'd2, 3'd0, 32'h7);
+    u_ahb.add_item(1'b0, NONSEQ, REG_START_POINTER, 1'b1, 3'd2, 3'd0, 32'h9);
+    u_ahb.add_item(1'b0, NONSEQ, REG_START_POINTER, 1'b0, 3'd2, 3'd0, '0);
+    u_ahb.add_item(1'b1, NONSEQ, REG_START_POINTER, 1'b0, 3'd2, 3'd0, '0);
+    u_ahb.add_item(1'b0, NONSEQ, REG_PROGRAM_DATA_HIGH, 1'b1, 3'd2, 3'd0, 32'h5);
+    u_ahb.add_item(1'b1, NONSEQ, REG_CONTROL, 1'b0, 3'd2, 3'd0, '0);
+    u_ahb.add_item(1'b1, NONSEQ, REG_PROGRAM_ADDRESS, 1'b0, 3'd2, 3'd0, '0);
+    u_ahb.run_items();
+    if (u_ahb.item_rdata[1] !== ID_VALUE || u_ahb.item_rdata[5] !== 32'h0 || u_ahb.item_rdata[7] !== 32'h0 ||
+        u_ahb.item_rdata[8] !== 32'h0)
+      fail($sformatf("transfers beside unselected ones: ID %h START_POINTER %h CONTROL %h PROGRAM_ADDRESS %h",
+                     u_ahb.item_rdata[1], u_ahb.item_rdata[5], u_ahb.item_rdata[7], u_ahb.item_rdata[8]));
+
+    // a program written with INCR bursts holding BUSY cycles
+    make_program(10'h040, 18, 3, 1'b0, words);
+    for (int i = 0; i < words.size(); i++) begin
+      u_ahb.clear_items();
+      u_ahb.add_item(1'b1, NONSEQ, REG_PROGRAM_ADDRESS, 1'b1, 3'd2, 3'd1, 32'(10'h040 + i));
+      if (i % 3 == 0)
+        u_ahb.add_item(1'b1, BUSY, REG_PROGRAM_DATA_LOW, 1'b1, 3'd2, 3'd1, '0);
+      u_ahb.add_item(1'b1, SEQ, REG_PROGRAM_DATA_LOW, 1'b1, 3'd2, 3'd1, words[i][31:0]);
+      if (i % 2 == 0)
+        u_ahb.add_item(1'b1, BUSY, REG_PROGRAM_DATA_HIGH, 1'b1, 3'd2, 3'd1, '0);
+      u_ahb.add_item(1'b1, SEQ, REG_PROGRAM_DATA_HIGH, 1'b1, 3'd2, 3'd1, words[i][63:32]);
+      u_ahb.run_items();
+      for (int k = 0; k < u_ahb.item_count; k++)
+        if (u_ahb.item_resp[k] !== 1'b0 || !u_ahb.item_done[k])
+          fail($sformatf("burst program write %0d beat %0d failed", i, k));
+      write_word(10'h040 + i, words[i]);
+    end
+    configure(10'h040, 10'd0, 1'b1);
+    for (int i = 0; i < 24; i++)
+      send(random_vector());
+    drain(4000);
+
+    // read bursts against single_reads reads
+    for (int i = 0; i < 16; i++)
+      reg_read(REG_ACTIONS_ENGINE + 16'(4 * i), single_reads[i]);
+    for (int kind = 0; kind < 6; kind++) begin
+      int beats;
+      logic [2:0] burst;
+      logic [15:0] addr;
+      case (kind)
+        0: begin burst = 3'd3; beats = 4; wrap_start = 16'h040; end
+        1: begin burst = 3'd5; beats = 8; wrap_start = 16'h060; end
+        2: begin burst = 3'd7; beats = 16; wrap_start = 16'h040; end
+        3: begin burst = 3'd2; beats = 4; wrap_start = 16'h048; end
+        4: begin burst = 3'd4; beats = 8; wrap_start = 16'h06C; end
+        default: begin burst = 3'd6; beats = 16; wrap_start = 16'h050; end
+      endcase
+      u_ahb.clear_items();
+      addr = wrap_start;
+      for (int k = 0; k < beats; k++) begin
+        if (k > 0 && pick(0, 3) == 0)
+          u_ahb.add_item(1'b1, BUSY, addr, 1'b0, 3'd2, burst, '0);
+        u_ahb.add_item(1'b1, (k == 0) ? NONSEQ : SEQ, addr, 1'b0, 3'd2, burst, '0);
+        if (kind >= 3) begin
+          int span;
+          span = 4 * beats;
+          addr = (addr & ~16'(span - 1)) | ((addr + 16'd4) & 16'(span - 1));
+        end else begin
+          addr = addr + 16'd4;
+        end
+      end
+      u_ahb.run_items();
+      for (int k = 0; k < u_ahb.item_count; k++)
+        if (u_ahb.item_trans[k] != BUSY) begin
+          int index;
+          index = (u_ahb.item_addr[k] - REG_ACTIONS_ENGINE) / 4;
+          if (u_ahb.item_resp[k] !== 1'b0 || u_ahb.item_rdata[k] !== single_reads[index])
+            fail($sformatf("burst %0d read of %h: %h resp %b, single_reads read %h", burst, u_ahb.item_addr[k],
+                           u_ahb.item_rdata[k], u_ahb.item_resp[k], single_reads[index]));
+        end
+    end
+
+    // INCR bursts that run into an unmapped address are cut short
+    for (int direction = 0; direction < 2; direction++) begin
+      u_ahb.clear_items();
+      for (int k = 0; k < 4; k++)
+        u_ahb.add_item(1'b1, (k == 0) ? NONSEQ : SEQ, 16'h020 + 16'(4 * k), 1'(direction), 3'd2, 3'd3, 32'hFFFF_FFFF);
+      u_ahb.run_items();
+      if (u_ahb.item_resp[0] !== 1'b0 || u_ahb.item_resp[2] !== 1'b0 || u_ahb.item_resp[3] !== 1'b1)
+        fail($sformatf("INCR4 from 020: responses %b %b %b %b", u_ahb.item_resp[0], u_ahb.item_resp[1],
+                       u_ahb.item_resp[2], u_ahb.item_resp[3]));
+      if (direction == 0 && (u_ahb.item_rdata[0] !== 32'(vectors_in_count) || u_ahb.item_rdata[1] !== 32'(vectors_out_count)))
+        fail($sformatf("INCR4 from 020 read VECTORS_IN %h VECTORS_OUT %h", u_ahb.item_rdata[0], u_ahb.item_rdata[1]));
+    end
+
+    // undefined-length burst over the whole register block, with traffic
+    generator_depth = 2;
+    generator_enable = 1'b1;
+    for (int repeat_count = 0; repeat_count < 6; repeat_count++) begin
+      logic [31:0] status;
+      u_ahb.clear_items();
+      for (int k = 0; k < 11; k++) begin
+        if (k > 0 && pick(0, 4) == 0)
+          u_ahb.add_item(1'b1, BUSY, 16'(4 * k), 1'b0, 3'd2, 3'd1, '0);
+        u_ahb.add_item(1'b1, (k == 0) ? NONSEQ : SEQ, 16'(4 * k), 1'b0, 3'd2, 3'd1, '0);
+      end
+      u_ahb.run_items();
+      for (int k = 0; k < u_ahb.item_count; k++)
+        if (u_ahb.item_trans[k] != BUSY) begin
+          if (u_ahb.item_resp[k] !== 1'b0)
+            fail($sformatf("INCR read of %h refused", u_ahb.item_addr[k]));
+          if (u_ahb.item_addr[k] == REG_ID && u_ahb.item_rdata[k] !== ID_VALUE)
+            fail($sformatf("INCR read of ID %h", u_ahb.item_rdata[k]));
+          if (u_ahb.item_addr[k] == REG_CONTROL && u_ahb.item_rdata[k] !== 32'h1)
+            fail($sformatf("INCR read of CONTROL %h", u_ahb.item_rdata[k]));
+          if (u_ahb.item_addr[k] == REG_START_POINTER && u_ahb.item_rdata[k] !== 32'h040)
+            fail($sformatf("INCR read of START_POINTER %h", u_ahb.item_rdata[k]));
+          if (u_ahb.item_addr[k] == REG_STATUS)
+            check_status(u_ahb.item_rdata[k], u_ahb.item_address_time[k], u_ahb.item_done_time[k]);
+        end
+      wait_cycles(pick(10, 100));
+    end
+    generator_enable = 1'b0;
+    drain(4000);
+    check_counters(1'b0);
+  endtask
+
+  // every action word and every header-vector row with its own contents
+  task automatic test_priming();
+    logic [63:0] words [$];
+    logic [31:0] actions_before [8];
+    logic [31:0] actions_after [8];
+    realtime sample_time [8];
+    logic [31:0] threads;
+    bit full;
+    int waited;
+    for (int address = 0; address < 1024; address++) begin
+      logic [1:0] operation;
+      int position;
+      int hash;
+      int offset;
+      int width;
+      int next_pointer;
+      hash = (address * 40503) ^ (address >> 3) ^ 32'h5bd1;
+      position = address % 512;
+      offset = (address * 37 + hash) % 1024;
+      width = 1 + (hash >> 4) % 32;
+      next_pointer = address + 1;
+      operation = 2'((hash >> 9) % 4);
+      if (operation == OP_COMPARE && position < 508 && (hash & 1)) begin
+        width = 1;
+        next_pointer = address + 2;
+      end
+      words.push_back(action_word(operation, next_pointer, position == 511, offset, width,
+                                  {address[9:0], 22'(hash * 2654435761)}));
+    end
+    load_program(0, words);
+    configure(10'd0, 10'd0, 1'b0);
+
+    // fill every thread of every engine actions_before any program starts
+    for (int i = 0; i < 144; i++) begin
+      logic [1023:0] vector;
+      vector = random_vector();
+      for (int word = 0; word < 16; word++)
+        vector[64 * word + 32 +: 32] = {tag_counter, 8'(word), 8'(i)};
+      send(vector);
+    end
+    waited = 0;
+    full = 1'b0;
+    while (!full && waited < 20) begin
+      wait_cycles(200);
+      waited++;
+      full = (u_source.pending() == 0);
+      for (int e = 0; e < 8; e++) begin
+        reg_read(REG_THREADS_ENGINE + 16'(4 * e), threads);
+        if (threads !== 32'd16)
+          full = 1'b0;
+      end
+    end
+    if (!full)
+      fail($sformatf("threads not all loaded with CONTROL enable clear, %0d vectors not taken", u_source.pending()));
+    read_engine_actions(actions_before, sample_time);
+    reg_write(REG_CONTROL, 32'd1);
+    drain(40000);
+    read_engine_actions(actions_after, sample_time);
+    for (int e = 0; e < 8; e++)
+      if (actions_after[e] == actions_before[e])
+        fail($sformatf("engine %0d ran nothing", e));
+
+    // the upper half of the store
+    configure(10'd512, 10'd0, 1'b1);
+    actions_before = actions_after;
+    for (int i = 0; i < 32; i++)
+      send(random_vector());
+    drain(20000);
+    read_engine_actions(actions_after, sample_time);
+    for (int e = 0; e < 8; e++)
+      if (actions_after[e] == actions_before[e])
+        fail($sformatf("engine %0d ran nothing from the upper half", e));
+    check_counters(1'b0);
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (seed * 32'h2c1b_3c6d);
+    if (random_state == 0)
+      random_state = 1;
+    watchdog_ns = 400000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run %s did not end within %0.0f ns", test_name, watchdog_ns));
+        finish_bench();
+      end
+    join_none
+    $display("run %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns);
+    start_bench();
+    -> run_selected;
+  end
+
+  // each run in a process of its own, so that the simulator builds each body once
+  event run_selected;
+  bit run_known = 1'b0;
+
+  initial begin
+    @(run_selected);
+    if (test_name == "workload") begin
+      run_known = 1'b1;
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "backpressure") begin
+      run_known = 1'b1;
+      test_backpressure();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "single") begin
+      run_known = 1'b1;
+      test_single();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "core_reset") begin
+      run_known = 1'b1;
+      test_core_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "ahb_reset") begin
+      run_known = 1'b1;
+      test_ahb_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "program") begin
+      run_known = 1'b1;
+      test_program();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "ahb_rules") begin
+      run_known = 1'b1;
+      test_ahb_rules();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "priming") begin
+      run_known = 1'b1;
+      test_priming();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    #1;
+    if (!run_known) begin
+      fail($sformatf("no run named %s", test_name));
+      finish_bench();
+    end
+  end
+
+endmodule
