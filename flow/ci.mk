@@ -43,3 +43,11 @@ floorplan-checks:
 	  --lef build/sequencer_engine/handoff/sequencer_engine.lef --engine-chain $(ENGINE_CHAIN_LENGTH)
 
 include tests/cases/floorplan.mk
+
+# the README's picture of the routed top
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: picture
+picture:
+	LEFS="$(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef) $(CURDIR)/build/sequencer_engine/handoff/sequencer_engine.lef" \
+	DEF=build/sequencer_cluster/final.def IMAGE=$(CURDIR)/doc/images/cluster_routed.png WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
