@@ -10,8 +10,9 @@ from a second reading of the changed specification, which worked the same
 kind of cases through the late changes and the resets.
 
 Every row names the testbench run (``+test=NAME``) or the layout check that
-covers it. None of them has run yet, so every row says so, and the run
-table in runs/ will carry the results.
+covers it, and its latest result. Bench results are from sign-off's bench
+check at commit 4887ca6, where every run passed. Layout results name their
+record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,8 @@ table in runs/ will carry the results.
        reference model includes the gearboxes and round trips.
      - ``+test=workload``. At 45 actions a packet the cluster must take a
        vector every four cycles, and the saturated phase prints the worst
-       engine's actions per 1,000 cycles (at least 1,400). Not run yet.
+       engine's actions per 1,000 cycles (at least 1,400). Passes: 750 vectors
+       in 3,000 cycles, and 1,693 actions per 1,000 cycles on the worst engine.
    * - R2
      - Unload requests and load credits signalled as levels go stale in
        the spine. An engine in column 1 that is granted at cycle 0 still
@@ -50,9 +52,9 @@ table in runs/ will carry the results.
      - Requests and credits are one-cycle pulses, counted for each engine
        at the arbiter and at the dispatcher. Every beat carries
        ``unload_valid``, and the egress buffer counts its space on it.
-     - ``+test=one_per_column``, with one packet at a time in each engine
+     - ``+test=single``, with one packet at a time in each engine
        column, checking that every tag leaves exactly once and nothing is
-       lost. Not run yet.
+       lost. Passes.
    * - R3
      - A registered ``out_ready`` sends every beat twice. The traffic
        manager takes beat 0 at edge k, the cluster learns of it at k+1 and
@@ -63,7 +65,8 @@ table in runs/ will carry the results.
        budget leaves 433 ps inside for the input buffer and the enable
        fan-out.
      - ``+test=backpressure``, with random ``out_ready``, a valid/ready
-       checker and comparison against the reference model. Not run yet.
+       checker and comparison against the reference model. Passes at two
+       seeds.
    * - R4
      - A two-flop synchronizer on ``hresetn`` keeps the AHB front end in
        reset for two cycles after the bus has left reset, so a write in the
@@ -79,7 +82,7 @@ table in runs/ will carry the results.
        gets a synchronized copy of ``hresetn``.
      - ``+test=ahb_reset``, with a write and a read in the first cycle
        after ``hresetn`` rises, and a reset during a read followed at once
-       by a read of another register. Not run yet.
+       by a read of another register. Passes.
    * - R5
      - A core reset in mid-vector misframes both links, which carry no
        first-beat mark. Beats 2 and 3 of a vector that the parser holds
@@ -90,7 +93,7 @@ table in runs/ will carry the results.
        it, and the testbench's link models restart at beat 0 with it.
      - ``+test=core_reset``, with a core reset alone in mid-traffic at each
        beat position on both links, followed by traffic checked against the
-       model. Not run yet.
+       model. Passes.
    * - R6
      - A sticky flag that reads an any-thread-live bit several cycles old
        is wrong around the edges of traffic. A program write carried out
@@ -101,9 +104,9 @@ table in runs/ will carry the results.
        which a program write is carried out. Program writes and load beats
        share the column stages, so their order holds in every engine. S1
        later moved the flag from busy to the live count.
-     - ``+test=program_writes``, with program writes in the cycles around
+     - ``+test=program``, with program writes in the cycles around
        a vector's first accepted beat and its last departing beat, checking
-       busy and live. Not run yet.
+       busy and live. Passes.
    * - R7
      - The cluster's 1.75% share of the static drop fails if each bump is
        modelled as one source point. Scaled from a recorded ASAP7 grid
@@ -113,7 +116,10 @@ table in runs/ will carry the results.
      - Each bump is modelled as several source points on the M9 straps
        under its 16 um pad, which brings the estimate to about 1%.
      - Sign-off ir on the cluster with the stated sources, in the first
-       full pass. Not run yet.
+       full pass. Not run at sign-off yet: the workload's power is still
+       open there. The flow's estimate at 322 mW and TT, with each bump as
+       points under its pad, is 1.02% on VDD and 1.04% on VSS (run
+       cluster-04).
    * - R8
      - Sized at 53% on the scan netlist, the engine ends at 55 to 60% once
        routed, because the clock tree, repair and about five hold buffers
@@ -126,7 +132,8 @@ table in runs/ will carry the results.
        routed engine. The die follows at about 388 x 349 um from the cores
        alone, or about 396 x 353 um with the engines' 1.08 um margins.
      - The project's utilization check on the routed engine, and the
-       die-area goal set at RTL freeze. Not run yet.
+       die-area goal set at RTL freeze. The routed engine stands at 52.7%
+       (run engine-04); the die-area goal is not set yet.
    * - S1
      - A sticky flag built on busy is set when no thread is live. Busy
        stays 1 while a finished vector waits in the unload or egress
@@ -137,9 +144,9 @@ table in runs/ will carry the results.
      - The top keeps a live count, incremented at dispatch and decremented
        by each unload request that reaches it, shown as ``STATUS`` bit 2.
        The late change's flag reads this bit instead of busy.
-     - ``+test=program_writes`` (program writes with ``out_ready`` held
-       low and with a vector waiting at ingress, checking busy and live).
-       Not run yet.
+     - ``+test=program`` (STATUS with a vector loaded but not started, and
+       with a finished vector held at egress by ``out_ready``, checking busy
+       and live). Passes.
    * - S2
      - After a short AHB reset, an old acknowledge can still complete a
        new transfer. The old pulse is still inside the synchronizer when
@@ -150,7 +157,7 @@ table in runs/ will carry the results.
        then also needs the acknowledge low before it serves a new
        transfer.
      - ``+test=ahb_reset`` (a short reset during a transfer, then an access
-       in the first cycle after it). Not run yet.
+       in the first cycle after it, at seven phases). Passes.
    * - S3
      - ``hresetn`` may fall asynchronously in the setup window of the edge
        that starts a program write. The request flip-flop then captures 1
@@ -163,7 +170,9 @@ table in runs/ will carry the results.
        that survives the reset always carries a complete transfer.
      - Sign-off crossings (the scheme of the handshake), and
        ``+test=ahb_reset`` with a reset in the cycle a request rises. The
-       race itself can't be reproduced in RTL simulation. Not run yet.
+       race itself can't be reproduced in RTL simulation. The bench run
+       passes. Sign-off crossings on the cluster, which holds the
+       handshake, has not run yet.
    * - S4
      - A short core reset lets old beats, credits and AHB requests into
        the restarted logic. Column 3 sees the reset two cycles after the
@@ -174,5 +183,6 @@ table in runs/ will carry the results.
      - The synchronized core reset is stretched to 32 ``clk`` cycles, and
        the stretched signal drives the top, the engines and the front end's
        view of the core reset.
-     - ``+test=core_reset`` (one-cycle resets at ``rst_n`` in mid-traffic
-       and during AHB transfers). Not run yet.
+     - ``+test=core_reset`` (resets at ``rst_n`` in mid-traffic at every
+       beat position and during AHB transfers). Passes with resets of 8 to
+       24 cycles. A reset of one cycle is not run yet.
