@@ -3,18 +3,21 @@
 SIGNOFF ?= signoff
 CI_DIR := $(CURDIR)/build/ci
 
-.PHONY: ci ci-function ci-function-engine ci-function-cluster ci-flow ci-early ci-early-engine ci-early-cluster ci-own-checks
+.PHONY: ci ci-layout ci-function ci-function-engine ci-function-cluster ci-flow ci-early ci-early-engine ci-early-cluster ci-own-checks
 
-ci: ci-function ci-flow ci-early ci-own-checks
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function-engine ci-function-cluster ci-layout
+
+ci-layout: ci-flow ci-early ci-own-checks
 
 # testbench, lock, design and mutants at each level
 ci-function: ci-function-engine ci-function-cluster
 
 ci-function-engine:
-	$(SIGNOFF) run -j 8 signoff/sequencer_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_engine
+	$(SIGNOFF) run -j 5 signoff/sequencer_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_engine
 
 ci-function-cluster:
-	$(SIGNOFF) run -j 8 signoff/sequencer_cluster.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_cluster
+	$(SIGNOFF) run -j 5 signoff/sequencer_cluster.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_cluster
 
 # the engine through placement, its flow checks and equivalence of its last netlist
 ci-flow:
