@@ -76,7 +76,9 @@
       "+test=ahb_reset",
       "+test=program",
       "+test=ahb_rules",
-      "+test=priming"
+      "+test=priming",
+      "+test=egress_order",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -399,7 +399,8 @@ not moved, the sender holds valid, data and tag unchanged. A vector is four
 consecutive transferred beats, and idle cycles between its beats are
 allowed. Beat ``k`` carries vector bits ``[256k+255:256k]``. The tag is
 carried on every beat, and ``in_tag`` must be equal on all four beats of a
-vector.
+vector. Every 16-bit value is a valid tag, and the vector leaves with its
+tag unchanged.
 
 ``in_ready`` comes from a register and may fall in any cycle. ``out_ready``
 may also fall in any cycle. It is not registered at the edge, and it moves
@@ -584,7 +585,9 @@ Where requests meet
    * - a gearbox and a slot want one header-vector port
      - The slot wins. The gearbox waits, and after 8 cycles of waiting it
        makes the slot skip one pick, which frees the port 3 cycles (read) or
-       6 cycles (write) later.
+       6 cycles (write) later. The 16 reads of an unload therefore take at
+       most 192 cycles (12 for each word), even while the slot issues an
+       action every cycle.
    * - a program write and a fetch on one action bank
      - The write wins. The engine holds it in its one-word buffer, the pick
        masks that bank for one cycle, and the write completes within two
@@ -605,8 +608,14 @@ Where requests meet
        in flight plus one vector, so no beat is lost whatever ``out_ready``
        does.
    * - two engines finish in the same cycle
-     - Both requests are counted. Grants follow the arbiter's round robin,
-       and the order in which the vectors leave is free.
+     - Both requests are counted. Each grant goes to the first engine after
+       the one granted last, counting upwards from it and wrapping from 7 to
+       0, that has a counted request. Vectors leave in the order of their
+       grants, so their order depends on when each request is counted.
+   * - a vector and several engines with load credits
+     - The dispatcher gives the vector to the first engine after the one
+       served last, counting upwards from it and wrapping from 7 to 0, that
+       holds a counted credit.
    * - two vectors for one engine
      - The dispatcher counts the engine's credits and may have at most two
        vectors outstanding at it, one for each load buffer.

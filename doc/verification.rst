@@ -111,7 +111,28 @@ Run                                 What it checks                              
                                     so that every thread of every engine holds one (every row of
                                     every header-vector bank), then run through 512-action walks of
                                     both halves of the store.
+``+test=egress_order``              Vectors dealt with CONTROL enable clear, one to each engine in      R2
+                                    turn, and the thread counts read back to confirm the dispatcher's
+                                    round robin. The programs then run with ``out_ready`` held low,
+                                    and once it is released the vectors must leave in the arbiter's
+                                    round-robin order over the engines that still hold one. Single
+                                    vectors between the four rounds move both round robins on.
+``+test=limits``                    All 128 threads of the cluster loaded with CONTROL enable clear,   R6
+                                    then started together on a 7-action loop ended by the action
+                                    limit, at limits 1,024, 682 and 341, so that every bit of every
+                                    thread's action count is needed. In the first pass one thread
+                                    of each engine ends its program after two actions while the
+                                    rest of its slot keeps both header-vector ports busy, and it
+                                    must leave within 280 cycles of the enable.
 ==================================  ================================================================  ========
+
+The limit of 280 cycles in ``limits`` is the sum of two actions (14 cycles),
+the 16 unload reads at 12 cycles each (192), one grant for each of the eight
+engines (32) and 40 cycles for the column pipelines, the request and the
+egress buffer.
+
+Tags are drawn by multiplying a running count by an odd constant, so every
+bit of the tag is exercised and no tag repeats within 65,536 vectors.
 
 Checks in every run
 -------------------
@@ -139,7 +160,7 @@ Results
 -------
 
 All runs pass on the RTL in the simulator and in Verilator (``--binary --timing``), at the
-default ``clk`` period. The nine runs take 6.7 s together in Verilator.
+default ``clk`` period. The eleven runs take 14.1 s together in Verilator.
 
 ==============================  ===========  ==================================================
 Run                             Cycles       Figures
@@ -155,6 +176,9 @@ Run                             Cycles       Figures
 ``program``                     20,952       85 vectors, 14,031 actions
 ``ahb_rules``                   9,775        371 transfers, 34 ERROR responses
 ``priming``                     62,405       176 vectors, 84,744 actions
+``egress_order``                10,194       74 vectors, all 48 dealt ones in round-robin order
+``limits``                      22,946       384 vectors, 253,840 actions, short programs out
+                                             after 216 cycles
 ==============================  ===========  ==================================================
 
 The worst engine runs 1,693 actions per 1,000 cycles, against 1,768 from the throughput

@@ -245,8 +245,12 @@ module sequencer_cluster_tb;
     return vector;
   endfunction
 
+  // tags spread over all 16 bits, unique for 65,536 vectors
+  logic [15:0] sent_tag;
+
   task automatic send(input logic [1023:0] vector);
-    u_source.push(vector, tag_counter);
+    sent_tag = (tag_counter * 16'h9E3B) ^ 16'h5A3C;
+    u_source.push(vector, sent_tag);
     tag_counter++;
   endtask
 
@@ -303,11 +307,18 @@ module sequencer_cluster_tb;
     vectors_out_count++;
   endfunction
 
+  // departure order and cycle of every tag
+  logic [15:0] departure_order [$];
+  longint departure_cycle [int];
+
   // link bookkeeping
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (vector_done)
+    if (vector_done) begin
       check_output(departed_vector, departed_tag);
+      departure_order.push_back(departed_tag);
+      departure_cycle[departed_tag] = cycle;
+    end
     if (first_accepted)
       first_version = versions_completed;
     if (last_accepted) begin
@@ -515,6 +526,74 @@ module sequencer_cluster_tb;
       if (!u_ahb.item_done[e] || u_ahb.item_resp[e] !== 1'b0)
         fail($sformatf("ACTIONS_ENGINE_%0d read failed", e));
     end
+  endtask
+
+  task automatic read_engine_threads(output logic [31:0] threads [8]);
+    u_ahb.clear_items();
+    for (int e = 0; e < 8; e++)
+      u_ahb.add_item(1'b1, (e == 0) ? NONSEQ : SEQ, REG_THREADS_ENGINE + 16'(4 * e), 1'b0, 3'd2, 3'd5, '0);
+    u_ahb.run_items();
+    for (int e = 0; e < 8; e++) begin
+      threads[e] = u_ahb.item_rdata[e];
+      if (!u_ahb.item_done[e] || u_ahb.item_resp[e] !== 1'b0)
+        fail($sformatf("THREADS_ENGINE_%0d read failed", e));
+    end
+  endtask
+
+  // vectors dealt round robin over engines that all hold credits, CONTROL enable clear
+  int dealt_engine [int];
+  int dealt_round [int];
+
+  localparam logic [7:0] SHORT_MARK = 8'hA5;
+
+  // round marked_round of the deal gets SHORT_MARK in bits 7:0, the others never
+  function automatic logic [1023:0] marked_vector(input bit marked);
+    logic [1023:0] vector;
+    vector = random_vector();
+    if (marked)
+      vector[7:0] = SHORT_MARK;
+    else if (vector[7:0] == SHORT_MARK)
+      vector[0] = ~vector[0];
+    return vector;
+  endfunction
+
+  task automatic deal_vectors(input int per_engine, input int marked_round);
+    logic [31:0] threads [8];
+    int first_engine;
+    int found;
+    dealt_engine.delete();
+    dealt_round.delete();
+    send(marked_vector(marked_round == 0));
+    dealt_round[sent_tag] = 0;
+    wait_cycles(150);
+    read_engine_threads(threads);
+    first_engine = 0;
+    found = 0;
+    for (int e = 0; e < 8; e++) begin
+      if (threads[e] === 32'd1) begin
+        first_engine = e;
+        found++;
+      end else if (threads[e] !== 32'd0) begin
+        found = 2;
+      end
+    end
+    if (found != 1)
+      fail($sformatf("one vector sent to an idle cluster: THREADS_ENGINE %0d %0d %0d %0d %0d %0d %0d %0d", threads[0],
+                     threads[1], threads[2], threads[3], threads[4], threads[5], threads[6], threads[7]));
+    dealt_engine[sent_tag] = first_engine;
+    for (int i = 1; i < 8 * per_engine; i++) begin
+      send(marked_vector(i / 8 == marked_round));
+      dealt_engine[sent_tag] = (first_engine + i) % 8;
+      dealt_round[sent_tag] = i / 8;
+    end
+    while (u_source.pending() > 0)
+      @(posedge clk);
+    wait_cycles(150);
+    read_engine_threads(threads);
+    for (int e = 0; e < 8; e++)
+      if (threads[e] !== 32'(per_engine))
+        fail($sformatf("THREADS_ENGINE_%0d %0d after %0d vectors dealt round robin from engine %0d, expected %0d", e,
+                       threads[e], 8 * per_engine, first_engine, per_engine));
   endtask
 
   // counters, threads and status once the cluster is empty
@@ -1267,6 +1346,118 @@ module sequencer_cluster_tb;
     check_counters(1'b0);
   endtask
 
+  // grants in round-robin order once every request is counted
+  task automatic test_egress_order();
+    logic [63:0] words [$];
+    make_program(10'h100, 12, 0, 1'b0, words);
+    load_program(10'h100, words);
+    configure(10'h100, 10'd0, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      int per_engine;
+      string engines;
+
+      // single vectors move both round robins on
+      reg_write(REG_CONTROL, 32'd1);
+      for (int i = 0; i < 3 * round; i++) begin
+        send(random_vector());
+        drain(2000);
+      end
+      reg_write(REG_CONTROL, 32'd0);
+
+      per_engine = (round == 3) ? 1 : 2;
+      deal_vectors(per_engine, -1);
+      departure_order.delete();
+      u_sink.hold = 1'b1;
+      reg_write(REG_CONTROL, 32'd1);
+      wait_cycles(pick(400, 700));
+      u_sink.hold = 1'b0;
+      drain(4000);
+      reg_write(REG_CONTROL, 32'd0);
+      engines = "";
+      foreach (departure_order[i])
+        engines = {engines, $sformatf(" %0d", dealt_engine.exists(departure_order[i]) ? dealt_engine[departure_order[i]] : -1)};
+      $display("egress order round %0d, engines%s", round, engines);
+      if (departure_order.size() != 8 * per_engine)
+        fail($sformatf("%0d vectors left, %0d dealt", departure_order.size(), 8 * per_engine));
+
+      // the egress buffer takes three vectors while out_ready is held low
+      for (int i = 4; i < departure_order.size(); i++) begin
+        int previous;
+        int expected;
+        previous = dealt_engine[departure_order[i - 1]];
+        expected = -1;
+        for (int step = 1; step <= 8 && expected < 0; step++)
+          for (int k = i; k < departure_order.size(); k++)
+            if (dealt_engine[departure_order[k]] == (previous + step) % 8)
+              expected = (previous + step) % 8;
+        if (dealt_engine[departure_order[i]] != expected)
+          fail($sformatf("vector %0d left from engine %0d after engine %0d, round robin gives engine %0d", i,
+                         dealt_engine[departure_order[i]], previous, expected));
+      end
+    end
+    check_counters(1'b0);
+  endtask
+
+  // programs ended on the action limit in every thread of every engine
+  task automatic test_limits();
+    logic [63:0] words [$];
+    logic [9:0] limits [3];
+    limits = '{10'd0, 10'h2AA, 10'h155};
+
+    // marked vectors end at once, the others loop on the header-vector ports
+    words.delete();
+    words.push_back(action_word(OP_COMPARE, 10'h1D0, 1'b0, 0, 8, 32'(SHORT_MARK)));
+    for (int i = 0; i < 7; i++)
+      words.push_back(action_word((i % 3 == 1) ? OP_MASK : OP_ADD, (i == 6) ? 10'h1C2 : 10'h1C3 + i, 1'b0,
+                                  pick(0, 1023), pick(1, 32), (i % 3 == 1) ? ~(32'h1 << pick(0, 31)) : 32'(next_random())));
+    load_program(10'h1C1, words);
+    words.delete();
+    words.push_back(action_word(OP_ADD, 10'h1D1, 1'b1, 64, 16, 32'h1));
+    load_program(10'h1D0, words);
+
+    for (int pass = 0; pass < 3; pass++) begin
+      longint first_out [8];
+      longint last_out [8];
+      longint enable_cycle;
+      longint short_out;
+      configure(10'h1C1, limits[pass], 1'b0);
+      deal_vectors(16, (pass == 0) ? 1 : -1);
+      departure_order.delete();
+      reg_write(REG_CONTROL, 32'd1);
+      enable_cycle = cycle;
+      drain(20000);
+      for (int e = 0; e < 8; e++) begin
+        first_out[e] = -1;
+        last_out[e] = -1;
+      end
+      short_out = 0;
+      foreach (departure_order[i]) begin
+        int e;
+        e = dealt_engine[departure_order[i]];
+        if (pass == 0 && dealt_round[departure_order[i]] == 1 && departure_cycle[departure_order[i]] - enable_cycle > short_out)
+          short_out = departure_cycle[departure_order[i]] - enable_cycle;
+        if (first_out[e] < 0)
+          first_out[e] = departure_cycle[departure_order[i]] - enable_cycle;
+        last_out[e] = departure_cycle[departure_order[i]] - enable_cycle;
+      end
+      for (int e = 0; e < 8; e++)
+        $display("limit %0d engine %0d: first vector out after %0d cycles, last after %0d", limits[pass], e,
+                 first_out[e], last_out[e]);
+      if (departure_order.size() != 128)
+        fail($sformatf("%0d vectors left, 128 dealt", departure_order.size()));
+      // two actions, 16 unload reads of at most 12 cycles, 8 grants and 40 cycles of pipeline
+      if (pass == 0) begin
+        $display("short programs beside looping threads: last out after %0d cycles", short_out);
+        if (short_out > 280)
+          fail($sformatf("a 2-action program beside looping threads left %0d cycles after CONTROL enable, more than 280",
+                         short_out));
+      end
+    end
+    reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS after limits in every thread");
+    reg_write(REG_STATUS, 32'h2);
+    check_counters(1'b0);
+  endtask
+
   initial begin
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
@@ -1359,6 +1550,24 @@ module sequencer_cluster_tb;
     if (test_name == "priming") begin
       run_known = 1'b1;
       test_priming();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "egress_order") begin
+      run_known = 1'b1;
+      test_egress_order();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(run_selected);
+    if (test_name == "limits") begin
+      run_known = 1'b1;
+      test_limits();
       finish_bench();
     end
   end
