@@ -27,16 +27,25 @@ specification, and this document refers to them by name.
    * - ``sequencer_engine``
      - 24,000
      - 48,000
-     - see the run table in runs/
+     - 16,241 (run engine-01)
      - 4 ``fakeram_256x64``, 2 ``fakeregfile_128x64``
    * - ``sequencer_cluster``
      - 14,000 of its own
      - 28,000 of its own
-     - see the run table in runs/
+     - 21,027 (run cluster-04)
      - 8 engines
 
 The planned total is 8 x 24,000 + 14,000 = 206,000 placed cells and
 8 x 6 = 48 SRAM macros.
+
+The first synthesis corrected the engine's size. With ``THREADS`` at 16, the
+top of its range, the engine synthesizes to 16,241 cells, about a third below
+the planned 24,000, because the planned count assumed more logic per thread
+than the pointer loop needs. No function was cut and nothing was added to
+reach the plan. Clock tree, hold repair on the macro inputs and the port
+buffers take the routed engine to 22,177 placed cells (run engine-04), and the
+routed top has 58,323 cells of its own (run cluster-04), so the routed cluster
+holds 8 x 22,177 + 58,323 = 235,739 placed cells and 48 SRAM macros.
 
 
 Action programs
@@ -470,8 +479,10 @@ planned 24,000 cells of about 0.125 um2 (3,000 um2 after scan, 3,600 um2
 routed) the core is (3,600 + 3,371) / 0.53 = 13,150 um2, or about 88 x 149.5
 um. Taps and end caps are under 1% of the core and are left out of the first
 outline. The outline is recomputed with the same formula from the first
-synthesis (cell area in the run table in runs/), and checked on the first
-routed engine by the utilization check. The core is rounded to whole sites
+synthesis and checked on the first routed engine by the utilization check.
+The first synthesis gave 3,407.6 um2 after the scan swap, so the core is
+(1.2 x 3,407.6 + 3,370.8) / 0.53 = 14,075 um2, or 90.99 x 154.71 um (run
+engine-01), and the routed engine fills 52.7% of it (run engine-04). The core is rounded to whole sites
 and rows of 0.27 um. The engine's block outline adds a margin of 1.08 um
 (four rows) on every side of the core and has no ring, so at the planned
 size it is about 90.2 x 151.7 um.
@@ -524,7 +535,10 @@ From the cores alone (88 x 149.5 um, 12 um channels, no margins) these sums
 give 388 x 349 um. With the engines' margins, ``W`` = 90.16 um, ``H`` =
 151.66 um and ``p`` = 101.952 um, so the die is about 396 x 353 um and each
 channel 11.8 um. The die follows any change of the engine outline by the
-same sums.
+same sums. On the measured engine (93.15 x 156.87 um with its margins) the
+column pitch is 104.976 um, the channels 11.826 um and the die
+408.078 x 363.960 um, with the keep-out at x 81.972 to 106.974 um and
+y 164.295 to 199.665 um (run cluster-01).
 
 .. list-table:: Coordinates (origin at the south-west corner, figures in um at the planned size)
    :header-rows: 1
