@@ -40,8 +40,7 @@ The planned total is 8 x 24,000 + 14,000 = 206,000 placed cells and
 
 The first synthesis corrected the engine's size. With ``THREADS`` at 16, the
 top of its range, the engine synthesizes to 16,241 cells, about a third below
-the planned 24,000, because the planned count assumed more logic per thread
-than the pointer loop needs. No function was cut and nothing was added to
+the planned 24,000, which was an estimate made before any synthesis. No function was cut and nothing was added to
 reach the plan. Clock tree, hold repair on the macro inputs and the port
 buffers take the routed engine to 22,177 placed cells (run engine-04), and the
 routed top has 58,323 cells of its own (run cluster-04), so the routed cluster
