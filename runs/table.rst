@@ -40,3 +40,83 @@ something has its own record in this folder.
      - not routed
      - 6,000
      - cluster-01-placement.rst
+   * - cluster-02
+     - ``sequencer_cluster``
+     - placement, ideal clocks
+     - +109.3
+     - 0
+     - -72.4
+     - not routed
+     - not routed
+     - 5,689
+     - cluster-02-constraints.rst
+   * - cluster-03
+     - ``sequencer_cluster``
+     - clock tree and repair, estimated wires
+     - +1.9
+     - 0
+     - +10.5
+     - not routed
+     - not routed
+     - 6,692
+     - cluster-03-clock-tree.rst
+   * - cluster-04
+     - ``sequencer_cluster``
+     - routed, extracted (flow's mode)
+     - +64.4
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 8,161
+     - cluster-04-routed.rst
+   * - engine-02
+     - ``sequencer_engine``
+     - global route; detailed route stopped (DRT-0073)
+     - met
+     - 0
+     - +11.4
+     - 0
+     - not routed
+     - 3,948
+     - engine-02-macro-pin-tracks.rst
+   * - engine-03
+     - ``sequencer_engine``
+     - routed, extracted (sign-off timing and layout)
+     - +71.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,968
+     - engine-03-memory-clocks.rst
+   * - engine-04
+     - ``sequencer_engine``
+     - routed, full sign-off
+     - +39.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 4,003
+     - engine-04-signoff.rst
+   * - eco-rehearsal
+     - ``sequencer_engine``
+     - routed base, late changes tried in memory, not built
+     - +29.5
+     - 0
+     - not checked
+     - not routed
+     - not routed
+     - unchanged
+     - eco-rehearsal.rst
+   * - eco-rehearsal
+     - ``sequencer_cluster``
+     - routed base, late changes tried in memory, not built
+     - +65.7
+     - 0
+     - not checked
+     - not routed
+     - not routed
+     - unchanged
+     - eco-rehearsal.rst
