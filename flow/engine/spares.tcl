@@ -8,12 +8,16 @@ proc microns {value} {
 }
 
 # one group
-set recipe $::env(SPARE_GROUP)
-set group_area 0.0
-dict for {cell count} $recipe {
-  set master [$db findMaster $cell]
-  set group_area [expr {$group_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+proc recipe_area {recipe} {
+  set area 0.0
+  dict for {cell count} $recipe {
+    set master [[ord::get_db] findMaster $cell]
+    set area [expr {$area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
 }
+set recipe $::env(SPARE_GROUP)
+set group_area [recipe_area $recipe]
 
 # logic area and the flops that the groups must reach
 set cell_area 0.0
@@ -56,11 +60,14 @@ for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     lappend sites [list grid_${column}_$row \
       [expr {$core_left + ($column + 0.5) * $core_width / $columns}] \
-      [expr {$core_bottom + ($row + 0.5) * $core_height / $rows}]]
+      [expr {$core_bottom + ($row + 0.5) * $core_height / $rows}] $recipe]
   }
 }
 
 # one group beside each slot's execute stage
+# These hold the 4-input gates of the all-ones compare: an AND of 32 bits from
+# QN-only registers takes 8 NOR4 and 2 NAND4 a slot.
+set slot_recipe $::env(SPARE_SLOT_GROUP)
 set slot_index 0
 foreach slot $::env(SPARE_SLOTS) {
   set sum_x 0.0
@@ -81,7 +88,7 @@ foreach slot $::env(SPARE_SLOTS) {
   if {$count == 0} {
     error "no execute-stage registers under $slot"
   }
-  lappend sites [list slot_$slot_index [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  lappend sites [list slot_$slot_index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $slot_recipe]
   puts "spares: slot $slot, $count registers, centre [format %.1f [expr {$sum_x / $count}]] [format %.1f [expr {$sum_y / $count}]]"
   incr slot_index
 }
@@ -109,15 +116,17 @@ proc off_macros {x y halo} {
 set clock_net [[$block findBTerm clk] getNet]
 set tie_master [$db findMaster $::env(SPARE_TIE)]
 set groups {}
+set spare_area 0.0
 foreach site $sites {
-  lassign $site label x y
+  lassign $site label x y group_recipe
+  set spare_area [expr {$spare_area + [recipe_area $group_recipe]}]
   set x [off_macros $x $y $halo]
   set prefix spare_$label
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
-  dict for {cell count} $recipe {
+  dict for {cell count} $group_recipe {
     set master [$db findMaster $cell]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${prefix}_[string tolower [lindex [split $cell _] 0]]_$index]
@@ -167,7 +176,7 @@ foreach inst $flops {
   }
   set farthest [expr {max($farthest, $nearest)}]
 }
-puts "spares: [llength $groups] groups, [format %.1f [expr {100.0 * [llength $groups] * $group_area / $cell_area}]]% of cell area, farthest flop [format %.1f $farthest] um from a group"
+puts "spares: [llength $groups] groups, [format %.1f [expr {100.0 * $spare_area / $cell_area}]]% of cell area, farthest flop [format %.1f $farthest] um from a group"
 if {$farthest > $reach} {
   error "a flop lies [format %.1f $farthest] um from the nearest spare group"
 }
