@@ -120,3 +120,23 @@ something has its own record in this folder.
      - not routed
      - unchanged
      - eco-rehearsal.rst
+   * - cluster-05
+     - ``sequencer_cluster``
+     - whole sign-off run
+     - +72.6
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 8,161
+     - cluster-05-signoff.rst
+   * - cluster-06
+     - ``sequencer_cluster``
+     - routed, port buffers restored; sign-off timing checks
+     - +109.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 8,165
+     - cluster-05-signoff.rst

@@ -16,6 +16,7 @@ def parse_arguments():
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad side, um")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--def", dest="def_file", help="take the straps from this DEF's special nets")
+    parser.add_argument("--bumps", help="take the bumps from this table (net, x, y, pad), as the grid stage writes it")
     parser.add_argument("--strap-pitch", type=float, default=10.0, help="pitch of each rail's straps, um")
     parser.add_argument("--strap-offset", type=float, nargs=2, default=[0.0, 5.0], metavar=("VDD", "VSS"))
     return parser.parse_args()
@@ -31,6 +32,18 @@ def bump_centres(width, height, pitch, pad, shift):
             x += pitch
         y += pitch
     return centres
+
+
+def table_bumps(path, net):
+    """(x, y, pad) of each bump of a net in the grid stage's table."""
+    bumps = []
+    with open(path) as table:
+        header = table.readline().split()
+        for line in table:
+            row = dict(zip(header, line.split()))
+            if row.get("net") == net:
+                bumps.append((float(row["x"]), float(row["y"]), float(row["pad"])))
+    return bumps
 
 
 def modelled_straps(height, pitch, offset, width):
@@ -88,9 +101,15 @@ def main():
             straps = def_straps(arguments.def_file, net, arguments.layer)
         else:
             straps = modelled_straps(arguments.height, arguments.strap_pitch, arguments.strap_offset[index], arguments.width)
+        if arguments.bumps:
+            bumps = table_bumps(arguments.bumps, net)
+        else:
+            bumps = [(x, y, arguments.pad) for x, y in
+                     bump_centres(arguments.width, arguments.height, arguments.pitch, arguments.pad, shift)]
         lines = []
-        for centre in bump_centres(arguments.width, arguments.height, arguments.pitch, arguments.pad, shift):
-            points = points_under(centre, arguments.pad, straps)
+        for x, y, pad in bumps:
+            centre = (x, y)
+            points = points_under(centre, pad, straps)
             if not points:
                 raise SystemExit("no %s strap under the bump at %.1f %.1f" % (net, centre[0], centre[1]))
             lines += ['  ["%s", %.3f, %.3f],' % (arguments.layer, px, py) for px, py in points]

@@ -108,6 +108,9 @@ if {$sdc_mode eq "flow"} {
 }
 
 # asynchronous resets
+# each reset has a zero input delay on one clock, so that its first stages are endpoints
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 # rst_n may change at any time and enters through a two-flop synchronizer on clk. Its wire to the first stage
 # is bounded instead of being timed against a clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

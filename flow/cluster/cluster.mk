@@ -2,7 +2,7 @@
 # each corner in a session of its own so that no view takes another's delays
 ENGINE_BUILD := $(CURDIR)/build/sequencer_engine
 ENGINE_HANDOFF := $(ENGINE_BUILD)/handoff
-ENGINE_VIEW_STAGE ?= place
+ENGINE_VIEW_STAGE ?= final
 ENGINE_VIEW_CORNERS := slow typical fast
 ENGINE_SDC_FILES := $(wildcard constraints/sequencer_engine/*.sdc)
 
@@ -24,7 +24,7 @@ $(ENGINE_HANDOFF)/sequencer_engine.lef: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb
 	done
 	@ls -l $(ENGINE_HANDOFF)/sequencer_engine*
 
-.PHONY: engine-views synth-cluster place-cluster checks-cluster equivalence-cluster
+.PHONY: engine-views synth-cluster place-cluster checks-cluster equivalence-cluster route-cluster gds-cluster
 engine-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_HANDOFF)/sequencer_engine.lef LEVEL=sequencer_engine
 
@@ -37,3 +37,12 @@ checks-cluster: engine-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks LEVEL=sequencer_cluster
 equivalence-cluster: engine-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence LEVEL=sequencer_cluster
+route-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) final LEVEL=sequencer_cluster
+gds-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds LEVEL=sequencer_cluster
+
+# the cluster's stream also reads the engine's layout
+ifeq ($(LEVEL),sequencer_cluster)
+$(BUILD_DIR)/final.gds: flow/cluster/stream.py $(ENGINE_GDS)
+endif

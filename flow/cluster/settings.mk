@@ -1,12 +1,18 @@
 THREADS := 8
+# set here, since an outer make exports the engine's constraints
+FLOW_SDC := $(CURDIR)/constraints/sequencer_cluster/flow.sdc
 LAYOUT_STAGES := floorplan scan_swap power_grid global_place spares scan_stitch place
+ROUTE_STAGES := cts route final
 CHECKED_STAGE := place
 
 # engine views, written from the engine's database by flow/engine/abstract.tcl
 ENGINE_MASTER := sequencer_engine
 ENGINE_VIEWS := $(CURDIR)/build/$(ENGINE_MASTER)/handoff
 ENGINE_VIEW_HASH := $(firstword $(shell cat $(sort $(wildcard $(ENGINE_VIEWS)/$(ENGINE_MASTER)*.l*)) /dev/null | sha256sum))
-VIEW_VARIABLES := ENGINE_MASTER ENGINE_VIEWS ENGINE_VIEW_HASH SIGNAL_LAYERS CLOCK_LAYERS UPPER_LAYER_RESISTANCE
+# scripts that the stages source besides their own
+SOURCED_HASH := $(firstword $(shell cat $(sort $(wildcard $(CURDIR)/flow/cluster/open.tcl $(CURDIR)/flow/cluster/corners.tcl \
+  $(CURDIR)/flow/cluster/clock_report.tcl)) | sha256sum))
+VIEW_VARIABLES := ENGINE_MASTER ENGINE_VIEWS ENGINE_VIEW_HASH SOURCED_HASH SIGNAL_LAYERS CLOCK_LAYERS UPPER_LAYER_RESISTANCE
 
 # the top routes one layer above the engines
 SIGNAL_LAYERS := M2 M7
@@ -92,6 +98,63 @@ CAP_MARGIN := 10
 SETUP_MARGIN := 0
 PORT_BUFFER := BUFx3_ASAP7_75t_R
 VARIABLES.place := $(VIEW_VARIABLES) SLEW_MARGIN CAP_MARGIN SETUP_MARGIN PORT_BUFFER
+
+# clock tree: own trunk and spine distribution, leaves by the tree builder
+# The delay buffer is the unit by which the groups of the tree are set apart,
+# and its delay at the slow corner the first guess of that unit.
+TRUNK_BUFFER := BUFx16f_ASAP7_75t_R
+TRUNK_STEP := 60
+TRUNK_PIN_OFFSET := 4
+HALF_NODE_INSET := 3
+ENGINE_CLOCK_BUFFER := BUFx12_ASAP7_75t_R
+TAP_BUFFER := BUFx12_ASAP7_75t_R
+CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+CLOCK_DELAY_STEP := 30
+CLOCK_DELAY_ROUNDS := 12
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
+CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+CTS_MAX_SKEW := 20
+CTS_MAX_SLEW := 60
+CTS_CLUSTER_SIZE := 24
+CTS_CLUSTER_DIAMETER := 20
+HOLD_MARGIN := 10
+# the scan links between gated groups each take a hold buffer or two
+HOLD_BUFFER_PERCENT := 60
+VARIABLES.cts := $(VIEW_VARIABLES) ENGINE_COLUMNS TRUNK_BUFFER TRUNK_STEP TRUNK_PIN_OFFSET HALF_NODE_INSET \
+  ENGINE_CLOCK_BUFFER TAP_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_DELAY_ROUNDS CTS_ROOT_BUFFER \
+  CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SLEW_MARGIN CAP_MARGIN \
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_BUFFER
+
+# routing: signals on M2 to M7, judged at global route before the detailed route
+ROUTE_LAYER_ADJUSTMENT := M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+ROUTE_ITERATIONS := 64
+VARIABLES.route := $(VIEW_VARIABLES) ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN \
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+
+# fill and final reports, fillers of each threshold flavour for its implant
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TIMING_CORNERS := slow typical fast
+# The drop estimate takes each engine at its own flow's estimate at TT until
+# the workload gives power, and the top's cells at a flat activity.
+DROP_CORNER := typical
+DROP_SUPPLY := 0.7
+DROP_ACTIVITY := 0.1
+ENGINE_POWER_MW := 37.1
+BUMP_TABLE := $(BUILD_DIR)/reports/bumps.tsv
+VARIABLES.final := $(VIEW_VARIABLES) FILL_CELLS TIMING_CORNERS DROP_CORNER DROP_SUPPLY DROP_ACTIVITY \
+  ENGINE_POWER_MW BUMP_TABLE
+
+# layout stream: the kit's cells, then the engines' own layout in the eight places
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+ENGINE_GDS := $(CURDIR)/build/$(ENGINE_MASTER)/final.gds
+STREAM_TECHNOLOGY := $(PLATFORM)/KLayout/asap7.lyt
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ENGINE_VIEWS)/$(ENGINE_MASTER).lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_EMPTY := $(ENGINE_MASTER)
+STREAM = $(PYTHON_EXE) $(CURDIR)/flow/cluster/stream.py --stream $(CURDIR)/flow/common/stream.py \
+  --blocks $(ENGINE_MASTER)=$(ENGINE_GDS) --technology $(STREAM_TECHNOLOGY) --lef $(STREAM_LEFS) \
+  --gds $(STREAM_GDS) --empty $(STREAM_EMPTY)
 
 # reports and checks
 REPORT_PATHS := 20

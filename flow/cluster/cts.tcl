@@ -1,0 +1,300 @@
+source $::env(FLOW_DIR)/cluster/corners.tcl
+source $::env(FLOW_DIR)/cluster/clock_report.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORT_DIR)
+foreach name {die_height engine_width column_pitch spine_bottom spine_top} {
+  set $name [[odb::dbDoubleProperty_find $block $name] getValue]
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+
+proc place_near {inst x y} {
+  upvar #0 dbu dbu row_height row_height site_width site_width
+  set x [expr {round(($x - [[$inst getMaster] getWidth] / 2.0 / $dbu) / $site_width) * $site_width}]
+  set y [expr {floor($y / $row_height) * $row_height}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# a clock buffer at a place, driven by a net, driving a new net of its own name
+proc clock_buffer {name master x y input} {
+  upvar #0 block block db db
+  set inst [odb::dbInst_create $block [$db findMaster $master] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  place_near $inst $x $y
+  return $net
+}
+
+# a buffer ahead of a cell's clock input, beside it, to delay what follows
+proc delay_ahead {iterm name master} {
+  upvar #0 block block
+  set input [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set net [clock_buffer $name $master [expr {$x / double([$block getDbUnitsPerMicron])}] \
+    [expr {$y / double([$block getDbUnitsPerMicron])}] $input]
+  $iterm disconnect
+  $iterm connect $net
+  return $net
+}
+
+# Every signal port that is read or driven keeps a buffer of its own. Setup
+# repair at placement can take one out on a tight path, so each port without one
+# gets it back, and the port nets are then held for the later repairs.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in {clk hclk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set master [expr {[llength $iterms] == 1 ? [[[lindex $iterms 0] getInst] getMaster] : "NULL"}]
+  if {$master eq "NULL" || ![string match BUF* [$master getName]]} {
+    set name port_[string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name
+    puts "cts: [$bterm getName] buffered again"
+  }
+  [$bterm getNet] setDoNotTouch 1
+}
+
+# The engine's own tree delays its registers behind its clock pin by the
+# insertion delay that its views give. The top clocks the engine pins that much
+# ahead of its own registers, so that flat timing across the boundary sees both
+# sides on one edge.
+set views [dict create late $engine_views/${engine_master}_SS.lib early $engine_views/${engine_master}_FF.lib]
+
+# sinks of the core clock leave the port's net
+set clock_net [[$block findBTerm clk] getNet]
+set engine_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend engine_pins $iterm
+  } else {
+    lappend sinks $iterm
+  }
+  $iterm disconnect
+}
+puts "cts: [llength $engine_pins] engine clock pins and [llength $sinks] top sinks on clk"
+
+# Trunk: from the clock pin straight down the central channel to the middle of
+# the spine, a buffer every TRUNK_STEP um.
+set trunk_buffer $::env(TRUNK_BUFFER)
+set columns $::env(ENGINE_COLUMNS)
+set channel [expr {$column_pitch - $engine_width}]
+set channel_x [expr {($columns / 2) * $column_pitch - $channel / 2.0}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2.0}]
+set trunk_top [expr {$die_height - $::env(TRUNK_PIN_OFFSET)}]
+set trunk_steps [expr {max(1, int(ceil(($trunk_top - $spine_middle) / $::env(TRUNK_STEP))))}]
+set net $clock_net
+for {set stage 0} {$stage <= $trunk_steps} {incr stage} {
+  set y [expr {$trunk_top - $stage * ($trunk_top - $spine_middle) / $trunk_steps}]
+  set net [clock_buffer trunk_$stage $trunk_buffer $channel_x $y $net]
+}
+set centre_net $net
+puts [format "cts: trunk of %d buffers at x %.2f from y %.2f to %.2f" [expr {$trunk_steps + 1}] $channel_x \
+  $trunk_top $spine_middle]
+
+# Spine: the centre feeds a west and an east half, each half two columns. The
+# halves stand on the spine's north edge, clear of the keep-out below channel 0.
+set half_y [expr {$spine_top - $::env(HALF_NODE_INSET)}]
+set column_nets {}
+for {set half 0} {$half < 2} {incr half} {
+  set first [expr {$half * $columns / 2}]
+  set last [expr {$first + $columns / 2 - 1}]
+  set half_x [expr {(($first + $last) / 2.0) * $column_pitch + $engine_width / 2.0}]
+  set half_net [clock_buffer half_$half $trunk_buffer $half_x $half_y $centre_net]
+  for {set column $first} {$column <= $last} {incr column} {
+    set column_x [expr {$column * $column_pitch + $engine_width / 2.0}]
+    dict set column_nets $column [clock_buffer column_$column $trunk_buffer $column_x $spine_middle $half_net]
+  }
+}
+
+# Each column: a driver for its two engine pins, a tap for the top's registers
+# and a tap for its clock gates. The gates get a tap of their own so that the
+# registers behind them can be brought level with the rest.
+set engine_nets {}
+set register_nets {}
+set gate_nets {}
+dict for {column net} $column_nets {
+  set column_x [expr {$column * $column_pitch + $engine_width / 2.0}]
+  dict set engine_nets $column [clock_buffer engine_$column $::env(ENGINE_CLOCK_BUFFER) $column_x $spine_middle $net]
+  dict set register_nets $column [clock_buffer tap_$column $::env(TAP_BUFFER) $column_x $spine_middle $net]
+  dict set gate_nets $column [clock_buffer gates_$column $::env(TAP_BUFFER) $column_x $spine_middle $net]
+}
+foreach iterm $engine_pins {
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {min($columns - 1, int(double($x) / $dbu / $column_pitch))}]
+  $iterm connect [dict get $engine_nets $column]
+}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {min($columns - 1, max(0, int(round((double($x) / $dbu - $engine_width / 2.0) / $column_pitch))))}]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [dict get $gate_nets $column]
+  } else {
+    $iterm connect [dict get $register_nets $column]
+  }
+}
+foreach column [dict keys $column_nets] {
+  puts "cts: column $column taps drive [llength [[dict get $register_nets $column] getITerms]] registers and\
+ [llength [[dict get $gate_nets $column] getITerms]] clock gates"
+}
+
+# hclk: a small tree below its pin, registers and clock gates on taps of their own
+set bus_net [[$block findBTerm hclk] getNet]
+set bus_x [expr {double([[[$block findBTerm hclk] getBBox] xCenter]) / $dbu}]
+set bus_sinks [$bus_net getITerms]
+foreach iterm $bus_sinks {
+  $iterm disconnect
+}
+set bus_y [expr {$die_height - $::env(TRUNK_PIN_OFFSET)}]
+set bus_root [clock_buffer bus_root $::env(TAP_BUFFER) $bus_x $bus_y $bus_net]
+set bus_registers [clock_buffer bus_tap $::env(TAP_BUFFER) $bus_x $bus_y $bus_root]
+set bus_gates [clock_buffer bus_gates $::env(TAP_BUFFER) $bus_x $bus_y $bus_root]
+foreach iterm $bus_sinks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect $bus_gates
+  } else {
+    $iterm connect $bus_registers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# leaves below the taps and behind the clock gates
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[$inst findITerm GCLK] getNet]
+  }
+}
+set leaf_nets [concat [dict values $register_nets] [dict values $gate_nets] [list $bus_registers $bus_gates] $gated]
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
+  -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance: every group of a clock's registers on one latency, and each column's
+# engine pins the engine's insertion delay ahead of it. A group is the registers
+# of a tap, those behind one clock gate, or the engine pins of a column. Delay
+# buffers go in front of the group's driver until each stands within half a
+# buffer's delay of its aim.
+set groups {}
+dict for {column net} $register_nets {
+  set driver [[$net getFirstOutput] getInst]
+  lappend groups [list registers_$column clk registers [$driver findITerm A] $net]
+  set driver [[[dict get $engine_nets $column] getFirstOutput] getInst]
+  lappend groups [list engines_$column clk engine [$driver findITerm A] [dict get $engine_nets $column]]
+}
+lappend groups [list bus_registers hclk registers [[[$bus_registers getFirstOutput] getInst] findITerm A] $bus_registers]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clock [expr {[[$inst findITerm CLK] getNet] in [tree_nets $bus_net] ? "hclk" : "clk"}]
+    lappend groups [list gate_[$inst getName] $clock registers [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]]
+  }
+}
+set delay_buffer $::env(CLOCK_DELAY_BUFFER)
+set unit $::env(CLOCK_DELAY_STEP)
+set means {}
+set offsets {}
+set aims [dict create clk 0.0 hclk 0.0]
+foreach group $groups {
+  lassign $group label clock kind
+  dict set means $label [group_arrival $group]
+  dict set offsets $label [group_offset $group $views late]
+  dict set aims $clock [expr {max([dict get $aims $clock], [dict get $means $label] + [dict get $offsets $label])}]
+  if {$kind eq "engine"} {
+    puts [format "cts: %s pins at %.1f ps, engine registers %.1f ps behind them" $label [dict get $means $label] \
+      [dict get $offsets $label]]
+  }
+}
+puts [format "cts: aims %.1f ps on clk and %.1f ps on hclk" [dict get $aims clk] [dict get $aims hclk]]
+
+# The aims stay fixed, and a group that overshoots by less than half a buffer
+# is left, so that the rounds end. The unit follows what a buffer added.
+set rounds 0
+while {1} {
+  set added {}
+  foreach group $groups {
+    lassign $group label clock kind input
+    set late [expr {[dict get $aims $clock] - [dict get $offsets $label] - [dict get $means $label]}]
+    if {$late > $unit / 2.0} {
+      set count [expr {max(1, round($late / $unit))}]
+      for {set index 0} {$index < $count} {incr index} {
+        delay_ahead $input delay_${rounds}_[llength $added]_$index $delay_buffer
+      }
+      lappend added [list $group $count]
+    }
+  }
+  puts [format "cts: round %d, %d groups delayed by %d buffers of about %.1f ps" $rounds [llength $added] \
+    [tcl::mathop::+ 0 {*}[lmap entry $added {lindex $entry 1}]] $unit]
+  if {[llength $added] == 0} {
+    break
+  }
+  incr rounds
+  if {$rounds > $::env(CLOCK_DELAY_ROUNDS)} {
+    error "cts: latencies still apart after $rounds rounds of delay buffers"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set gained {}
+  foreach group $groups {
+    lassign $group label
+    set before [dict get $means $label]
+    dict set means $label [group_arrival $group]
+    foreach entry $added {
+      if {[lindex $entry 0 0] eq $label} {
+        lappend gained [expr {([dict get $means $label] - $before) / [lindex $entry 1]}]
+      }
+    }
+  }
+  set unit [expr {max($unit / 2.0, [mean $gained])}]
+}
+
+# the distribution stays as built through every repair
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [concat [list $clock_net $centre_net $bus_net $bus_root] [dict values $column_nets] [dict values $engine_nets]] {
+  $net setDoNotTouch 1
+}
+
+# constraints again, port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_report $groups $views $reports/clock_tree.rpt
+report_wns > $reports/cts_before_repair.rpt
+report_tns >> $reports/cts_before_repair.rpt
+report_worst_slack -min >> $reports/cts_before_repair.rpt
+
+# setup at the slow corner, hold at both
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_wns > $reports/cts_after_repair.rpt
+report_tns >> $reports/cts_after_repair.rpt
+report_worst_slack -min >> $reports/cts_after_repair.rpt
+report_design_area >> $reports/cts_after_repair.rpt
+
+write_db $::env(OUTPUT_DB)

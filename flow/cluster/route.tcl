@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/cluster/corners.tcl
+
+set reports $::env(REPORT_DIR)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route, which stops on overflow before any detailed routing
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_wns > $reports/global_route.rpt
+report_tns >> $reports/global_route.rpt
+report_worst_slack -min >> $reports/global_route.rpt
+
+# repair on the routes, then route the changed nets again
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_wns > $reports/global_route_repaired.rpt
+report_tns >> $reports/global_route_repaired.rpt
+report_worst_slack -min >> $reports/global_route_repaired.rpt
+report_design_area >> $reports/global_route_repaired.rpt
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+write_db $::env(OUTPUT_DB)
