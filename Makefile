@@ -21,7 +21,7 @@ STREAM = $(PYTHON_EXE) $(CURDIR)/flow/common/stream.py --technology $(STREAM_TEC
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(level_files.$(LEVEL)))
 SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
-FLOW_SDC ?= $(CURDIR)/constraints/$(LEVEL)/flow.sdc
+FLOW_SDC := $(CURDIR)/constraints/$(LEVEL)/flow.sdc
 COMMON_FILES := $(wildcard $(FLOW_DIR)/common/*.tcl) tools/tools.mk
 NETLIST := $(BUILD_DIR)/synth/netlist.v
 

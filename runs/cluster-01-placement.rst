@@ -30,3 +30,17 @@ Fix: in the flow's mode only, paths from ``scan_en`` and ``scan_mode`` get a
 setup multicycle of 9 core periods (10 ns, the shift period that sign-off's
 shift mode times them against) and the matching hold multicycle of 8. Sign-off
 reads the func and shift modes, which do not contain this exception.
+
+Correction
+----------
+
+The diagnosis above was incomplete. Run cluster-02 found that every stage of
+this run had read the engine's constraints: ``FLOW_SDC`` was set with ``?=``
+and exported, so the outer make, whose level defaults to the engine, handed
+the engine's file to the make of the top. The engine's constraints give
+``scan_en`` the engine's 667 ps input budget and know no ``hclk``, which
+explains both the miss on ``scan_en`` and the 91 unclocked ``hclk`` registers
+that the flow checks then reported. The top now sets its own file, and the
+Makefile sets ``FLOW_SDC`` for the level it builds. The multicycle on
+``scan_en`` in the flow's mode stays, for the reason given above, but the
+placement slack of cluster-01 does not measure it.
