@@ -772,9 +772,12 @@ All-ones compare
 
 A compare whose extracted field is all ones (the parser's mark for an
 absent field) is taken instead of falling through. In each slot an AND of
-the 32 extracted bits (8 NAND4 and 2 NOR4, then an AND of the two) is
-combined with the operation and ORed into the compare result, 13 gates a
-slot and 26 an engine. The change lies inside the pointer loop of both
+the 32 extracted bits is combined with the operation and ORed into the
+compare result. The extracted-field registers are scan flip-flops with only
+an inverted output, so the AND is 8 NOR4 and 2 NAND4 on the inverted bits,
+then one AO22 on the compare's select input: 11 to 13 gates a slot and 24 an
+engine (run eco-rehearsal). The spare groups beside the two slots hold
+10 NOR4, 3 NAND4, 2 AO22 and 3 inverters for it. The change lies inside the pointer loop of both
 slots. It adds about four gate levels and the wires to the spare group, so
 the base keeps at least 150 ps of slack on the path from the extracted
 field through the compare to the next pointer.
@@ -790,4 +793,20 @@ status register's write decode and the live bit. The live count, not busy,
 is read because busy stays set while no thread is live (a finished vector
 waiting in an unload or egress buffer, or one still in the ingress buffer).
 
-Both changes are tried on the trial layout before the base is frozen.
+Both changes were tried on the first routed bases (run eco-rehearsal). The
+compare costs 27 to 36 ps of the 273 to 400 ps of slack on its path. The
+flag needs 7 gates and the spare flip-flop, which joins chain 12, and costs
+about 103 ps of the 160 ps on ``read_data[3]``. Neither fitted the spare
+groups as first placed, so the groups beside the slots were enlarged before
+the freeze. The status group still holds one NOR4 of the three that the flag
+needs, and borrows two from groups 9 and 15 um away.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c06f6fc, the last change to ``rtl/``. The
+reports of the first full pass (runs engine-04 and cluster-05), the
+four-state and scan checks and the late-change rehearsal call for no further
+RTL change. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit, and coverage is part of
+continuous integration.

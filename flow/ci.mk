@@ -14,10 +14,10 @@ ci-layout: ci-flow ci-early ci-own-checks
 ci-function: ci-function-engine ci-function-cluster
 
 ci-function-engine:
-	$(SIGNOFF) run -j 5 signoff/sequencer_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_engine
+	$(SIGNOFF) run -j 5 signoff/sequencer_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_engine
 
 ci-function-cluster:
-	$(SIGNOFF) run -j 5 signoff/sequencer_cluster.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_cluster
+	$(SIGNOFF) run -j 5 signoff/sequencer_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_cluster
 
 # the engine through placement, its flow checks and equivalence of its last netlist
 ci-flow:

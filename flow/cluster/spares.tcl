@@ -93,6 +93,24 @@ if {$status_flops == 0} {
 lappend sites [list status [expr {$sum_x / $status_flops}] [expr {$sum_y / $status_flops}]]
 puts [format "spares: status register, %d flops, centre %.1f %.1f" $status_flops {*}[lrange [lindex $sites 0] 1 2]]
 
+# a small group at the read data register, for the flag's read path
+set sum_x 0.0
+set sum_y 0.0
+set read_flops 0
+foreach flop $flops {
+  lassign $flop name x y
+  if {[string match $::env(SPARE_READ_BESIDE)* $name]} {
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr read_flops
+  }
+}
+if {$read_flops == 0} {
+  error "no register matches $::env(SPARE_READ_BESIDE)"
+}
+lappend sites [list read [expr {$sum_x / $read_flops}] [expr {$sum_y / $read_flops}]]
+puts [format "spares: read data, %d flops, centre %.1f %.1f" $read_flops {*}[lrange [lindex $sites 1] 1 2]]
+
 # greedy cover: each new group goes where it reaches the most flops still without one
 set open [dict create]
 foreach flop $flops {
@@ -162,14 +180,23 @@ while {[llength $sites] < $needed} {
 set clock_net [[$block findBTerm clk] getNet]
 set tie_master [$db findMaster $::env(SPARE_TIE)]
 set groups {}
+set recipes [dict create status $::env(SPARE_STATUS_GROUP) read $::env(SPARE_READ_GROUP)]
+set spare_area 0.0
 foreach site $sites {
   lassign $site label x y
+  set site_recipe [expr {[dict exists $recipes $label] ? [dict get $recipes $label] : $recipe}]
+  set site_width 0.0
+  dict for {cell count} $site_recipe {
+    set master [$db findMaster $cell]
+    set site_width [expr {$site_width + $count * [microns [$master getWidth]]}]
+    set spare_area [expr {$spare_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
   set prefix spare_$label
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
-  dict for {cell count} $recipe {
+  dict for {cell count} $site_recipe {
     set master [$db findMaster $cell]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${prefix}_[string tolower [lindex [split $cell _] 0]]_$index]
@@ -186,7 +213,7 @@ foreach site $sites {
   }
 
   # side by side in one row, centred on the site, legalized with the rest
-  set cursor [expr {int(($x - $group_width / 2.0) * $dbu)}]
+  set cursor [expr {int(($x - $site_width / 2.0) * $dbu)}]
   set row_y [expr {int($y * $dbu)}]
   foreach inst $members {
     $inst setLocation $cursor $row_y
@@ -223,7 +250,7 @@ foreach group $groups {
 }
 close $report
 puts [format "spares: %d groups, %.2f%% of the expected cell area, farthest flop %.1f um from a group centre" \
-  [llength $groups] [expr {100.0 * [llength $groups] * $group_area / $final_area}] $farthest]
+  [llength $groups] [expr {100.0 * $spare_area / $final_area}] $farthest]
 if {$farthest > $reach} {
   error [format "a flop lies %.1f um from the nearest spare group" $farthest]
 }
