@@ -165,7 +165,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from a clean checkout into
 ``build/<level>/handoff/``, where ``<level>`` is ``sequencer_engine`` or
-``sequencer_cluster``. The metal-only respin is handed off the same way from
+``sequencer_cluster``. The engine's LEF and Liberty views are written there
+for the top. The top's own LEF and Liberty views are not written yet, so the
+top is handed off as GDS, netlist, SPEF and constraints. The metal-only respin is handed off the same way from
 its own build, with the same outline and pins and a layer comparison showing
 no change below M1.
 
@@ -180,8 +182,9 @@ no change below M1.
      - abstract with outline, pins and routing obstructions (M1 to M6 for
        the engine, M1 to M7 and the power pins on M9 for the cluster)
    * - Liberty
-     - one timing view for each corner, slow (SS, 0.63 V, 100 C) and fast
-       (FF, 0.77 V, 0 C)
+     - one timing view for each corner, slow (SS, 0.63 V, 100 C), typical
+       (TT) and fast (FF, 0.77 V, 0 C), each written with only its corner
+       loaded
    * - netlist
      - the routed Verilog netlist, scan chains stitched
    * - SPEF

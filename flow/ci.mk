@@ -54,3 +54,29 @@ picture:
 	LEFS="$(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef) $(CURDIR)/build/sequencer_engine/handoff/sequencer_engine.lef" \
 	DEF=build/sequencer_cluster/final.def IMAGE=$(CURDIR)/doc/images/cluster_routed.png WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl
+
+# every level to GDS, its whole sign-off run, and the project's own checks on the routed layouts
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory route-engine gds-engine engine-views
+	$(SIGNOFF) run -j 8 signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
+	$(MAKE) --no-print-directory route-cluster gds-cluster
+	$(SIGNOFF) run -j 8 signoff/sequencer_cluster.toml --out build/signoff/sequencer_cluster
+	$(MAKE) --no-print-directory scripted-checks \
+	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster/final.v \
+	  ENGINE_DEF=$(CURDIR)/build/sequencer_engine/final.def CLUSTER_DEF=$(CURDIR)/build/sequencer_cluster/final.def \
+	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster/final.spef \
+	  FLAT_CLOCKS=propagated
+
+# hand-off views of both levels: layout, netlist, parasitics and constraints, and the engine's abstract and timing views
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory gds-engine engine-views gds-cluster
+	@for level in sequencer_engine sequencer_cluster; do \
+	  mkdir -p build/$$level/handoff/constraints; \
+	  cp build/$$level/final.gds build/$$level/handoff/$$level.gds; \
+	  cp build/$$level/final.v build/$$level/handoff/$$level.v; \
+	  cp build/$$level/final.spef build/$$level/handoff/$$level.spef; \
+	  cp constraints/$$level/*.sdc build/$$level/handoff/constraints/; \
+	  ls -l build/$$level/handoff; \
+	done
