@@ -184,5 +184,9 @@ record in runs/.
        the stretched signal drives the top, the engines and the front end's
        view of the core reset.
      - ``+test=core_reset`` (resets at ``rst_n`` in mid-traffic at every
-       beat position and during AHB transfers). Passes with resets of 8 to
-       24 cycles. A reset of one cycle is not run yet.
+       beat position and during AHB transfers), half of them at the shortest
+       allowed length. A one-cycle reset was tried and failed: the cluster
+       takes up to five cycles to enter reset, so the parser, reset at
+       once, restarts while the cluster still accepts beats that it then
+       drops. The interface specification now requires ``rst_n`` low for at
+       least 8 cycles, and the run uses 8 to 24.

@@ -99,9 +99,10 @@ Clocks and resets
      - 3.333 ns (300 MHz) in functional use, 10 ns in scan shift,
        asynchronous to ``clk``, with 100 ps of uncertainty.
    * - ``rst_n``
-     - Active low and asynchronous at the pin, held low for at least two
-       rising edges of ``clk``. The parser and the traffic manager must be
-       reset by the same ``rst_n``.
+     - Active low and asynchronous at the pin, held low for at least 8
+       cycles of ``clk``, because the cluster takes up to five cycles to
+       enter reset. The parser and the traffic manager must be reset by the
+       same ``rst_n``.
    * - ``hresetn``
      - Active low, deasserted on an ``hclk`` edge as AHB-Lite requires. It
        may assert at any time.

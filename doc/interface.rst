@@ -414,6 +414,13 @@ While the core is in reset, ``in_ready`` and ``out_valid`` are low, and
 every vector in the cluster is dropped. The parser and the traffic manager
 are reset by the same ``rst_n``, so both links restart at beat 0 after it.
 
+``rst_n`` must stay low for at least 8 ``clk`` cycles. The core enters reset
+through a two-flop synchronizer and the edge registers, so ``in_ready`` and
+``out_valid`` can stay high for up to five cycles after ``rst_n`` falls. A
+shorter pulse would let the parser restart and send beats that the cluster
+still accepts and then drops. From the sixth rising edge of ``clk`` after
+``rst_n`` falls until 32 cycles after it rises, both are low.
+
 
 AHB-Lite
 ========

@@ -81,7 +81,8 @@ Run                                 What it checks                              
                                     then growing bursts. Every tag must leave exactly once, and
                                     ``out_valid`` must never rise with no vector inside.
 ``+test=core_reset``                ``rst_n`` alone asserted in mid traffic with the ingress at beats  R5
-                                    0 to 3 and the egress at beats 0 to 3. Both links stay quiet
+                                    0 to 3 and the egress at beats 0 to 3, for 8 to 24 cycles, half
+                                    of them at the shortest allowed 8. Both links stay quiet
                                     through the reset and its 32-cycle stretch, a vector is offered
                                     and ``out_ready`` is high from the first cycle after it, and AHB
                                     transfers are issued from the first ``hclk`` cycle: ERROR while

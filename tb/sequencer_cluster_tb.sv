@@ -234,6 +234,7 @@ module sequencer_cluster_tb;
   realtime last_zero_time = 0;
   int reset_low_cycles = 0;
   int since_rise = 1000;
+  localparam int MINIMUM_RESET_CYCLES = 8;
   int first_ready_after_rise = -1;
   bit generator_enable = 1'b0;
   int generator_depth = 2;
@@ -835,7 +836,8 @@ module sequencer_cluster_tb;
       $display("core reset at %s beat %0d, %0d vectors inside", on_egress ? "egress" : "ingress", beat, vectors_inside);
       generator_enable = 1'b0;
       rst_n = 1'b0;
-      wait_cycles(pick(8, 24));
+      // half the resets are the shortest that the specification allows
+      wait_cycles((position % 2 == 0) ? MINIMUM_RESET_CYCLES : pick(MINIMUM_RESET_CYCLES, 24));
       #(0.1 * pick(1, 9) * clk_period_ns);
       send(random_vector());
       rst_n = 1'b1;
