@@ -63,24 +63,24 @@ that a program can reach is written before the first vector, because gate-level 
 memories random. Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of
 400 us.
 
-==================================  ================================================================  ========
-Run                                 What it checks                                                    Finding
-==================================  ================================================================  ========
-``+test=workload``                  Vectors offered at the full link rate, fields over the whole       R1
+==================================  ====================================================================  ========
+Run                                 What it checks                                                        Finding
+==================================  ====================================================================  ========
+``+test=workload``                  Vectors offered at the full link rate, fields over the whole          R1
                                     vector, all four operations. Phase 1 (about 45 actions a vector)
                                     fails if fewer than one vector every four cycles is taken over
                                     3,000 steady cycles. Phase 2 (about 60 actions) prints
                                     ``FIGURE worst_engine_actions_per_kcycle``, from the per-engine
                                     ACTIONS_ENGINE registers read at the start and end of a
                                     3,000-cycle window, and ``FIGURE cycles``.
-``+test=backpressure +seed=1``      Random gaps between ingress beats, random and held ``out_ready``,  R3
+``+test=backpressure +seed=1``      Random gaps between ingress beats, random and held ``out_ready``,     R3
 ``+test=backpressure +seed=2``      valid/ready checkers on both links, every vector against the
                                     model, STATUS read in mid traffic.
-``+test=single``                    One vector at a time (16 times, each engine in turn), eight        R2
+``+test=single``                    One vector at a time (16 times, each engine in turn), eight           R2
                                     vectors to an idle cluster (each engine must run exactly one),
                                     then growing bursts. Every tag must leave exactly once, and
                                     ``out_valid`` must never rise with no vector inside.
-``+test=core_reset``                ``rst_n`` alone asserted in mid traffic with the ingress at beats  R5
+``+test=core_reset``                ``rst_n`` alone asserted in mid traffic with the ingress at beats     R5
                                     0 to 3 and the egress at beats 0 to 3, for 8 to 24 cycles, half
                                     of them at the shortest allowed 8. Both links stay quiet
                                     through the reset and its 32-cycle stretch, a vector is offered
@@ -88,12 +88,12 @@ Run                                 What it checks                              
                                     transfers are issued from the first ``hclk`` cycle: ERROR while
                                     the core is held, OKAY after, a refused write has no effect, and
                                     the registers read their reset values.
-``+test=ahb_reset``                 ``hresetn`` alone asserted during reads at seven phases, with      R4
+``+test=ahb_reset``                 ``hresetn`` alone asserted during reads at seven phases, with         R4
                                     traffic running. In the first cycle after ``hresetn`` rises the
                                     bench reads another register, or writes and reads one, and the
                                     values must be that register's. The transfer is held for the
                                     reset hold-off. Traffic must keep flowing and match the model.
-``+test=program``                   STATUS with a vector loaded but not started (busy, live), with a   R6
+``+test=program``                   STATUS with a vector loaded but not started (busy, live), with a      R6
                                     finished vector held at egress (busy alone) and empty. Program
                                     writes issued from 18 cycles before to 15 cycles after a
                                     vector's first accepted beat and its last departing beat, each
@@ -101,31 +101,31 @@ Run                                 What it checks                              
                                     1 and 0 for 1,024), LIMIT_EVENTS, limit_seen and its
                                     write-one-to-clear. A program written while threads are live,
                                     then run.
-``+test=ahb_rules``                 Register map (reset values, writable bits, read-only registers,    R4
+``+test=ahb_rules``                 Register map (reset values, writable bits, read-only registers,       R4
                                     spare bits), ERROR for unmapped addresses and narrow sizes,
                                     transfers to other slaves with their wait states, IDLE with
                                     ``hsel`` high, a program written with INCR bursts holding BUSY
                                     cycles, INCR and WRAP read bursts of 4, 8 and 16 beats against
                                     single reads, bursts cut short by an ERROR.
-``+test=priming``                   All 1,024 action words written with contents unique to their       R1, R6
+``+test=priming``                   All 1,024 action words written with contents unique to their          R1, R6
                                     address, 144 distinct vectors loaded with CONTROL enable clear
                                     so that every thread of every engine holds one (every row of
                                     every header-vector bank), then run through 512-action walks of
                                     both halves of the store.
-``+test=egress_order``              Vectors dealt with CONTROL enable clear, one to each engine in      R2
+``+test=egress_order``              Vectors dealt with CONTROL enable clear, one to each engine in        R2
                                     turn, and the thread counts read back to confirm the dispatcher's
                                     round robin. The programs then run with ``out_ready`` held low,
                                     and once it is released the vectors must leave in the arbiter's
                                     round-robin order over the engines that still hold one. Single
                                     vectors between the four rounds move both round robins on.
-``+test=limits``                    All 128 threads of the cluster loaded with CONTROL enable clear,   R6
+``+test=limits``                    All 128 threads of the cluster loaded with CONTROL enable clear,      R6
                                     then started together on a 7-action loop ended by the action
                                     limit, at limits 1,024, 682 and 341, so that every bit of every
                                     thread's action count is needed. In the first pass one thread
                                     of each engine ends its program after two actions while the
                                     rest of its slot keeps both header-vector ports busy, and it
                                     must leave within 280 cycles of the enable.
-==================================  ================================================================  ========
+==================================  ====================================================================  ========
 
 The limit of 280 cycles in ``limits`` is the sum of two actions (14 cycles),
 the 16 unload reads at 12 cycles each (192), one grant for each of the eight
