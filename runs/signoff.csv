@@ -14,14 +14,17 @@ sequencer_cluster,setup_slack_ns,0.072638
 sequencer_cluster,synth_cells,21037
 sequencer_cluster,timed_endpoints,49236
 sequencer_cluster,wire_length_um,590219
-sequencer_engine,cell_area_um2,4002.47
+sequencer_engine,bench_cycles,16463
+sequencer_engine,bench_worst_engine_actions_per_kcycle,1693
+sequencer_engine,cell_area_um2,3942.2
 sequencer_engine,core_area_um2,14077.1
 sequencer_engine,die_area_um2,14612.4
 sequencer_engine,excepted_endpoints,0
 sequencer_engine,exceptions,4
-sequencer_engine,hold_slack_ns,0.009109
+sequencer_engine,hold_slack_ns,0.007948
 sequencer_engine,period_ns,1.111
-sequencer_engine,setup_slack_ns,0.039647
+sequencer_engine,power_mw,42.8563
+sequencer_engine,setup_slack_ns,0.062341
 sequencer_engine,synth_cells,16241
 sequencer_engine,timed_endpoints,28508
-sequencer_engine,wire_length_um,171067
+sequencer_engine,wire_length_um,169998
