@@ -140,3 +140,33 @@ something has its own record in this folder.
      - 0
      - 8,165
      - cluster-05-signoff.rst
+   * - engine-05
+     - ``sequencer_engine``
+     - whole sign-off run
+     - +62.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,942
+     - engine-05-signoff.rst
+   * - engine-05
+     - ``sequencer_engine``
+     - rebuilt, whole sign-off run (stale pending rows)
+     - +62.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,942
+     - engine-05-signoff.rst
+   * - engine-06
+     - ``sequencer_engine``
+     - whole sign-off run, SIGNOFF PASS
+     - +62.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,942
+     - engine-06-signoff.rst
