@@ -2,7 +2,7 @@ checks-01: the project's own checks on the routed levels
 ========================================================
 
 The scan shift, four-state, flat timing and cell target checks ran on the
-routed engine of engine-05 and the routed top of cluster-06, with each level's
+routed engine of engine-05 and the routed top of cluster-07, with each level's
 final netlist, DEF and extracted parasitics and the clock trees propagated::
 
   make -k scan-shift four-state flat-timing cell-targets \
@@ -92,8 +92,9 @@ corners. At SS the worst boundary paths are::
   overall        hold      -7.9 ps, tns -13.1 ps  scan_in[4] -> u_column_0.load_data[131]/SI
 
 The failing path starts at a scan input, which is idle in mission mode, and
-lies wholly in the top. The top's own timing of the same layout gives it
-+15.6 ps of hold at SS. The difference is the reference of the port budget.
+lies wholly in the top. The top's sign-off timing of the same layout, with the
+engines as timing views, gives it +14.9 ps of hold at SS. The difference is
+the reference of the port budget.
 The constraints place the outside clock edge at the mean clock arrival of
 the registers. In the flat view that mean includes the 53,360 registers inside
 the engines, which arrive earlier than the top's own, so the reference pin
@@ -119,11 +120,11 @@ Both levels size their spare groups on the placed cell area, and the cell
 area grows after placement. The engine takes no growth into account, so its
 share falls from 2.2% when placed to 1.997% when routed (3,488.7 um2 of cells
 when the groups were made, 3,865.0 um2 routed). The top allows for growth of
-1.2 (``SPARE_AREA_GROWTH``), but its cells grew by 1.46, from 5,668.8 um2 to
-8,303.8 um2 with the spares, mostly through the 8,164 hold buffers that the routing stage
-inserted. The top needs 29.3 um2 more spares (16 groups of the common
-recipe of 1.91 um2), or a growth allowance of at least 1.5, and the engine a
-growth allowance of about 1.15.
+1.2 (``SPARE_AREA_GROWTH``), but its cells grew by 1.50, from 5,463.7 um2 when
+the groups were made to 8,169.7 um2 routed, mostly through the 8,164 hold
+buffers that the routing stage inserted. The top needs 29.3 um2 more spares
+(16 groups of the common recipe of 1.91 um2), or a growth allowance of about
+1.6, and the engine a growth allowance of about 1.15.
 
 The engine's clock tree stage put the spare flops of 14 grid groups, in the
 rows nearest the north and south edges, on 11 leaf buffers that drive nothing

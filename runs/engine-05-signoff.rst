@@ -27,9 +27,9 @@ which nothing failed any more::
   FAIL  ir           2 of 3 items passed, 1143 s
           fail pending/*: nothing fails under the pending row sequencer_engine:ir: remove the row
 
-The three rows have been removed. The checks were not run again without them,
-so the engine still needs a whole run that says SIGNOFF PASS, which the top's
-``levels`` check also waits for.
+The three rows have been removed. This run's report has moved to
+``build/signoff/engine_05``, and the next whole run on the same GDS (engine-06)
+says SIGNOFF PASS.
 
 Figures
 -------

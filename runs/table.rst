@@ -150,16 +150,6 @@ something has its own record in this folder.
      - 0
      - 3,942
      - engine-05-signoff.rst
-   * - engine-05
-     - ``sequencer_engine``
-     - rebuilt, whole sign-off run (stale pending rows)
-     - +62.3
-     - 0
-     - +7.9
-     - 0
-     - 0
-     - 3,942
-     - engine-05-signoff.rst
    * - engine-06
      - ``sequencer_engine``
      - whole sign-off run, SIGNOFF PASS
@@ -170,3 +160,13 @@ something has its own record in this folder.
      - 0
      - 3,942
      - engine-06-signoff.rst
+   * - cluster-07
+     - ``sequencer_cluster``
+     - rebuilt top, whole sign-off run
+     - +43.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 8,304
+     - cluster-07-signoff.rst
