@@ -107,9 +107,9 @@ scheme = "qualified"
 from = ["u_registers.read_data*"]
 reason = "loaded before the acknowledge rises and held while the request stays up"
 
-# each engine at its own flow's estimate at TT, until the engine's run gives a power figure
+# each engine at the workload power of its own passing run (engine-06, 42.86 mW at TT)
 [power.macro_mw]
-sequencer_engine = 37.1
+sequencer_engine = 42.9
 
 # bumps on M9, each rail on a 40 um pitch with 16 um pads, several feed points on the straps under each pad;
 # written by scripts/bump_sources.py from the grid stage's bump table and the routed straps
