@@ -116,10 +116,9 @@ record in runs/.
      - Each bump is modelled as several source points on the M9 straps
        under its 16 um pad, which brings the estimate to about 1%.
      - Sign-off ir on the cluster with the stated sources, in the first
-       full pass. Not run at sign-off yet: the workload's power is still
-       open there. The flow's estimate at 322 mW and TT, with each bump as
-       points under its pad, is 1.02% on VDD and 1.04% on VSS (run
-       cluster-04).
+       full pass. Passes: at 359.9 mW and TT, with each bump as 720 points
+       on the M9 straps under its pads, the drop is 0.98% on VDD and 1.22%
+       on VSS (run cluster-08).
    * - R8
      - Sized at 53% on the scan netlist, the engine ends at 55 to 60% once
        routed, because the clock tree, repair and about five hold buffers
@@ -132,8 +131,9 @@ record in runs/.
        routed engine. The die follows at about 388 x 349 um from the cores
        alone, or about 396 x 353 um with the engines' 1.08 um margins.
      - The project's utilization check on the routed engine, and the
-       die-area goal set at RTL freeze. The routed engine stands at 52.7%
-       (run engine-04); the die-area goal is not set yet.
+       die-area goal set at RTL freeze. The routed engine stands at 52.3%
+       (run engine-06), and its die area of 14,612 um2 is held under a goal
+       of 14,700 um2 from the freeze on.
    * - S1
      - A sticky flag built on busy is set when no thread is live. Busy
        stays 1 while a finished vector waits in the unload or egress

@@ -170,3 +170,13 @@ something has its own record in this folder.
      - 0
      - 8,304
      - cluster-07-signoff.rst
+   * - cluster-08
+     - ``sequencer_cluster``
+     - power and drop with the engines at their measured power
+     - +43.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 8,304
+     - cluster-08-drop.rst
