@@ -116,8 +116,8 @@ record in runs/.
      - Each bump is modelled as several source points on the M9 straps
        under its 16 um pad, which brings the estimate to about 1%.
      - Sign-off ir on the cluster with the stated sources, in the first
-       full pass. Passes: at 359.9 mW and TT, with each bump as 720 points
-       on the M9 straps under its pads, the drop is 0.98% on VDD and 1.22%
+       full pass. Passes: at 359.9 mW and TT, with the bumps as 720 points a rail
+       on the M9 straps under their pads, the drop is 0.98% on VDD and 1.22%
        on VSS (run cluster-08).
    * - R8
      - Sized at 53% on the scan netlist, the engine ends at 55 to 60% once

@@ -19,8 +19,8 @@ drop on VDD                 0.85% (5.95 mV)       0.98% (6.88 mV)
 drop on VSS                 1.06% (7.41 mV)       1.22% (8.57 mV)
 ==========================  ====================  ====================
 
-The drop stays under the cluster's 1.75% share with each bump fed at 720
-points on the M9 straps under the pads. Added to the engine's own 0.39%
+The drop stays under the cluster's 1.75% share with the bumps fed at 720
+points a rail on the M9 straps under their pads. Added to the engine's own 0.39%
 (engine-06), the worst rail drops 1.61% of the supply against the 2.5% that
 the two levels share. The engines' power is the stated figure, not one drawn
 cell by cell, so both figures are estimates.
