@@ -31,6 +31,21 @@ foreach iterm $macro_clocks {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the clock net"
 
+# spare flops off the tree
+# Left on the clock net, the spares of a group get leaf buffers of their own.
+# They join the nearest leaf that clocks working registers once the tree stands.
+set spare_clocks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_clocks $iterm
+  }
+}
+foreach iterm $spare_clocks {
+  $iterm disconnect
+}
+puts "cts: [llength $spare_clocks] spare flop clock pins taken off the clock net"
+
 # register tree
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
@@ -116,6 +131,35 @@ foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   puts [format "cts: %s clocked by %s from %s, whose leaf %s stands %.1f um away" [$macro getName] \
     [$buffer getName] [$parent getName] [$leaf getName] [expr {$distance / double($dbu)}]]
 }
+
+# spare flops onto the nearest leaf
+# Only a leaf that clocks working flip-flops will do, since some leaves drive
+# clock gates alone.
+set register_leaves {}
+foreach leaf $leaves {
+  foreach load [[[[lindex $leaf 0] getFirstOutput] getNet] getITerms] {
+    set inst [$load getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lappend register_leaves $leaf
+      break
+    }
+  }
+}
+foreach iterm $spare_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  set distance 1e18
+  foreach leaf $register_leaves {
+    lassign $leaf inst parent lx ly
+    set length [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set nearest $inst
+    }
+  }
+  $iterm connect [[$nearest getFirstOutput] getNet]
+}
+puts "cts: [llength $spare_clocks] spare flops joined the nearest leaves"
 global_connect
 detailed_placement
 

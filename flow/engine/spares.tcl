@@ -42,7 +42,8 @@ set core_bottom [microns [$core yMin]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set reach $::env(SPARE_REACH)
-set needed [expr {int(ceil($::env(SPARE_SHARE) * $cell_area / $group_area))}]
+set final_area [expr {$cell_area * $::env(SPARE_AREA_GROWTH)}]
+set needed [expr {int(ceil($::env(SPARE_SHARE) * $final_area / $group_area))}]
 set columns [expr {int(ceil($core_width / ($reach * sqrt(2))))}]
 set rows [expr {int(ceil($core_height / ($reach * sqrt(2))))}]
 while {$columns * $rows < $needed - [llength $::env(SPARE_SLOTS)]} {
@@ -176,7 +177,7 @@ foreach inst $flops {
   }
   set farthest [expr {max($farthest, $nearest)}]
 }
-puts "spares: [llength $groups] groups, [format %.1f [expr {100.0 * $spare_area / $cell_area}]]% of cell area, farthest flop [format %.1f $farthest] um from a group"
+puts "spares: [llength $groups] groups, [format %.1f [expr {100.0 * $spare_area / $final_area}]]% of the expected cell area, farthest flop [format %.1f $farthest] um from a group"
 if {$farthest > $reach} {
   error "a flop lies [format %.1f $farthest] um from the nearest spare group"
 }
