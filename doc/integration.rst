@@ -167,8 +167,11 @@ Hand-off views
 ``make handoff`` builds the views of both levels from a clean checkout into
 ``build/<level>/handoff/``, where ``<level>`` is ``sequencer_engine`` or
 ``sequencer_cluster``. The engine's LEF and Liberty views are written there
-for the top. The top's own LEF and Liberty views are not written yet, so the
-top is handed off as GDS, netlist, SPEF and constraints. The metal-only respin is handed off the same way from
+for the top. The top's abstract (``sequencer_cluster.lef``) and timing views
+(``sequencer_cluster_SS.lib``, ``sequencer_cluster_TT.lib`` and
+``sequencer_cluster_FF.lib``) are written from the routed top with the engine
+views of the same corner, extracted parasitics, propagated clocks and no
+on-chip derate, from constraints without ``set_driving_cell``. The metal-only respin is handed off the same way from
 its own build, with the same outline and pins and a layer comparison showing
 no change below M1.
 

@@ -68,10 +68,10 @@ signoff:
 	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster/final.spef \
 	  FLAT_CLOCKS=propagated
 
-# hand-off views of both levels: layout, netlist, parasitics and constraints, and the engine's abstract and timing views
+# hand-off views of both levels: layout, netlist, parasitics, constraints, abstract and timing views
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory gds-engine engine-views gds-cluster
+	$(MAKE) --no-print-directory gds-engine engine-views gds-cluster cluster-views
 	@for level in sequencer_engine sequencer_cluster; do \
 	  mkdir -p build/$$level/handoff/constraints; \
 	  cp build/$$level/final.gds build/$$level/handoff/$$level.gds; \

@@ -28,6 +28,33 @@ $(ENGINE_HANDOFF)/sequencer_engine.lef: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb
 engine-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_HANDOFF)/sequencer_engine.lef LEVEL=sequencer_engine
 
+# the top's own views for the chip, written the same way from the routed top
+# with the engine views of each corner
+CLUSTER_BUILD := $(CURDIR)/build/sequencer_cluster
+CLUSTER_HANDOFF := $(CLUSTER_BUILD)/handoff
+CLUSTER_VIEW_CORNERS := slow typical fast
+CLUSTER_SDC_FILES := $(wildcard constraints/sequencer_cluster/*.sdc)
+
+$(CLUSTER_HANDOFF)/sequencer_cluster.lef: $(CLUSTER_BUILD)/final.odb flow/cluster/abstract.tcl flow/cluster/open.tcl \
+    $(CLUSTER_SDC_FILES) $(COMMON_FILES)
+	@mkdir -p $(CLUSTER_HANDOFF)/constraints $(CLUSTER_BUILD)/logs
+	@for file in $(CLUSTER_SDC_FILES); do \
+	  grep -v '^ *set_driving_cell' $$file > $(CLUSTER_HANDOFF)/constraints/$$(basename $$file); \
+	done
+	@for corner in $(CLUSTER_VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  DESIGN=sequencer_cluster CORNER=$$corner INPUT_DB=$< FLOW_SDC=$(CLUSTER_HANDOFF)/constraints/flow.sdc \
+	  VIEW_DIR=$(CLUSTER_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(call LAYOUT,flow/cluster/abstract.tcl) > $(CLUSTER_BUILD)/logs/abstract_$$corner.log 2>&1 || \
+	  { tail -20 $(CLUSTER_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	  echo "abstract_$$corner $$(( $$(date +%s) - start )) s" >> $(CLUSTER_BUILD)/logs/runtimes.txt; \
+	done
+	@ls -l $(CLUSTER_HANDOFF)/sequencer_cluster*
+
+.PHONY: cluster-views
+cluster-views: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CLUSTER_HANDOFF)/sequencer_cluster.lef LEVEL=sequencer_cluster
+
 # cluster shortcuts, each after the engine views
 synth-cluster: engine-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth LEVEL=sequencer_cluster
