@@ -145,6 +145,7 @@ foreach leaf $leaves {
     }
   }
 }
+set joined [dict create]
 foreach iterm $spare_clocks {
   lassign [$iterm getAvgXY] found x y
   set nearest {}
@@ -158,8 +159,19 @@ foreach iterm $spare_clocks {
     }
   }
   $iterm connect [[$nearest getFirstOutput] getNet]
+  dict set joined [$nearest getName] $nearest
 }
-puts "cts: [llength $spare_clocks] spare flops joined the nearest leaves"
+puts "cts: [llength $spare_clocks] spare flops joined [dict size $joined] of the nearest leaves"
+
+# The spares' load and wire took 69 clock pins over the slew limit at TT, so
+# each leaf that took spares is one tree buffer stronger.
+set sizes $::env(CTS_BUFFERS)
+dict for {name inst} $joined {
+  set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if {$size >= 0 && $size < [llength $sizes] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+  }
+}
 global_connect
 detailed_placement
 
