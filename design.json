@@ -3,10 +3,10 @@
   "files": [
     "rtl/sequencer_pkg.sv",
     "rtl/action_store_bank.sv",
+    "rtl/sequencer_clock_gate.sv",
     "rtl/cluster_ahb_front.sv",
     "rtl/cluster_arbiter.sv",
     "rtl/cluster_column.sv",
-    "rtl/sequencer_clock_gate.sv",
     "rtl/cluster_counter.sv",
     "rtl/cluster_dispatcher.sv",
     "rtl/cluster_egress_buffer.sv",
@@ -59,6 +59,7 @@
       "model/sequencer_reference.sv",
       "tb/ahb_checker.sv",
       "tb/ahb_master.sv",
+      "tb/crossing_checker.sv",
       "tb/link_sink.sv",
       "tb/link_source.sv",
       "tb/sequencer_cluster_tb.sv",

@@ -47,6 +47,7 @@
       "model/sequencer_reference.sv",
       "tb/ahb_checker.sv",
       "tb/ahb_master.sv",
+      "tb/crossing_checker.sv",
       "tb/link_sink.sv",
       "tb/link_source.sv",
       "tb/sequencer_cluster_tb.sv",

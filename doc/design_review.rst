@@ -168,11 +168,19 @@ record in runs/.
        reset. They are loaded at least one ``hclk`` cycle before the
        request rises and held until the acknowledge falls, so a request
        that survives the reset always carries a complete transfer.
-     - Sign-off crossings (the scheme of the handshake), and
-       ``+test=ahb_reset`` with a reset in the cycle a request rises. The
-       race itself can't be reproduced in RTL simulation. The bench run
-       passes. Sign-off crossings on the cluster, which holds the
-       handshake, has not run yet.
+     - Sign-off crossings (the scheme of the handshake), the crossing
+       assertion ``crossing_checker`` in the testbench, and
+       ``+test=ahb_reset``. The assertion fails a run if the crossing
+       registers change while the request or the acknowledge is high, at
+       the edge at which the request rises, or while ``hresetn`` is low.
+       The run asserts ``hresetn`` at a random time in the cycle in which
+       the crossing registers load and in the cycle in which the request
+       rises, during program writes and reads, and checks the program
+       registers and the written words against the model. The race itself
+       can't be reproduced in RTL simulation. The run passes, and the
+       assertion holds in all eleven runs (Verification, section Crossing
+       assertion). Sign-off crossings passed on the cluster in run
+       cluster-07.
    * - S4
      - A short core reset lets old beats, credits and AHB requests into
        the restarted logic. Column 3 sees the reset two cycles after the

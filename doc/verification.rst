@@ -3,10 +3,11 @@ Verification
 
 The cluster is verified at its ports by one self-checking testbench, ``sequencer_cluster_tb``
 (``tb/``), against a behavioural reference model (``model/sequencer_reference.sv``). The bench
-drives the ingress link, the egress link and the AHB-Lite port, and it never looks inside the
-design. Every vector that leaves the cluster is compared, word for word, with the model's result
-for the vector and tag that went in. After every run the counters, the thread counts and the
-status register are read back and compared with the totals that the model predicts.
+drives the ingress link, the egress link and the AHB-Lite port, and apart from one assertion on
+the register crossing, built in only on request, it never looks inside the design. Every vector
+that leaves the cluster is compared, word for word, with the model's result for the vector and
+tag that went in. After every run the counters, the thread counts and the status register are
+read back and compared with the totals that the model predicts.
 
 Reference model
 ---------------
@@ -88,11 +89,19 @@ Run                                 What it checks                              
                                     transfers are issued from the first ``hclk`` cycle: ERROR while
                                     the core is held, OKAY after, a refused write has no effect, and
                                     the registers read their reset values.
-``+test=ahb_reset``                 ``hresetn`` alone asserted during reads at seven phases, with         R4
-                                    traffic running. In the first cycle after ``hresetn`` rises the
-                                    bench reads another register, or writes and reads one, and the
-                                    values must be that register's. The transfer is held for the
-                                    reset hold-off. Traffic must keep flowing and match the model.
+``+test=ahb_reset``                 ``hresetn`` alone asserted with traffic running. It is asserted       R4, S3
+                                    during reads at seven phases, each 0.37 of an ``hclk`` period into a
+                                    cycle, and then at a random time in the first, second or third
+                                    ``hclk`` cycle after the address phase of a PROGRAM_DATA_HIGH write
+                                    or of a read. These are the cycle in which the crossing registers
+                                    load, the one in which the request rises and the one after it. In
+                                    the first cycle after ``hresetn`` rises the bench reads another
+                                    register, or writes and reads one, and the values must be that
+                                    register's. The transfer is held for the reset hold-off. A cut
+                                    program write must either have moved PROGRAM_ADDRESS on by one and
+                                    set PROGRAM_DATA_HIGH, or have done neither, and the configuration
+                                    must be unchanged. The words at 0x100 to 0x10F are then run against
+                                    the model. Traffic must keep flowing and match the model.
 ``+test=program``                   STATUS with a vector loaded but not started (busy, live), with a      R6
                                     finished vector held at egress (busy alone) and empty. Program
                                     writes issued from 18 cycles before to 15 cycles after a
@@ -157,11 +166,45 @@ bank are contents unique to an address. Each program walks from one word to the 
 all four banks, so a word that lands in the wrong bank, row or engine changes the walk and the
 vector that leaves.
 
+Crossing assertion
+------------------
+
+``tb/crossing_checker.sv`` watches the crossing registers of the AHB front end
+(``request_index``, ``request_write`` and ``request_write_data``). It is bound into
+``cluster_ahb_front`` only when ``CROSSING_CHECK`` is defined, because sign-off's bench must not
+reach inside the design and the netlists of gate-level runs keep no front end to bind to. At
+every ``hclk`` edge it compares the registers with their values at the edge before. A change
+fails the run through the bench's error count in these cases:
+
+* The request or the acknowledge, as the front end sees it, was high before the edge.
+* The request rises at the edge.
+* ``hresetn`` was low at the edge, and the front end had not enabled a load of the crossing in
+  the cycle before it.
+
+The checker also prints where the first edge of each AHB reset falls, so that ``ahb_reset`` can be
+seen to reach the edge that loads the crossing and the edge at which the request would rise.
+``make crossing-check`` builds the bench with the assertion and runs ``ahb_reset`` in the
+simulator, and CI runs it.
+
+With the assertion built in, all eleven runs pass in Verilator and in the simulator. In
+``ahb_reset`` the first edge of the 16 resets timed on a transfer fell six times at the edge that
+loads the crossing, five times at the edge at which the request would rise and five times with
+the request up, and 4 of the 12 cut program writes were carried out.
+
+It was seen to fail on copies of the RTL whose crossing registers are reset by ``hresetn``
+(``ahb_reset`` fails with ``crossing registers changed while hresetn was low``, and
+``make check-crossing-cases`` repeats this in CI) or are loaded at
+the edge at which the request rises (every run fails). A copy that forces the race of case S3 in
+the design review, with the data registers reset and the request taken regardless, also fails the
+run's own checks, because PROGRAM_DATA_HIGH reads 0 after the cut write and vectors leave with the
+wrong action word.
+
 Results
 -------
 
 All runs pass on the RTL in the simulator and in Verilator (``--binary --timing``), at the
-default ``clk`` period. The eleven runs take 14.1 s together in Verilator.
+default ``clk`` period. The eleven runs take about 11 s together in Verilator, as sign-off's bench
+check measures them on a shared machine, and ``ahb_reset`` takes under 1 s of that.
 
 ==============================  ===========  ==================================================
 Run                             Cycles       Figures
@@ -173,7 +216,8 @@ Run                             Cycles       Figures
 ``backpressure +seed=2``        6,539        480 vectors
 ``single``                      6,689        128 vectors
 ``core_reset``                  10,398       8 resets, 259 vectors after the last
-``ahb_reset``                   4,908        10 AHB resets, 615 vectors
+``ahb_reset``                   10,749       26 AHB resets, 1,757 vectors, 4 of 12 cut program
+                                             writes carried out
 ``program``                     20,952       85 vectors, 14,031 actions
 ``ahb_rules``                   9,775        371 transfers, 34 ERROR responses
 ``priming``                     62,405       176 vectors, 84,744 actions

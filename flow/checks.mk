@@ -22,9 +22,10 @@ FLAT_SDC := $(CURDIR)/constraints/sequencer_cluster/func.sdc
 .PHONY: scripted-checks scan-shift scan-shift-engine scan-shift-cluster
 .PHONY: four-state four-state-engine four-state-cluster four-state-netlists
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) cell-targets cell-targets-engine cell-targets-cluster
-.PHONY: check-cases check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases
+.PHONY: crossing-check check-cases check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases \
+  check-crossing-cases
 
-scripted-checks: scan-shift four-state flat-timing cell-targets
+scripted-checks: scan-shift four-state flat-timing cell-targets crossing-check
 
 # scan shift through every chain
 scan-shift: scan-shift-engine scan-shift-cluster
@@ -97,6 +98,19 @@ flat-timing:
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing fails at:$$failed"; exit 1; fi
 
+# the assertion on the AHB crossing registers, bound into the front end, in the AHB reset run
+bench_list = python3 -c 'import json, sys; d = json.load(open("design.json")); \
+  print("\n".join(f.replace("rtl", sys.argv[1], 1) if f.startswith("rtl/") else sys.argv[2] + "/" + f \
+  for f in d["files"] + d["bench"]["files"]))' $(1) $(CURDIR); \
+  for file in $(RTL_MODELS); do echo $(CURDIR)/$$file; done; echo +define+CROSSING_CHECK; echo +test=ahb_reset
+
+crossing-check:
+	@mkdir -p $(CHECKS_DIR)/crossing
+	@{ $(call bench_list,$(CURDIR)/rtl); } > $(CHECKS_DIR)/crossing/files.f
+	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) sequencer_cluster_tb $(CHECKS_DIR)/crossing/sim.log \
+	  $(CHECKS_DIR)/crossing/files.f
+	@grep -q "BENCH PASS" $(CHECKS_DIR)/crossing/sim.log
+
 # threshold mix and spare cells at each level
 cell-targets: cell-targets-engine cell-targets-cluster
 
@@ -107,7 +121,7 @@ cell-targets-cluster:
 	openroad -python -exit scripts/check_cells.py $(CLUSTER_DEF) --lef $(ENGINE_LEF)
 
 # each check fails on its bad input
-check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases
+check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases check-crossing-cases
 
 check-scan-cases:
 	@mkdir -p $(CHECKS_DIR)/scan_broken
@@ -127,6 +141,17 @@ check-four-state-cases:
 	  $(CHECKS_DIR)/four_state_case/files.f; then echo "the dropped reset was not caught"; exit 1; fi
 	@grep -q "unknown control output: in_ready x" $(CHECKS_DIR)/four_state_case/sim.log
 	@echo "ok: the dropped reset leaves in_ready unknown"
+
+check-crossing-cases:
+	@rm -rf $(CHECKS_DIR)/crossing_case && mkdir -p $(CHECKS_DIR)/crossing_case
+	@cp -r rtl $(CHECKS_DIR)/crossing_case/rtl
+	patch -s -p1 -d $(CHECKS_DIR)/crossing_case < tests/cases/crossing_reset.patch
+	@{ $(call bench_list,$(CHECKS_DIR)/crossing_case/rtl); } > $(CHECKS_DIR)/crossing_case/files.f
+	@SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) sequencer_cluster_tb $(CHECKS_DIR)/crossing_case/sim.log \
+	  $(CHECKS_DIR)/crossing_case/files.f > /dev/null || true
+	@if grep -q "BENCH PASS" $(CHECKS_DIR)/crossing_case/sim.log; then echo "the reset crossing was not caught"; exit 1; fi
+	@grep -q "crossing registers changed while hresetn was low" $(CHECKS_DIR)/crossing_case/sim.log
+	@echo "ok: crossing registers that take hresetn fail the assertion"
 
 $(eval $(call flat_timing_corner,slow,_slowed,$(CURDIR)/tests/cases/flat_timing_slow_boundary.sdc))
 check-flat-timing-cases:

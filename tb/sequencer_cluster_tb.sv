@@ -914,10 +914,110 @@ module sequencer_cluster_tb;
       if (vectors_out_count == outs_before)
         fail("traffic stopped across an AHB reset");
     end
+    crossing_resets();
     generator_enable = 1'b0;
     u_sink.ready_percent = 100;
     drain(10000);
+
+    // the region written across the resets
+    configure(10'h100, 10'd0, 1'b1);
+    for (int i = 0; i < 16; i++)
+      send(random_vector());
+    drain(4000);
     check_counters(1'b0);
+  endtask
+
+  // AHB resets in the cycle that loads the crossing, the cycle in which its request rises and the one after
+  task automatic crossing_resets();
+    logic [63:0] old_words [$];
+    logic [63:0] new_words [$];
+    logic [31:0] data_high;
+    logic [31:0] data;
+    logic resp;
+    int outs_before;
+    int writes;
+    int carried;
+    make_program(10'h100, 16, 2, 1'b0, old_words);
+    load_program(10'h100, old_words);
+    make_program(10'h100, 16, 2, 1'b0, new_words);
+    data_high = old_words[15][63:32];
+    outs_before = vectors_out_count;
+    writes = 0;
+    carried = 0;
+    for (int i = 0; i < 16; i++) begin
+      logic [9:0] address;
+      bit write;
+      bit done;
+      int phase;
+      real fraction;
+      string kind;
+      string outcome;
+      address = 10'h100 + 10'(i);
+      write = (i % 4 != 3);
+      phase = i % 3;
+      fraction = (pick(3, 97) + 0.3) / 100.0;
+      reg_write(REG_PROGRAM_ADDRESS, 32'(address));
+      reg_write(REG_PROGRAM_DATA_LOW, new_words[i][31:0]);
+
+      // with the old acknowledge gone, the crossing loads in the first data cycle
+      repeat (6) @(posedge hclk);
+      fork
+        begin
+          if (write)
+            u_ahb.write(REG_PROGRAM_DATA_HIGH, new_words[i][63:32], resp);
+          else
+            u_ahb.read(REG_PROGRAM_ADDRESS, data, resp);
+        end
+        begin
+          do
+            @(posedge hclk);
+          while (!(ahb_hsel === 1'b1 && ahb_htrans == NONSEQ && ahb_hready === 1'b1));
+          repeat (phase) @(posedge hclk);
+          #(fraction * hclk_period_ns);
+          hresetn = 1'b0;
+        end
+      join
+      repeat (pick(2, 6)) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+
+      // program registers and configuration from the first cycle after the reset
+      u_ahb.start_now = 1'b1;
+      u_ahb.clear_items();
+      u_ahb.add_read(REG_PROGRAM_ADDRESS);
+      u_ahb.add_read(REG_PROGRAM_DATA_HIGH);
+      u_ahb.add_read(REG_PROGRAM_DATA_LOW);
+      u_ahb.add_read(REG_CONTROL);
+      u_ahb.add_read(REG_START_POINTER);
+      u_ahb.add_read(REG_ACTION_LIMIT);
+      u_ahb.run_items();
+      for (int k = 0; k < u_ahb.item_count; k++)
+        if (!u_ahb.item_done[k] || u_ahb.item_resp[k] !== 1'b0)
+          fail($sformatf("read of %h after an AHB reset not completed with OKAY", u_ahb.item_addr[k]));
+      done = write && u_ahb.item_rdata[0] === 32'(address + 10'd1);
+      kind = write ? "program write" : "read";
+      outcome = done ? "carried out" : "not carried out";
+      if (!done && u_ahb.item_rdata[0] !== 32'(address))
+        fail($sformatf("PROGRAM_ADDRESS %h after an AHB reset during a %s at %h", u_ahb.item_rdata[0], kind, address));
+      if (u_ahb.item_rdata[1] !== (done ? new_words[i][63:32] : data_high))
+        fail($sformatf("PROGRAM_DATA_HIGH %h after an AHB reset, program write %s", u_ahb.item_rdata[1], outcome));
+      if (u_ahb.item_rdata[2] !== new_words[i][31:0])
+        fail($sformatf("PROGRAM_DATA_LOW %h after an AHB reset, expected %h", u_ahb.item_rdata[2], new_words[i][31:0]));
+      if (u_ahb.item_rdata[3] !== 32'h1 || u_ahb.item_rdata[4] !== 32'h0 || u_ahb.item_rdata[5] !== 32'h0)
+        fail($sformatf("CONTROL %h START_POINTER %h ACTION_LIMIT %h after an AHB reset", u_ahb.item_rdata[3],
+                       u_ahb.item_rdata[4], u_ahb.item_rdata[5]));
+      if (done) begin
+        write_word(address, new_words[i]);
+        data_high = new_words[i][63:32];
+        carried++;
+      end
+      writes += int'(write);
+      $display("AHB reset %0.3f into hclk cycle %0d of a %s at %h: %s", fraction, phase + 1, kind, address, outcome);
+      wait_cycles(pick(10, 40));
+    end
+    if (vectors_out_count == outs_before)
+      fail("traffic stopped across the AHB resets");
+    $display("%0d of %0d program writes cut by an AHB reset carried out", carried, writes);
   endtask
 
   task automatic variant_write(input logic [63:0] word);
