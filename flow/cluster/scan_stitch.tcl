@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set entry [list $inst [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  set entry [list $inst [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}] \
+    [[[$inst findITerm CLK] getNet] getName]]
   switch -- [clock_port $inst] {
     clk {lappend core_flops $entry}
     hclk {lappend bus_flops $entry}
@@ -64,6 +65,30 @@ foreach entry $core_flops {
   set column [expr {int(($x + ($column_pitch - $engine_width) / 2.0) / $column_pitch)}]
   dict lappend bands [expr {min(max($column, 0), $columns - 1)}] $entry
 }
+# flops behind one clock gate in a row
+# Links between the branches of two gates meet the branches' skew and derate in
+# shift and need hold buffers, so a segment takes the flops of each gate
+# together, gates in order of their mean position.
+proc by_clock_net {members index order} {
+  set groups [dict create]
+  foreach entry $members {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set ranked {}
+  dict for {net group} $groups {
+    set sum 0.0
+    foreach entry $group {
+      set sum [expr {$sum + [lindex $entry $index]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $group]}] $net]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 0 $order $ranked] {
+    lappend ordered {*}[lsort -real -index $index $order [dict get $groups [lindex $item 1]]]
+  }
+  return $ordered
+}
+
 set segments [dict create]
 dict for {band members} $bands {
   set members [lsort -real -index 2 -decreasing $members]
@@ -75,7 +100,7 @@ dict for {band members} $bands {
       set last [expr {($chain + 1) * [llength $part] / $engine_chains - 1}]
       set order [expr {$row == 0 ? "-decreasing" : "-increasing"}]
       dict set segments [expr {$row * $engine_chains + $chain}] $band \
-        [lsort -real -index 2 $order [lrange $part $first $last]]
+        [by_clock_net [lrange $part $first $last] 2 $order]
     }
   }
 }
@@ -160,7 +185,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 # hclk chain, west to east, never ending on a synchronizer
 set chain $core_chains
-set ordered [lsort -real -index 1 $bus_flops]
+set ordered [by_clock_net $bus_flops 1 -increasing]
 set last [lindex $ordered end]
 if {[string match u_sync_* [[lindex $last 0] getName]]} {
   foreach entry [lreverse $ordered] {
