@@ -75,15 +75,19 @@ set views [dict create late $engine_views/${engine_master}_SS.lib early $engine_
 set clock_net [[$block findBTerm clk] getNet]
 set engine_pins {}
 set sinks {}
+set spare_clocks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
     lappend engine_pins $iterm
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spare_clocks $iterm
   } else {
     lappend sinks $iterm
   }
   $iterm disconnect
 }
-puts "cts: [llength $engine_pins] engine clock pins and [llength $sinks] top sinks on clk"
+puts "cts: [llength $engine_pins] engine clock pins, [llength $sinks] top sinks and [llength $spare_clocks] spare flops on clk"
 
 # Trunk: from the clock pin straight down the central channel to the middle of
 # the spine, a buffer every TRUNK_STEP um.
@@ -182,6 +186,54 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# spare flops onto the nearest leaf of a register tap
+# Left with the registers, the spares of a remote group got leaves of their
+# own. They join the nearest leaf that clocks working flip-flops, below a tap
+# and never behind a clock gate, before the latencies are balanced.
+set tap_nets [lmap net [dict values $register_nets] {$net getName}]
+set spare_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set working 0
+  foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+    set flop [$load getInst]
+    if {[string match SDFH* [[$flop getMaster] getName]] && ![string match spare_* [$flop getName]]} {
+      set working 1
+      break
+    }
+  }
+  set net [[$inst findITerm A] getNet]
+  while {$working && [$net getName] ni $tap_nets} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set working 0
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$working} {
+    set box [$inst getBBox]
+    lappend spare_leaves [list $inst [$box xCenter] [$box yCenter]]
+  }
+}
+foreach iterm $spare_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest {}
+  set distance 1e18
+  foreach leaf $spare_leaves {
+    lassign $leaf inst lx ly
+    set length [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set nearest $inst
+    }
+  }
+  $iterm connect [[$nearest getFirstOutput] getNet]
+}
+puts "cts: [llength $spare_clocks] spare flops joined the nearest of [llength $spare_leaves] register leaves"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
