@@ -82,16 +82,49 @@ foreach {label through} [list "top to engine" $into "engine to top" $out_of] {
     }
   }
 }
-set setup_wns [worst_slack -max]
-set hold_wns [worst_slack -min]
+
+# every register-to-register path of both levels
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
 foreach {check kind} {setup max hold min} {
-  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
-  puts $file [format "%-14s %-5s %8.1f ps, tns %.1f ps  %s -> %s" overall $check [get_property $path slack] \
-    [total_negative_slack -$kind] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]]]
+  set paths [find_timing_paths -path_delay $kind -from $launch -to $capture -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    puts $file [format "%-14s %-5s no path" registers $check]
+    incr failures
+    continue
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  puts $file [format "%-14s %-5s %8.1f ps  %s -> %s" registers $check $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    incr failures
+  }
 }
-if {$setup_wns < 0 || $hold_wns < 0} {
-  incr failures
+
+# ports
+# A port's budget counts from the mean clock arrival of the registers, and in
+# the flat netlist the engines' registers move that reference onto one of
+# theirs. It arrived up to 100 ps earlier than the top's own reference at SS on
+# the first build of cluster-09, so port paths here can miss where the top's sign-off passes.
+foreach {check kind} {setup max hold min} {
+  set found {}
+  foreach side [list [list -from [all_inputs]] [list -to [all_outputs]]] {
+    foreach path [find_timing_paths -path_delay $kind {*}$side -group_path_count 1 -sort_by_slack] {
+      lappend found [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {[llength $found] == 0} {
+    puts $file [format "%-14s %-5s no path" ports $check]
+    incr failures
+    continue
+  }
+  lassign [lindex [lsort -real -index 0 $found] 0] slack start end
+  puts $file [format "%-14s %-5s %8.1f ps  %s -> %s" ports $check $slack $start $end]
+  if {$slack < 0} {
+    incr failures
+  }
 }
 puts $file [expr {$failures ? "FAIL" : "PASS"}]
 close $file

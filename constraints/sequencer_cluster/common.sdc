@@ -105,6 +105,10 @@ if {$sdc_mode eq "flow"} {
   # shift mode times them against; the func mode holds them at 0 and never times them
   set_multicycle_path -setup 9 -from [get_ports {scan_en scan_mode}]
   set_multicycle_path -hold 8 -from [get_ports {scan_en scan_mode}]
+  # Flat timing across both levels takes the port reference from every register, the engines' too, which
+  # are clocked earlier than the top's, and read the scan inputs' hold 23 ps worse than this view (run
+  # checks-01). Repair keeps 30 ps more hold on them.
+  set_input_delay {*}$core_outside -min -30 $core_scan_inputs
 }
 
 # asynchronous resets
