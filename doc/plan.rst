@@ -736,6 +736,12 @@ of the south row, and each takes a share of the top's ``clk`` flip-flops.
 Chain 16 holds the front end's ``hclk`` flip-flops. No chain ends on the
 first stage of a synchronizer.
 
+Within its share, a chain takes the flip-flops behind one clock gate
+together. A link between the branches of two gates meets their skew and the
+5% derate on the unshared part in shift, and needs hold buffers. Ordered by
+position alone, the top's chains needed 18,888 hold buffers (run
+cluster-07); ordered gate by gate, 6,292 (run cluster-09).
+
 
 Spare cells
 ===========
@@ -744,6 +750,16 @@ Spare groups of scan flip-flops, 2- and 4-input NAND and NOR, inverters,
 multiplexers and XOR make 2% of the cell area at each level. They are
 placed so that every flip-flop is within 25 um of a group. Spare
 flip-flops sit on existing clock leaves with their inputs tied.
+
+The groups are made after the first placement, so their number allows for
+the growth of the cell area from there to the routed layout: 1.2 in the
+engine, where the cells grew by 1.11 (run engine-06), and 1.55 in the top,
+where they grew by 1.50 (run cluster-07) and by 1.31 once the chains
+followed the clock gates (run cluster-09). The spare flip-flops leave the
+clock before the tree is built and then join the nearest leaf that clocks
+working flip-flops, behind no clock gate. In the engine each leaf that takes
+spares is one buffer size stronger, which keeps the clock slew at those
+flip-flops under 60 ps at TT.
 
 In the engine, a grid of 3 x 5 groups at pitches of 29.3 um and 29.9 um
 puts every point within sqrt(14.7^2 + 15.0^2) = 21 um of a group. A group

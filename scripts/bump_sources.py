@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the supply feed points under the cluster's bumps as TOML lines for [power] of signoff/sequencer_cluster.toml."""
+"""Print the supply feed points under the cluster's bumps as TOML lines for [power] of signoff/sequencer_cluster.bumps.toml."""
 
 import argparse
 import re

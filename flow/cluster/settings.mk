@@ -80,7 +80,7 @@ SPARE_GROUP := SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NAND4xp75_ASAP7_75t_R 
   XOR2x1_ASAP7_75t_R 1
 SPARE_TIE := TIELOx1_ASAP7_75t_R
 SPARE_SHARE := 0.02
-# the cells grew by 1.50 from the spares to the routed top in cluster-07
+# the cells grew by 1.50 from the spares to the routed top in cluster-07, and by 1.31 in cluster-09
 SPARE_AREA_GROWTH := 1.55
 SPARE_REACH := 25
 SPARE_MARGIN := 3
