@@ -180,3 +180,13 @@ something has its own record in this folder.
      - 0
      - 8,304
      - cluster-08-drop.rst
+   * - engine-07
+     - ``sequencer_engine``
+     - spare flops on working leaves, whole sign-off run, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,977
+     - engine-07-signoff.rst
