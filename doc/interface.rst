@@ -512,7 +512,7 @@ AHB domain changes no register.
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] busy (RO), [1] limit_seen (W1C, set by every limit event), [2] live (RO), [31:3] read zero (bit 3 is kept for the sticky flag of the respin)
+     - [0] busy (RO), [1] limit_seen (W1C, set by every limit event), [2] live (RO), [3] reads zero in the base and is the sticky flag (W1C) in revision B, [31:4] read zero
    * - 0x014
      - ``PROGRAM_ADDRESS``
      - RW
@@ -575,6 +575,59 @@ given cycle sees the counts as they stand in that cycle.
 Busy stays 1 while a finished vector waits in an unload buffer or the
 egress buffer, or while a vector waits in the ingress buffer, when live can
 be 0. A core reset clears both counts.
+
+Sticky flag (revision B)
+------------------------
+
+In revision B, ``STATUS`` bit 3 is a sticky flag that records a program
+write made while a program could be running. In the base the bit reads zero
+and a write to it is ignored.
+
+* The flag is set by a program write (a write to ``PROGRAM_DATA_HIGH`` that
+  ends with OKAY) carried out in a cycle in which the live count, as defined
+  above, is not zero.
+* It is cleared by a write to ``STATUS`` with bit 3 set. Writing zero to bit 3
+  leaves it unchanged.
+* A core reset clears it. A reset of the AHB domain alone leaves it
+  unchanged.
+* Clearing the flag leaves busy, limit_seen and live as they are, and
+  clearing limit_seen leaves the flag.
+
+The live count, and not busy, decides the flag. A vector in the ingress
+buffer that has not been dispatched, or a finished vector waiting in an
+unload buffer or the egress buffer (for instance with ``out_ready`` held
+low), keeps busy at 1 but is not counted as live, because no thread can
+fetch the word being written.
+
+The register block serves one access at a time, so a program write and a
+clear of the flag never fall in the same cycle. A program write cut by an
+AHB reset may still be carried out (see Resets at the AHB port), and then
+sets the flag by the same rule.
+
+
+Compare of an all-ones field (revision B)
+=========================================
+
+The action word and the field extract are defined in the specification,
+section Action word. A compare is taken when its extracted field equals its
+immediate, both as 32-bit values with the bits at and above the width set
+to one, and otherwise falls through to the pointer plus one.
+
+In revision B, a compare is also taken when the extracted 32-bit field
+reads all ones, whatever the immediate. The parser marks an absent field
+with all ones. Because the extract fills the bits at and above the width
+and the bits from above bit 63 of the word with ones, the rule covers:
+
+* a field of any width whose bits inside the word are all ones, such as a
+  12-bit field reading 0xFFF;
+* a field that crosses bit 63 and whose bits up to bit 63 are all ones,
+  such as an 8-bit field at bit offset 60 of its word with bits 63:60 all
+  ones;
+* a field whose only bit inside the word is bit 63, when that bit is one.
+
+A field with one zero bit in the word still falls through unless it
+equals the immediate. Mask, add and set are unchanged, and so is a compare
+whose field equals its immediate.
 
 
 Where requests meet
@@ -639,3 +692,9 @@ Where requests meet
    * - a program write and a load beat at one engine in the same cycle
      - Both are taken. They use separate ports and separate fields of the
        column stage.
+   * - a program write and a dispatch or a counted unload request in the
+       same cycle (revision B)
+     - The sticky flag follows the live count as it stands in the write's
+       cycle. A vector dispatched at the edge that ends that cycle does not
+       set the flag, and a thread whose unload request is counted at that
+       edge still does.

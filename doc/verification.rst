@@ -231,6 +231,163 @@ estimate, which assumes evenly drawn operations and no compare skips.
 
 Runs that fail are listed in ``tb/pending``, which is empty.
 
+Revision B bench
+----------------
+
+Revision B takes a compare whose extracted field reads all ones, and adds the sticky flag in
+``STATUS`` bit 3 (Ports, links and registers, sections Sticky flag and Compare of an all-ones
+field). Its bench is the base bench with ``eco/model.patch`` and ``eco/bench.patch`` applied to the
+copy that ``make eco-sources`` writes into ``build/eco/src``, together with the two RTL patches.
+The base bench in ``tb/`` is unchanged and still runs the base RTL.
+
+The patched model takes a compare when the field equals the immediate or reads all ones. It also
+predicts bit 3, as clear, set, or either value. The bench watches every write that the AHB bus
+carries. A write to ``PROGRAM_DATA_HIGH`` that ends with OKAY sets the prediction where the run
+knows a thread to be live, makes it either value where a vector was inside the cluster at some
+time from three ``clk`` cycles before its address phase to its response, and leaves it alone
+otherwise. A program write cut by an AHB reset counts as possibly carried out. A write to
+``STATUS`` with bit 3 set clears the prediction, and so does the core reset. Every read of
+``STATUS`` checks bit 3 against the prediction, and a read settles a prediction of either value.
+Every exact ``STATUS`` value that the base runs compare now includes the predicted bit, so those
+checks hold in revision B as well. A run knows a thread to be live while a vector is loaded with
+CONTROL enable clear, or while long loops run, and knows that none is live while its only vector
+has finished and waits at egress with ``out_ready`` low.
+
+The patch adds one run, ``+test=respin``, which only the revision B design files list, and
+extends two others.
+
+==================  ===================================================================================
+Run                 What the patch checks
+==================  ===================================================================================
+``respin``          128 vectors loaded with CONTROL enable clear, so that every thread of every
+                    engine holds one and both slots run every case, then one program of twelve
+                    compares. Each compare is followed by two set actions that write a marker of the
+                    path taken into words 13 to 15, which the bench checks for every vector beside
+                    the model's comparison. The cases are listed below, all with the immediate
+                    0x0F0F_00A5. The sticky flag is then driven through the sequence below, with the
+                    whole ``STATUS`` value checked after each step.
+``program``         The 24 program writes around a vector's first accepted beat and its last
+                    departing beat read the flag and clear it after each write. In the 12 writes made
+                    while a finished vector is held at egress, ``STATUS`` must read busy alone before
+                    the write and the flag must stay clear (case S1 of the design review). The program
+                    written while looping threads run must set the flag, and the final counter check
+                    expects it.
+``ahb_rules``       Writing all ones to ``STATUS`` reads back zero, the flag included.
+==================  ===================================================================================
+
+=======  ===================================  =====================================  ================
+Case     Field (width at bit offset)          Header bits                            Expected
+=======  ===================================  =====================================  ================
+0        12 at bit 8 of word 1                all ones                               taken
+1        12 at bit 8 of word 2                one zero, at index mod 12              falls through
+2        8 at bit 60 of word 3, past bit 63   bits 63:60 ones                        taken
+3        8 at bit 60 of word 4, past bit 63   one of bits 63:60 zero                 falls through
+4        32 at bit 63 of word 5               bit 63 one                             taken
+5        32 at bit 63 of word 6               bit 63 zero                            falls through
+6        32 at bit 16 of word 7               all 32 ones                            taken
+7        32 at bit 16 of word 8               one zero, at index mod 32              falls through
+8 to 11  32 at bit 16 of words 9 to 12        one zero, at 4 (index / 16) + 0 to 3   falls through
+=======  ===================================  =====================================  ================
+
+The index counts the vectors sent, which the dispatcher hands to the engines in turn, so index / 8
+is the vector's round at its engine. Cases 0, 2 and 4 read all ones only because the extract fills
+the bits above the width or above bit 63 with ones. The zero bits of cases 8 to 11 move every two
+rounds, so that an engine's vectors of even rounds, and those of odd rounds, put a zero at each of
+the 32 bits. The load gearbox fills the emptier header-vector half first, so successive rounds
+tend to alternate between the two slots.
+
+======================================================================  ========
+Step of ``respin``                                                      STATUS
+======================================================================  ========
+cluster empty after the first reset                                     0x0
+program write into an empty cluster                                     0x0
+a two-action loop ended by an action limit of 5                         0x2
+a vector loaded with CONTROL enable clear                               0x7
+program write                                                           0xF
+writes with bit 3 set to PROGRAM_DATA_LOW and PROGRAM_ADDRESS           0xF
+write 0x0 to ``STATUS``                                                 0xF
+write 0x8                                                               0x7
+program write                                                           0xF
+write 0x2                                                               0xD
+write 0xFFFF_FFF7                                                       0xD
+write 0x8                                                               0x5
+CONTROL enable set, ``out_ready`` held low, 400 cycles later            0x1
+program write (finished vector held at egress, no thread live)          0x1
+CONTROL enable clear, a second vector loaded beside the held one        0x5
+program write                                                           0xD
+core reset of 8 cycles, then the first accesses after it                0x0
+======================================================================  ========
+
+After the core reset 16 more vectors run the compare program, and the counters and ``STATUS`` are
+checked as in every run. The set and the clear can't meet in one cycle at the ports, because the
+register block serves one access at a time, so the priority of the set is not tested. A vector
+waiting in the ingress buffer, the other busy-but-not-live case, is not driven on purpose.
+
+All twelve runs pass on the patched copy in sign-off's bench check (Verilator), run on
+``build/eco/design.json``, and in the simulator, in four states (``make eco-simulate
+ECO_RUN="+test=respin"`` runs one of them there). Sign-off records 11.9 s of simulation for the
+twelve runs, and their wall times add up to 13.4 s on the shared machine. The bench check took
+175 s with the build. Coverage of the patched RTL is 99.1% of lines and 98.4% of branches. The
+compare change moves the random programs, whose one-bit compares now take every field that reads
+one, so phase 1 of ``workload`` runs 42.5 actions a vector instead of 44.5, and the worst engine
+in phase 2 runs 1,660 actions per 1,000 cycles.
+
+==============================  ===========  ===========  ===========================================
+Run                             Cycles       Run time     Figures
+==============================  ===========  ===========  ===========================================
+``workload``                    16,461       1.2 s        phase 1: 750 vectors in 3,000 cycles;
+                                                          phase 2: 58.0 actions a vector, engines at
+                                                          1,660 to 1,696 actions per 1,000 cycles
+``backpressure +seed=1``        7,019        0.6 s        591 vectors
+``backpressure +seed=2``        6,539        0.5 s        480 vectors
+``single``                      6,689        0.5 s        128 vectors
+``core_reset``                  10,416       0.6 s        288 vectors
+``ahb_reset``                   10,743       0.8 s        1,757 vectors, 3 of 12 cut program writes
+                                                          carried out
+``program``                     21,584       1.5 s        85 vectors, 2 of the 24 writes around the
+                                                          beats set the flag
+``ahb_rules``                   9,751        0.7 s        371 transfers, 34 ERROR responses
+``priming``                     62,405       4.1 s        176 vectors, 84,744 actions
+``egress_order``                10,194       0.7 s        74 vectors
+``limits``                      22,880       1.6 s        384 vectors, 252,140 actions
+``respin``                      6,899        0.6 s        145 vectors, 128 with every case checked
+==============================  ===========  ===========  ===========================================
+
+The patched bench was seen to fail on RTL without the changes. On the unpatched RTL sign-off's
+bench check fails 8 of the 12 runs. ``respin`` counts 735 errors, starting with every vector of
+the compare cases (``compare of a field with all ones (width 12 at bit 72) fell through``, and the
+same for cases 2, 4 and 6), and ``program`` fails with ``STATUS 00000005: sticky flag 0, the model
+expects 1`` after the program written while threads run. Six other runs fail on the model's
+comparison, because their programs meet fields that read all ones. In the simulator, copies with
+one change missing or altered give:
+
+===========================================  ==============================================================
+RTL copy                                     First failure in ``respin``
+===========================================  ==============================================================
+compare change missing                       ``compare of a field with all ones ... fell through``
+                                             (721 errors; ``program`` and ``workload`` fail too)
+sticky flag missing                          ``STATUS 00000007 after a program write with a thread live,
+                                             expected 0000000f`` (14 errors; ``program`` fails too)
+flag set on busy instead of the live count   ``STATUS 00000009 after a program write with a finished
+                                             vector held at egress, expected 00000001``; ``program``
+                                             fails on its 12 writes beside a held vector
+flag cleared by any write to ``STATUS``      ``STATUS 00000007 after writing zero, expected 0000000f``
+flag cleared by bit 3 of other writes        ``STATUS 00000007 after writes with bit 3 set to other
+                                             registers, expected 0000000f`` (the mutant that survived
+                                             the first mutant run)
+AND of only 31 of the 32 field bits          ``compare of a field with one zero bit (width 32 at bit
+                                             528) was taken``
+===========================================  ==============================================================
+
+Sign-off's mutant check on the patched copy drew one mutant in the changed logic, the clear
+condition of the flag inverted (``write_now && request_index == INDEX_STATUS``). It survived the
+first run, which caught 26 of 30 (87%) and 20 of 20 in control logic. Such a flag is cleared in
+any cycle in which the crossing's write data holds bit 3 outside a write to ``STATUS``. The
+``respin`` run then gained the step that writes bit 3 to two other registers with the flag set,
+and the second run caught the mutant there, with 27 of 30 (90%, at least 85) and 20 of 20 (at
+least 70) in 720 s on four threads. The three survivors are those of the base run, two in the
+scheduler's pick and one in an action counter.
+
 Open items
 ----------
 
