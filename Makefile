@@ -163,8 +163,13 @@ FORCE:
 # cluster targets and the engine views that they read
 -include $(FLOW_DIR)/cluster/cluster.mk
 
+# the respin: patched sources, and each level's change on its routed base
+include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/eco_engine.mk
+
 # the project's own checks of what sign-off does not measure
 include $(FLOW_DIR)/checks.mk
+include $(FLOW_DIR)/layer_compare.mk
 
 # continuous integration
 include $(FLOW_DIR)/ci.mk

@@ -1,0 +1,93 @@
+# engine respin: the all-ones compare on the signed-off engine
+# The base is named by its real path, so that make takes it as a finished input
+# and never runs the base's own stage rules, which would write into its folder.
+ENGINE_ECO_BASE := $(shell readlink -f build)/sequencer_engine
+ENGINE_ECO_DIR := $(CURDIR)/build/sequencer_engine_eco
+ENGINE_ECO_STAMPS := $(ENGINE_ECO_DIR)/stamps
+ENGINE_ECO_HANDOFF := $(ENGINE_ECO_DIR)/handoff
+ENGINE_ECO_CORNERS := slow typical fast
+ECO_GATE_LIMIT := 30
+ECO_TAP_SLACK := 150
+VARIABLES.eco_engine := TIMING_CORNERS ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS SPARE_SLOTS LATE_CHANGE_SLACK \
+  ECO_GATE_LIMIT ECO_TAP_SLACK
+
+.PHONY: eco-engine gds-engine-eco engine-eco-views synth-engine-eco equivalence-engine-eco
+
+eco-engine:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_ECO_DIR)/final.odb LEVEL=sequencer_engine
+gds-engine-eco:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_ECO_DIR)/final.gds $(ENGINE_ECO_DIR)/1_synth.v LEVEL=sequencer_engine
+engine-eco-views:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_ECO_HANDOFF)/sequencer_engine.lef LEVEL=sequencer_engine
+synth-engine-eco:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_ECO_DIR)/1_synth.v LEVEL=sequencer_engine
+equivalence-engine-eco:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_ECO_DIR)/equivalence/passed LEVEL=sequencer_engine
+
+$(ENGINE_ECO_DIR)/%: STAMPS := $(ENGINE_ECO_STAMPS)
+$(ENGINE_ECO_DIR)/%: LOGS := $(ENGINE_ECO_DIR)/logs
+$(ENGINE_ECO_DIR)/%: REPORT_DIR := $(ENGINE_ECO_DIR)/reports
+$(ENGINE_ECO_DIR)/%: BUILD_DIR := $(ENGINE_ECO_DIR)
+
+# patched rtl, from the respin's copy of the sources
+ENGINE_ECO_RTL := $(addprefix $(ECO_SOURCES_DIR)/src/,$(RTL_FILES))
+
+$(ENGINE_ECO_RTL): $(ECO_SOURCES_DIR)/design.json
+
+# synthesis of the patched rtl
+$(ENGINE_ECO_STAMPS)/synth.inputs: $(ENGINE_ECO_RTL) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES) FORCE
+	$(call record_inputs,$@,LEVEL FLOW_SDC $(VARIABLES.synth),$(ENGINE_ECO_RTL) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES))
+
+$(ENGINE_ECO_DIR)/synth/netlist.v: $(ENGINE_ECO_STAMPS)/synth.inputs
+	@mkdir -p $(@D)
+	$(call timed,$(foreach name,$(VARIABLES.synth),$(name)="$($(name))") RTL_FILES="$(abspath $(ENGINE_ECO_RTL))" SYNTH_DIR=$(@D) $(SYNTHESIZE),synth)
+	@cat $(@D)/cell_count.txt
+
+$(ENGINE_ECO_DIR)/1_synth.v: $(ENGINE_ECO_DIR)/synth/netlist.v
+	cp $< $@
+
+# spare cells and metal on the routed base
+$(ENGINE_ECO_STAMPS)/eco.inputs: $(ENGINE_ECO_BASE)/final.odb $(ENGINE_ECO_BASE)/final.spef flow/eco/engine.tcl \
+    $(SDC_FILES) $(COMMON_FILES) FORCE
+	$(call record_inputs,$@,FLOW_SDC $(VARIABLES.eco_engine),$(ENGINE_ECO_BASE)/final.odb $(ENGINE_ECO_BASE)/final.spef \
+	  flow/eco/engine.tcl $(SDC_FILES) $(COMMON_FILES))
+
+$(ENGINE_ECO_DIR)/final.odb: $(ENGINE_ECO_STAMPS)/eco.inputs
+	$(call timed,$(foreach name,$(VARIABLES.eco_engine),$(name)="$($(name))") INPUT_DB=$(ENGINE_ECO_BASE)/final.odb \
+	  BASE_SPEF=$(ENGINE_ECO_BASE)/final.spef OUTPUT_DB=$@.new OUTPUT_DEF=$(@D)/final.def \
+	  OUTPUT_NETLIST=$(@D)/final.v $(call LAYOUT,flow/eco/engine.tcl),eco)
+	@mv $@.new $@
+	@cat $(REPORT_DIR)/final_timing.rpt
+
+$(ENGINE_ECO_DIR)/final.def $(ENGINE_ECO_DIR)/final.v $(ENGINE_ECO_DIR)/final.spef: $(ENGINE_ECO_DIR)/final.odb
+
+$(ENGINE_ECO_DIR)/final.gds: $(ENGINE_ECO_DIR)/final.def flow/common/stream.py
+	$(call timed,$(STREAM) --def $< --output $@.new,stream)
+	@mv $@.new $@
+
+# equivalence of the routed netlist with the patched rtl, scan outputs removed
+$(ENGINE_ECO_STAMPS)/equivalence.inputs: $(ENGINE_ECO_DIR)/final.v $(ENGINE_ECO_DIR)/synth/netlist.v $(ENGINE_ECO_RTL) \
+    $(EQUIVALENCE_FILES) FORCE
+	$(call record_inputs,$@,LEVEL SCAN_OUTPUTS,$(ENGINE_ECO_DIR)/final.v $(ENGINE_ECO_RTL) $(EQUIVALENCE_FILES))
+
+$(ENGINE_ECO_DIR)/equivalence/passed: $(ENGINE_ECO_STAMPS)/equivalence.inputs
+	@mkdir -p $(@D)
+	$(call timed,RTL_FILES="$(abspath $(ENGINE_ECO_RTL))" CHECKED_NETLIST=$(ENGINE_ECO_DIR)/final.v \
+	  REMOVED_PORTS="$(SCAN_OUTPUTS)" WORK_DIR=$(@D) $(EQUIVALENCE),equivalence)
+	@touch $@
+
+# hand-off views, one session a corner, from constraints without the driving cells
+$(ENGINE_ECO_HANDOFF)/sequencer_engine.lef: $(ENGINE_ECO_DIR)/final.odb flow/engine/abstract.tcl $(SDC_FILES) $(COMMON_FILES)
+	@mkdir -p $(ENGINE_ECO_HANDOFF)/constraints $(LOGS)
+	@for file in $(SDC_FILES); do \
+	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_ECO_HANDOFF)/constraints/$$(basename $$file); \
+	done
+	@for corner in $(ENGINE_ECO_CORNERS); do \
+	  start=$$(date +%s); \
+	  CORNER=$$corner INPUT_DB=$< FLOW_SDC=$(ENGINE_ECO_HANDOFF)/constraints/flow.sdc \
+	  VIEW_DIR=$(ENGINE_ECO_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(call LAYOUT,flow/engine/abstract.tcl) > $(LOGS)/abstract_$$corner.log 2>&1 || \
+	  { tail -20 $(LOGS)/abstract_$$corner.log; exit 1; }; \
+	  echo "abstract_$$corner $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt; \
+	done
+	@ls -l $(ENGINE_ECO_HANDOFF)/sequencer_engine*
