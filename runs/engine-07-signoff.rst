@@ -61,7 +61,7 @@ changed under it (commit 07b78c2), and its report was not used.
      - 22,056, 3,977 um2, 52.6%
    * - Spare groups, share of routed cell area
      - 37, 1.997%
-     - 47, 2.51%
+     - 47, 2.49%
    * - Spare flip-flops on leaves that clock working flip-flops
      - 46 of 74
      - 94 of 94

@@ -28,3 +28,17 @@ sequencer_engine,setup_slack_ns,0.062341
 sequencer_engine,synth_cells,16241
 sequencer_engine,timed_endpoints,28508
 sequencer_engine,wire_length_um,169998
+sequencer_engine_eco,bench_cycles,16461
+sequencer_engine_eco,bench_worst_engine_actions_per_kcycle,1660
+sequencer_engine_eco,cell_area_um2,3977.34
+sequencer_engine_eco,core_area_um2,14077.1
+sequencer_engine_eco,die_area_um2,14612.4
+sequencer_engine_eco,excepted_endpoints,0
+sequencer_engine_eco,exceptions,4
+sequencer_engine_eco,hold_slack_ns,0.008252
+sequencer_engine_eco,period_ns,1.111
+sequencer_engine_eco,power_mw,42.5761
+sequencer_engine_eco,setup_slack_ns,0.033818
+sequencer_engine_eco,synth_cells,16256
+sequencer_engine_eco,timed_endpoints,28508
+sequencer_engine_eco,wire_length_um,170283

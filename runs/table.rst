@@ -190,3 +190,13 @@ something has its own record in this folder.
      - 0
      - 3,977
      - engine-07-signoff.rst
+   * - eco-engine-01
+     - ``sequencer_engine``, revision B
+     - all-ones compare from spares and metal, whole sign-off run, SIGNOFF PASS
+     - +33.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,977
+     - eco-engine-01.rst
