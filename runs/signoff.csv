@@ -1,19 +1,19 @@
 name,figure,value
 sequencer_cluster,bench_cycles,16463
 sequencer_cluster,bench_worst_engine_actions_per_kcycle,1693
-sequencer_cluster,cell_area_um2,8303.76
+sequencer_cluster,cell_area_um2,7174.92
 sequencer_cluster,core_area_um2,148524
 sequencer_cluster,die_area_um2,148524
 sequencer_cluster,excepted_endpoints,852
 sequencer_cluster,exceptions,12
-sequencer_cluster,hold_slack_ns,0.011524
+sequencer_cluster,hold_slack_ns,0.011344
 sequencer_cluster,max_delays_ns,1
 sequencer_cluster,period_ns,1.111
-sequencer_cluster,power_mw,313.452
-sequencer_cluster,setup_slack_ns,0.043533
-sequencer_cluster,synth_cells,21031
+sequencer_cluster,power_mw,357.264
+sequencer_cluster,setup_slack_ns,0.026974
+sequencer_cluster,synth_cells,21022
 sequencer_cluster,timed_endpoints,49236
-sequencer_cluster,wire_length_um,591094
+sequencer_cluster,wire_length_um,602793
 sequencer_engine,bench_cycles,16463
 sequencer_engine,bench_worst_engine_actions_per_kcycle,1693
 sequencer_engine,cell_area_um2,3942.2

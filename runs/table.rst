@@ -200,3 +200,13 @@ something has its own record in this folder.
      - 0
      - 3,977
      - eco-engine-01.rst
+   * - cluster-09
+     - ``sequencer_cluster``
+     - chains by clock gate, rebuilt top, whole sign-off run, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 7,175
+     - cluster-09-signoff.rst
