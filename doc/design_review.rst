@@ -11,8 +11,8 @@ kind of cases through the late changes and the resets.
 
 Every row names the testbench run (``+test=NAME``) or the layout check that
 covers it, and its latest result. Bench results are from sign-off's bench
-check at commit 4887ca6, where every run passed. Layout results name their
-record in runs/.
+check at commit 12a2d48 (run cluster-09), where every run passed. Layout
+results name their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +116,9 @@ record in runs/.
      - Each bump is modelled as several source points on the M9 straps
        under its 16 um pad, which brings the estimate to about 1%.
      - Sign-off ir on the cluster with the stated sources, in the first
-       full pass. Passes: at 359.9 mW and TT, with the bumps as 720 points a rail
+       full pass. Passes: at 357.3 mW and TT, with the bumps as 720 points a rail
        on the M9 straps under their pads, the drop is 0.98% on VDD and 1.22%
-       on VSS (run cluster-08).
+       on VSS (run cluster-09).
    * - R8
      - Sized at 53% on the scan netlist, the engine ends at 55 to 60% once
        routed, because the clock tree, repair and about five hold buffers
@@ -131,8 +131,8 @@ record in runs/.
        routed engine. The die follows at about 388 x 349 um from the cores
        alone, or about 396 x 353 um with the engines' 1.08 um margins.
      - The project's utilization check on the routed engine, and the
-       die-area goal set at RTL freeze. The routed engine stands at 52.3%
-       (run engine-06), and its die area of 14,612 um2 is held under a goal
+       die-area goal set at RTL freeze. The routed engine stands at 52.6%
+       (run engine-07), and its die area of 14,612 um2 is held under a goal
        of 14,700 um2 from the freeze on.
    * - S1
      - A sticky flag built on busy is set when no thread is live. Busy
@@ -179,8 +179,8 @@ record in runs/.
        registers and the written words against the model. The race itself
        can't be reproduced in RTL simulation. The run passes, and the
        assertion holds in all eleven runs (Verification, section Crossing
-       assertion). Sign-off crossings passed on the cluster in run
-       cluster-07.
+       assertion). Sign-off crossings passed on the cluster in runs
+       cluster-07 and cluster-09.
    * - S4
      - A short core reset lets old beats, credits and AHB requests into
        the restarted logic. Column 3 sees the reset two cycles after the
