@@ -171,9 +171,17 @@ for the top. The top's abstract (``sequencer_cluster.lef``) and timing views
 (``sequencer_cluster_SS.lib``, ``sequencer_cluster_TT.lib`` and
 ``sequencer_cluster_FF.lib``) are written from the routed top with the engine
 views of the same corner, extracted parasitics, propagated clocks and no
-on-chip derate, from constraints without ``set_driving_cell``. The metal-only respin is handed off the same way from
-its own build, with the same outline and pins and a layer comparison showing
-no change below M1.
+on-chip derate, from constraints without ``set_driving_cell``.
+
+The metal-only respin (revision B) keeps the outline, the pins and every
+layer below M1 of both levels. ``make handoff-eco`` writes its views into
+``build/sequencer_engine_eco/handoff/`` and
+``build/sequencer_cluster_eco/handoff/``: the GDS, netlist, SPEF and
+constraints of both levels, and the engine's LEF and Liberty views for each
+corner, written as the base's are. ``make layer-compare`` gives the
+comparison of each level's two streams, which must show no change below M1.
+The top's LEF is the base's, and its timing views are not rewritten for
+revision B.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +192,8 @@ no change below M1.
      - the routed layout, with the engines' layouts merged at the cluster
    * - LEF
      - abstract with outline, pins and routing obstructions (M1 to M6 for
-       the engine, M1 to M7 and the power pins on M9 for the cluster)
+       the engine; for the cluster every layer over the whole die, with the
+       power pins on M9)
    * - Liberty
      - one timing view for each corner, slow (SS, 0.63 V, 100 C), typical
        (TT) and fast (FF, 0.77 V, 0 C), each written with only its corner
