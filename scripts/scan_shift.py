@@ -124,8 +124,15 @@ def chain_count(module):
 
 
 def scan_flops(module):
+    """Scan flops that must be on a chain: every working one, and a spare that a change has put to use."""
+    read = set()
+    for instance in module.instances:
+        for pin, bits in instance.pins.items():
+            if pin not in ("QN", "Q", "Y"):
+                read.update(net for net in bits if net is not None)
+    used = lambda instance: any(net in read for net in instance.pins.get("QN", []) if net is not None)
     return [instance for instance in module.instances
-            if SCAN_FLOP.match(instance.cell) and not instance.name.startswith("spare_")]
+            if SCAN_FLOP.match(instance.cell) and (not instance.name.startswith("spare_") or used(instance))]
 
 
 def trace_level(module, blocks):
