@@ -166,6 +166,7 @@ FORCE:
 # the respin: patched sources, and each level's change on its routed base
 include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/eco_engine.mk
+include $(FLOW_DIR)/eco_cluster.mk
 
 # the project's own checks of what sign-off does not measure
 include $(FLOW_DIR)/checks.mk

@@ -67,6 +67,21 @@ signoff:
 	  ENGINE_DEF=$(CURDIR)/build/sequencer_engine/final.def CLUSTER_DEF=$(CURDIR)/build/sequencer_cluster/final.def \
 	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster/final.spef \
 	  FLAT_CLOCKS=propagated
+	$(MAKE) --no-print-directory signoff-eco
+
+# the respin on the signed-off bases: each level's change, its whole run, the streams compared below M1
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory eco-sources gds-engine-eco engine-eco-views synth-engine-eco equivalence-engine-eco
+	$(SIGNOFF) run -j 8 signoff/sequencer_engine_eco.toml --out build/signoff/sequencer_engine_eco
+	$(MAKE) --no-print-directory gds-cluster-eco synth-cluster-eco
+	$(SIGNOFF) run -j 8 signoff/sequencer_cluster_eco.toml --out build/signoff/sequencer_cluster_eco
+	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_engine \
+	  REVISED_GDS=$(CURDIR)/build/sequencer_engine_eco/final.gds
+	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_cluster \
+	  REVISED_GDS=$(CURDIR)/build/sequencer_cluster_eco/final.gds
+	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(CURDIR)/build/checks/eco \
+	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine_eco/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster_eco/final.v
 
 # hand-off views of both levels: layout, netlist, parasitics, constraints, abstract and timing views
 .PHONY: handoff
@@ -79,4 +94,17 @@ handoff:
 	  cp build/$$level/final.spef build/$$level/handoff/$$level.spef; \
 	  cp constraints/$$level/*.sdc build/$$level/handoff/constraints/; \
 	  ls -l build/$$level/handoff; \
+	done
+
+# the respin's views: the engine's abstract and timing views, and both levels' layout, netlist, parasitics
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory gds-engine-eco engine-eco-views gds-cluster-eco
+	@for level in sequencer_engine sequencer_cluster; do \
+	  mkdir -p build/$${level}_eco/handoff/constraints; \
+	  cp build/$${level}_eco/final.gds build/$${level}_eco/handoff/$$level.gds; \
+	  cp build/$${level}_eco/final.v build/$${level}_eco/handoff/$$level.v; \
+	  cp build/$${level}_eco/final.spef build/$${level}_eco/handoff/$$level.spef; \
+	  cp constraints/$$level/*.sdc build/$${level}_eco/handoff/constraints/; \
+	  ls -l build/$${level}_eco/handoff; \
 	done

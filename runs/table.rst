@@ -210,3 +210,13 @@ something has its own record in this folder.
      - 0
      - 7,175
      - cluster-09-signoff.rst
+   * - eco-cluster-01
+     - ``sequencer_cluster``, revision B
+     - sticky flag from spares and metal, whole sign-off run, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 7,175
+     - eco-cluster-01.rst
