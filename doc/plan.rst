@@ -817,6 +817,19 @@ groups as first placed, so the groups beside the slots were enlarged before
 the freeze. The status group still holds one NOR4 of the three that the flag
 needs, and borrows two from groups 9 and 15 um away.
 
+Both changes were then built on the signed-off bases as revision B, each a
+script on the routed database that reconnects spare cells and reroutes the
+changed nets only. The compare takes 25 gates in an engine (run
+eco-engine-01). With every field bit tapped on its register's output and
+wired to the slot's group, the extra load slowed the adder's carry chain and
+setup missed by 42.9 ps at SS, so each bit is taken where the load slows no
+critical path, on its register or on an existing inverter of it, and the
+first level of the AND comes from the grid groups beside the slots. The
+flag takes 8 gates and the spare flip-flop, which joins chain 12 (run
+eco-cluster-01). Both levels of revision B pass a whole sign-off run with no
+cell added, removed, moved or resized, and their streams show no change
+below M1.
+
 RTL freeze
 ==========
 

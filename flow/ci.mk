@@ -80,8 +80,10 @@ signoff-eco:
 	  REVISED_GDS=$(CURDIR)/build/sequencer_engine_eco/final.gds
 	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_cluster \
 	  REVISED_GDS=$(CURDIR)/build/sequencer_cluster_eco/final.gds
-	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(CURDIR)/build/checks/eco \
-	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine_eco/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster_eco/final.v
+	$(MAKE) --no-print-directory scan-shift four-state-netlists flat-timing CHECKS_DIR=$(CURDIR)/build/checks/eco \
+	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine_eco/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster_eco/final.v \
+	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine_eco/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster_eco/final.spef \
+	  FLAT_CLOCKS=propagated
 
 # hand-off views of both levels: layout, netlist, parasitics, constraints, abstract and timing views
 .PHONY: handoff

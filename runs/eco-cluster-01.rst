@@ -355,12 +355,21 @@ included, finds no change below M1::
   layers below M1 changed: none
   PASS
 
+The project's flat timing across both levels of revision B (both respin
+netlists, each engine's SPEF by path, clocks propagated) passes at every
+corner: at SS registers +27.7 / +21.7 ps and ports +46.1 / +53.5 ps (setup /
+hold), across the boundary at least +138.5 ps setup and +26.1 ps hold (FF);
+at FF the worst register hold is +7.8 ps. The four-state runs of both respin
+netlists show no unknown control output after reset::
+
+  make flat-timing four-state-netlists CHECKS_DIR=$PWD/build/checks/eco \
+    ENGINE_NETLIST=... CLUSTER_NETLIST=... ENGINE_SPEF=... CLUSTER_SPEF=... FLAT_CLOCKS=propagated
+
 Not checked
 -----------
 
 The project's equivalence wrapper (``tools/equivalence.sh``) still cannot take
 the top: it builds the engines from RTL, cannot remove ``scan_out`` when it is
 the last port, and names one clock and no reset. Sign-off's checks stand in
-for it here. Flat timing across the respin's levels and the four-state run of
-its netlists were not run. The power and drop rest on the stated macro power
+for it here. The power and drop rest on the stated macro power
 and the memories' typical-only views, so they are estimates.
