@@ -290,7 +290,9 @@ stretched.
      - 1
      - ``clk``
      - south
-     - one-cycle pulse, each sends the oldest requested vector
+     - one-cycle pulse, each sends the oldest requested vector (of two
+       vectors whose unload buffers filled in the same cycle, either may go
+       first)
    * - ``unload_valid``
      - out
      - 1
@@ -409,6 +411,28 @@ until it is taken and is taken once.
 
 Vectors leave in any order, and the tag identifies them. The cluster keeps
 up with one vector every four cycles at 45 actions a packet.
+
+On an idle cluster with ``out_ready`` high, the last beat of a vector that
+runs ``n`` actions leaves ``65 + 7n`` cycles after its last beat was taken,
+whichever engine runs it. The 65 cycles are made up as follows for an
+engine in column ``c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 4 + c
+     - last beat taken to the first load beat at the engine's pins
+   * - 22
+     - first load beat to ``load_credit``, with the 16 header-vector writes
+   * - 7n + 19
+     - ``load_credit`` to ``unload_request``, with the ``n`` actions and the
+       16 header-vector reads
+   * - 9
+     - ``unload_request`` to ``unload_grant`` at the engine's pins
+   * - 11 - c
+     - ``unload_grant`` to the last beat taken at the egress port
 
 While the core is in reset, ``in_ready`` and ``out_valid`` are low, and
 every vector in the cluster is dropped. The parser and the traffic manager
@@ -641,7 +665,16 @@ Where requests meet
    * - two slots want one action bank
      - The pick never picks them together. On a collision between the two
        slots' best candidates, the bank goes to the slot that lost the
-       previous collision, so priority alternates.
+       previous collision, so priority alternates. The other slot picks its
+       best candidate on another bank in the same cycle, if it has a ready
+       thread there.
+   * - ready threads of one slot
+     - Each slot picks in every cycle in which it has a ready thread on a
+       bank that the other slot does not take. The banks are served in
+       round-robin order from the bank picked last, and the threads of one
+       bank in round-robin order from the thread picked last, so a ready
+       thread is passed over by at most seven picks of other threads on its
+       bank.
    * - a gearbox and a slot want one header-vector port
      - The slot wins. The gearbox waits, and after 8 cycles of waiting it
        makes the slot skip one pick, which frees the port 3 cycles (read) or

@@ -194,7 +194,8 @@ round-robin candidate is found among the slot's ready threads whose next
 action lies in that bank. A pair of candidates on differing banks is then
 chosen. When the best candidates of both slots want the same bank, the slot
 that lost the previous collision is given the bank, so priority alternates
-between the slots. A program write held in an engine's one-word write
+between the slots, and the other slot takes its best candidate on another
+bank. A program write held in an engine's one-word write
 buffer masks its bank for one pick.
 
 Gearboxes

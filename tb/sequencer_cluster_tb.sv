@@ -312,6 +312,14 @@ module sequencer_cluster_tb;
   logic [15:0] departure_order [$];
   longint departure_cycle [int];
 
+  // acceptance cycle of every tag, and the idle latency of the interface specification
+  localparam int IDLE_LATENCY = 65;
+  longint accept_cycle [int];
+
+  always @(posedge clk)
+    if (last_accepted)
+      accept_cycle[accepted_tag] = cycle;
+
   // link bookkeeping
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -778,6 +786,11 @@ module sequencer_cluster_tb;
     for (int i = 0; i < 16; i++) begin
       send(random_vector());
       drain(3000);
+      if (!departure_cycle.exists(sent_tag) || !accept_cycle.exists(sent_tag))
+        fail($sformatf("single vector %0d: no departure or acceptance cycle recorded", i));
+      else if (departure_cycle[sent_tag] - accept_cycle[sent_tag] != IDLE_LATENCY + 7 * 10)
+        fail($sformatf("single vector %0d of 10 actions left %0d cycles after its last beat, expected %0d", i,
+                       departure_cycle[sent_tag] - accept_cycle[sent_tag], IDLE_LATENCY + 7 * 10));
       wait_cycles(pick(20, 120));
     end
     read_engine_actions(actions_before, sample_time);
@@ -1500,6 +1513,195 @@ module sequencer_cluster_tb;
     check_counters(1'b0);
   endtask
 
+  // pick fairness: seven looping threads and one short program in each slot,
+  // then one slot on two banks against the other slot on one of them
+  localparam logic [9:0] PICK_START = 10'h200;
+  localparam int PICK_LIMIT = 320;
+  localparam int PICK_PASSES = 8;
+  localparam int COLLISION_PASSES = 2;
+  localparam int PROBE_ACTIONS = 4;
+
+  // looping bank and short-program bank of slots 0 and 1 in each pass
+  int pick_banks [PICK_PASSES][4] = '{
+    '{0, 0, 2, 3}, '{1, 1, 0, 3}, '{2, 2, 1, 3}, '{3, 3, 1, 2},
+    '{2, 3, 0, 0}, '{0, 3, 1, 1}, '{1, 3, 2, 2}, '{1, 2, 3, 3}
+  };
+
+  // a chain of compares on bits 7:0 sends each thread to a loop or a short program
+  task automatic load_pick_programs();
+    logic [63:0] words [$];
+    words.delete();
+    for (int k = 0; k < 8; k++)
+      words.push_back(action_word(OP_COMPARE, (k < 4) ? 10'h240 + k : 10'h260 + (k - 4), 1'b0, 0, 8, 32'h30 + k));
+    load_program(PICK_START, words);
+
+    // loops of seven adds and masks, every word in one bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int j = 0; j < 7; j++) begin
+        words.delete();
+        words.push_back(action_word((j % 2 == 1) ? OP_MASK : OP_ADD, 10'h240 + 4 * ((j + 1) % 7) + bank, 1'b0,
+                                    pick(64, 1023), pick(1, 32), (j % 2 == 1) ? ~(32'h1 << pick(0, 31)) : 32'(next_random())));
+        load_program(10'h240 + 4 * j + bank, words);
+      end
+
+    // short programs, every word in one bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int j = 0; j < PROBE_ACTIONS; j++) begin
+        words.delete();
+        words.push_back(action_word(OP_ADD, 10'h260 + 4 * (j + 1) + bank, j == PROBE_ACTIONS - 1, pick(64, 1023),
+                                    pick(1, 32), 32'(next_random())));
+        load_program(10'h260 + 4 * j + bank, words);
+      end
+  endtask
+
+  function automatic logic [1023:0] pick_vector(input int bank, input bit short_program);
+    logic [1023:0] vector;
+    vector = random_vector();
+    vector[7:0] = 8'h30 + 8'(short_program ? 4 + bank : bank);
+    return vector;
+  endfunction
+
+  // round r of an engine lands in half r % 2 as thread r / 2 of that half. In the
+  // collision passes the watched slot loops with three threads on bank 0 and five on
+  // bank 3, and the other slot with all eight on bank 0.
+  task automatic deal_pick(input int pass, output logic [15:0] watched_tags [$], output int watched_engine [$]);
+    watched_tags.delete();
+    watched_engine.delete();
+    for (int i = 0; i < 128; i++) begin
+      int round;
+      int slot;
+      round = i / 8;
+      slot = round % 2;
+      if (pass < PICK_PASSES) begin
+        send(pick_vector(pick_banks[pass][2 * slot + int'(round >= 14)], round >= 14));
+        if (round >= 14) begin
+          watched_tags.push_back(sent_tag);
+          watched_engine.push_back(i % 8);
+        end
+      end else if (slot == pass - PICK_PASSES) begin
+        send(pick_vector((round / 2) < 3 ? 0 : 3, 1'b0));
+        watched_tags.push_back(sent_tag);
+        watched_engine.push_back(i % 8);
+      end else begin
+        send(pick_vector(0, 1'b0));
+      end
+    end
+    while (u_source.pending() > 0)
+      @(posedge clk);
+    wait_cycles(150);
+  endtask
+
+  function automatic longint worst_latency(input logic [15:0] tags [$], input longint since, input bit from_accept);
+    longint worst;
+    worst = 0;
+    foreach (tags[i]) begin
+      longint took;
+      if (!departure_cycle.exists(tags[i]) || (from_accept && !accept_cycle.exists(tags[i])))
+        took = 1 << 30;
+      else
+        took = departure_cycle[tags[i]] - (from_accept ? accept_cycle[tags[i]] : since);
+      if (took > worst)
+        worst = took;
+    end
+    return worst;
+  endfunction
+
+  task automatic test_pick_fairness();
+    logic [31:0] threads [8];
+    logic [31:0] actions [8];
+    realtime sample_time [8];
+    load_pick_programs();
+    for (int pass = 0; pass < PICK_PASSES + COLLISION_PASSES; pass++) begin
+      logic [15:0] watched_tags [$];
+      int watched_engine [$];
+      logic [15:0] load_tags [$];
+      longint enable_cycle;
+      longint worst_short;
+      longint worst_load;
+      longint worst_slot;
+      int short_bound;
+      int load_bound;
+      int slot_bound;
+      int waited;
+      bit all_out;
+      configure(PICK_START, 10'(PICK_LIMIT), 1'b0);
+      deal_pick(pass, watched_tags, watched_engine);
+      read_engine_threads(threads);
+      for (int e = 0; e < 8; e++)
+        if (threads[e] !== 32'd16)
+          fail($sformatf("pick pass %0d: THREADS_ENGINE_%0d %0d after the deal, expected 16", pass, e, threads[e]));
+      reg_write(REG_CONTROL, 32'd1);
+      enable_cycle = cycle;
+
+      if (pass >= PICK_PASSES) begin
+        longint first_out [8];
+        drain(20000);
+        // the watched slot picks every cycle, so its 8 threads of the limit's actions each
+        // finish within 8 x limit cycles, and the first leaves after one last action, 16
+        // unload reads of at most 12 cycles, 8 grants and 40 cycles of pipeline
+        slot_bound = 8 * PICK_LIMIT + 7 + 192 + 8 * 4 + 40;
+        for (int e = 0; e < 8; e++)
+          first_out[e] = 1 << 30;
+        foreach (watched_tags[i])
+          if (departure_cycle.exists(watched_tags[i]) && departure_cycle[watched_tags[i]] - enable_cycle < first_out[watched_engine[i]])
+            first_out[watched_engine[i]] = departure_cycle[watched_tags[i]] - enable_cycle;
+        worst_slot = 0;
+        for (int e = 0; e < 8; e++)
+          if (first_out[e] > worst_slot)
+            worst_slot = first_out[e];
+        $display("pick pass %0d, slot %0d on banks 0 and 3 against slot %0d on bank 0: first of its vectors out of each engine by %0d cycles",
+                 pass, pass - PICK_PASSES, 1 - (pass - PICK_PASSES), worst_slot);
+        if (worst_slot > slot_bound)
+          fail($sformatf("pick pass %0d: slot %0d on banks 0 and 3 sent its first vector after %0d cycles, more than %0d", pass,
+                         pass - PICK_PASSES, worst_slot, slot_bound));
+        continue;
+      end
+
+      // short programs leave while the loops run
+      all_out = 1'b0;
+      waited = 0;
+      while (!all_out && waited < 1500) begin
+        @(posedge clk);
+        waited++;
+        all_out = 1'b1;
+        foreach (watched_tags[i])
+          if (!departure_cycle.exists(watched_tags[i]))
+            all_out = 1'b0;
+      end
+
+      // a vector loaded into each half while its slot writes every cycle
+      load_tags.delete();
+      for (int i = 0; i < 16; i++) begin
+        send(pick_vector(pick_banks[pass][2 * (i / 8) + 1], 1'b1));
+        load_tags.push_back(sent_tag);
+      end
+      drain(20000);
+
+      // up to 12 actions of 7 cycles and 16 of waiting, 16 unload reads of at most
+      // 12 cycles, 16 grants of 4 cycles and 40 cycles of pipeline
+      short_bound = 12 * (7 + 16) + 192 + 64 + 40;
+      // 16 writes of at most 15 cycles on top
+      load_bound = short_bound + 16 * 15;
+      worst_short = worst_latency(watched_tags, enable_cycle, 1'b0);
+      worst_load = worst_latency(load_tags, 0, 1'b1);
+      $display("pick pass %0d, banks %0d %0d %0d %0d: short programs out after %0d cycles, loaded ones after %0d",
+               pass, pick_banks[pass][0], pick_banks[pass][1], pick_banks[pass][2], pick_banks[pass][3],
+               worst_short, worst_load);
+      if (worst_short > short_bound)
+        fail($sformatf("pick pass %0d: a short program beside seven looping threads left after %0d cycles, more than %0d",
+                       pass, worst_short, short_bound));
+      if (worst_load > load_bound)
+        fail($sformatf("pick pass %0d: a vector loaded beside seven looping threads left %0d cycles after its last beat, more than %0d",
+                       pass, worst_load, load_bound));
+    end
+
+    // every engine's action counter has carried past 65,535
+    read_engine_actions(actions, sample_time);
+    for (int e = 0; e < 8; e++)
+      if (actions[e] < 32'd65536)
+        fail($sformatf("ACTIONS_ENGINE_%0d reads %0d, the run needs more than 65,535 in every engine", e, actions[e]));
+  endtask
+
   // programs ended on the action limit in every thread of every engine
   task automatic test_limits();
     logic [63:0] words [$];
@@ -1555,6 +1757,7 @@ module sequencer_cluster_tb;
                          short_out));
       end
     end
+    test_pick_fairness();
     reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS after limits in every thread");
     reg_write(REG_STATUS, 32'h2);
     check_counters(1'b0);
