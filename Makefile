@@ -31,7 +31,7 @@ export CORNER := slow
 
 .PHONY: synth $(LAYOUT_STAGES) $(ROUTE_STAGES) place report gds
 .PHONY: checks equivalence equivalence-placed clean-level ci FORCE
-.PHONY: synth-engine place-engine ci-engine equivalence-engine equivalence-placed-engine
+.PHONY: synth-engine place-engine ci-engine equivalence-engine equivalence-placed-engine equivalence-final-engine
 .PHONY: route-engine gds-engine signoff-engine
 
 # engine shortcuts
@@ -45,6 +45,8 @@ equivalence-engine:
 	$(MAKE) equivalence LEVEL=sequencer_engine
 equivalence-placed-engine:
 	$(MAKE) equivalence-placed LEVEL=sequencer_engine
+equivalence-final-engine:
+	$(MAKE) equivalence-final LEVEL=sequencer_engine
 route-engine:
 	$(MAKE) $(lastword $(ROUTE_STAGES)) LEVEL=sequencer_engine
 gds-engine:
@@ -113,7 +115,11 @@ FINAL := $(BUILD_DIR)/$(lastword $(ROUTE_STAGES)).odb
 $(FINAL:.odb=.def) $(FINAL:.odb=.v): $(FINAL)
 
 # layout stream: the routed design with the cells' own drawings
-$(BUILD_DIR)/final.gds: $(FINAL) flow/common/stream.py
+STREAM_INPUTS = $(FINAL:.odb=.def) flow/common/stream.py $(LEVEL_STREAM_INPUTS)
+$(STAMPS)/stream.inputs: $(FINAL) FORCE
+	$(call record_inputs,$@,,$(STREAM_INPUTS))
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/stream.inputs
 	$(call timed,$(STREAM) --def $(FINAL:.odb=.def) --output $@.new,stream)
 	@mv $@.new $@
 
@@ -140,20 +146,23 @@ checks: $(REPORT_DIR)/checks.rpt
 # scan chains, whose outputs the rtl ties low
 define equivalence_job
 $(STAMPS)/equivalence_$(1).inputs: $(2) $(RTL_FILES) $(EQUIVALENCE_FILES) FORCE
-	$$(call record_inputs,$$@,LEVEL,$(2) $(RTL_FILES) $(EQUIVALENCE_FILES))
+	$$(call record_inputs,$$@,LEVEL SYNTH_BLACKBOXES TIED_BOX_INPUTS CLOCK_PORTS,$(2) $(RTL_FILES) $(EQUIVALENCE_FILES))
 
 $(BUILD_DIR)/equivalence_$(1)/passed: $(STAMPS)/equivalence_$(1).inputs
 	@mkdir -p $(BUILD_DIR)/equivalence_$(1)
-	$$(call timed,RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))" CHECKED_NETLIST=$(2) REMOVED_PORTS="$(3)" WORK_DIR=$(BUILD_DIR)/equivalence_$(1) $(EQUIVALENCE),equivalence_$(1))
+	$$(call timed,RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))" CHECKED_NETLIST=$(2) REMOVED_PORTS="$(3)" \
+	  BLACKBOXES="$(SYNTH_BLACKBOXES)" TIED_BOX_INPUTS="$(TIED_BOX_INPUTS)" CLOCK_PORTS="$(CLOCK_PORTS)" WORK_DIR=$(BUILD_DIR)/equivalence_$(1) $(EQUIVALENCE),equivalence_$(1))
 	@touch $$@
 endef
 
 $(eval $(call equivalence_job,synth,$(NETLIST),))
 $(eval $(call equivalence_job,place,$(PLACED:.odb=.v),$(SCAN_OUTPUTS)))
+$(eval $(call equivalence_job,final,$(BUILD_DIR)/final.v,$(SCAN_OUTPUTS)))
 $(PLACED:.odb=.v): $(PLACED)
 
 equivalence: $(BUILD_DIR)/equivalence_synth/passed
 equivalence-placed: $(BUILD_DIR)/equivalence_place/passed
+equivalence-final: $(BUILD_DIR)/equivalence_final/passed
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -153,6 +153,22 @@ check-crossing-cases:
 	@grep -q "crossing registers changed while hresetn was low" $(CHECKS_DIR)/crossing_case/sim.log
 	@echo "ok: crossing registers that take hresetn fail the assertion"
 
+# the top's equivalence proof on its placed netlist with the buffer on out_valid inverted
+EQUIVALENCE_CASE_DIR := $(CURDIR)/build/checks/equivalence_case
+.PHONY: check-equivalence-cases equivalence-case
+check-equivalence-cases: engine-views
+	$(MAKE) --no-print-directory equivalence-case LEVEL=sequencer_cluster
+
+equivalence-case: $(PLACED:.odb=.v)
+	@rm -rf $(EQUIVALENCE_CASE_DIR) && mkdir -p $(EQUIVALENCE_CASE_DIR)/work
+	python3 tests/cases/equivalence_inverted_port.py $(PLACED:.odb=.v) $(EQUIVALENCE_CASE_DIR)/netlist.v
+	@if RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))" CHECKED_NETLIST=$(EQUIVALENCE_CASE_DIR)/netlist.v \
+	  REMOVED_PORTS="$(SCAN_OUTPUTS)" BLACKBOXES="$(SYNTH_BLACKBOXES)" TIED_BOX_INPUTS="$(TIED_BOX_INPUTS)" \
+	  CLOCK_PORTS="$(CLOCK_PORTS)" WORK_DIR=$(EQUIVALENCE_CASE_DIR)/work $(EQUIVALENCE) > $(EQUIVALENCE_CASE_DIR)/run.log 2>&1; \
+	  then echo "the inverted port buffer was not caught"; exit 1; fi
+	@grep -q "$(EQUIVALENCE_DIFFERENCE)" $(EQUIVALENCE_CASE_DIR)/run.log || { tail -5 $(EQUIVALENCE_CASE_DIR)/run.log; exit 1; }
+	@echo "ok: the inverted buffer on out_valid fails the top's equivalence"
+
 $(eval $(call flat_timing_corner,slow,_slowed,$(CURDIR)/tests/cases/flat_timing_slow_boundary.sdc))
 check-flat-timing-cases:
 	@if $(CHECKS_MAKE) flat-timing-slow_slowed; then echo "the slowed path was not caught"; exit 1; fi

@@ -36,6 +36,7 @@ ci-early-cluster: ci-flow
 # floorplan and scan targets on both placed levels, four-state runs, and the cases each check must fail
 ci-own-checks: ci-early-cluster
 	$(MAKE) --no-print-directory floorplan-checks check-floorplan-cases four-state-engine four-state-cluster crossing-check cell-targets check-cases
+	$(MAKE) --no-print-directory equivalence-placed-cluster check-equivalence-cases ENGINE_VIEW_STAGE=place
 
 # floorplan and scan targets of both placed levels
 ENGINE_CHAIN_LENGTH = $(shell awk '{ if ($$5 > longest) longest = $$5 } END { print longest }' build/sequencer_engine/reports/scan_chains.rpt)
@@ -60,7 +61,7 @@ picture:
 signoff:
 	$(MAKE) --no-print-directory route-engine gds-engine engine-views
 	$(SIGNOFF) run -j 8 signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
-	$(MAKE) --no-print-directory route-cluster gds-cluster
+	$(MAKE) --no-print-directory route-cluster gds-cluster equivalence-final-cluster
 	$(SIGNOFF) run -j 8 signoff/sequencer_cluster.toml --out build/signoff/sequencer_cluster
 	$(MAKE) --no-print-directory scripted-checks \
 	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster/final.v \

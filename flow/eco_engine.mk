@@ -61,8 +61,11 @@ $(ENGINE_ECO_DIR)/final.odb: $(ENGINE_ECO_STAMPS)/eco.inputs
 
 $(ENGINE_ECO_DIR)/final.def $(ENGINE_ECO_DIR)/final.v $(ENGINE_ECO_DIR)/final.spef: $(ENGINE_ECO_DIR)/final.odb
 
-$(ENGINE_ECO_DIR)/final.gds: $(ENGINE_ECO_DIR)/final.def flow/common/stream.py
-	$(call timed,$(STREAM) --def $< --output $@.new,stream)
+$(ENGINE_ECO_STAMPS)/stream.inputs: $(ENGINE_ECO_DIR)/final.def FORCE
+	$(call record_inputs,$@,,$(ENGINE_ECO_DIR)/final.def flow/common/stream.py)
+
+$(ENGINE_ECO_DIR)/final.gds: $(ENGINE_ECO_STAMPS)/stream.inputs
+	$(call timed,$(STREAM) --def $(ENGINE_ECO_DIR)/final.def --output $@.new,stream)
 	@mv $@.new $@
 
 # equivalence of the routed netlist with the patched rtl, scan outputs removed
@@ -77,14 +80,17 @@ $(ENGINE_ECO_DIR)/equivalence/passed: $(ENGINE_ECO_STAMPS)/equivalence.inputs
 	@touch $@
 
 # hand-off views, one session a corner, from constraints without the driving cells
-$(ENGINE_ECO_HANDOFF)/sequencer_engine.lef: $(ENGINE_ECO_DIR)/final.odb flow/engine/abstract.tcl $(SDC_FILES) $(COMMON_FILES)
+$(ENGINE_ECO_STAMPS)/views.inputs: $(ENGINE_ECO_DIR)/final.odb FORCE
+	$(call record_inputs,$@,ENGINE_ECO_CORNERS,$(ENGINE_ECO_DIR)/final.odb flow/engine/abstract.tcl $(SDC_FILES) $(COMMON_FILES))
+
+$(ENGINE_ECO_HANDOFF)/sequencer_engine.lef: $(ENGINE_ECO_STAMPS)/views.inputs
 	@mkdir -p $(ENGINE_ECO_HANDOFF)/constraints $(LOGS)
 	@for file in $(SDC_FILES); do \
 	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_ECO_HANDOFF)/constraints/$$(basename $$file); \
 	done
 	@for corner in $(ENGINE_ECO_CORNERS); do \
 	  start=$$(date +%s); \
-	  CORNER=$$corner INPUT_DB=$< FLOW_SDC=$(ENGINE_ECO_HANDOFF)/constraints/flow.sdc \
+	  CORNER=$$corner INPUT_DB=$(ENGINE_ECO_DIR)/final.odb FLOW_SDC=$(ENGINE_ECO_HANDOFF)/constraints/flow.sdc \
 	  VIEW_DIR=$(ENGINE_ECO_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(call LAYOUT,flow/engine/abstract.tcl) > $(LOGS)/abstract_$$corner.log 2>&1 || \
 	  { tail -20 $(LOGS)/abstract_$$corner.log; exit 1; }; \

@@ -8,15 +8,19 @@ ENGINE_SDC_FILES := $(wildcard constraints/sequencer_engine/*.sdc)
 
 # the views are written from constraints without the driving cells, which the
 # timing model would count into every arc
-$(ENGINE_HANDOFF)/sequencer_engine.lef: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb flow/engine/abstract.tcl \
-    $(ENGINE_SDC_FILES) $(COMMON_FILES)
+ENGINE_VIEW_INPUTS = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb flow/engine/abstract.tcl $(ENGINE_SDC_FILES) $(COMMON_FILES)
+$(ENGINE_BUILD)/stamps/views.inputs: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb FORCE
+	$(call record_inputs,$@,ENGINE_VIEW_STAGE ENGINE_VIEW_CORNERS,$(ENGINE_VIEW_INPUTS))
+
+$(ENGINE_HANDOFF)/sequencer_engine.lef: $(ENGINE_BUILD)/stamps/views.inputs
 	@mkdir -p $(ENGINE_HANDOFF)/constraints $(ENGINE_BUILD)/logs
 	@for file in $(ENGINE_SDC_FILES); do \
 	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_HANDOFF)/constraints/$$(basename $$file); \
 	done
 	@for corner in $(ENGINE_VIEW_CORNERS); do \
 	  start=$$(date +%s); \
-	  DESIGN=sequencer_engine CORNER=$$corner INPUT_DB=$< FLOW_SDC=$(ENGINE_HANDOFF)/constraints/flow.sdc \
+	  DESIGN=sequencer_engine CORNER=$$corner INPUT_DB=$(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb \
+	  FLOW_SDC=$(ENGINE_HANDOFF)/constraints/flow.sdc \
 	  VIEW_DIR=$(ENGINE_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(call LAYOUT,flow/engine/abstract.tcl) > $(ENGINE_BUILD)/logs/abstract_$$corner.log 2>&1 || \
 	  { tail -20 $(ENGINE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
@@ -24,7 +28,8 @@ $(ENGINE_HANDOFF)/sequencer_engine.lef: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb
 	done
 	@ls -l $(ENGINE_HANDOFF)/sequencer_engine*
 
-.PHONY: engine-views synth-cluster place-cluster checks-cluster equivalence-cluster route-cluster gds-cluster
+.PHONY: engine-views synth-cluster place-cluster checks-cluster equivalence-cluster equivalence-placed-cluster \
+  equivalence-final-cluster route-cluster gds-cluster
 engine-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_HANDOFF)/sequencer_engine.lef LEVEL=sequencer_engine
 
@@ -35,15 +40,20 @@ CLUSTER_HANDOFF := $(CLUSTER_BUILD)/handoff
 CLUSTER_VIEW_CORNERS := slow typical fast
 CLUSTER_SDC_FILES := $(wildcard constraints/sequencer_cluster/*.sdc)
 
-$(CLUSTER_HANDOFF)/sequencer_cluster.lef: $(CLUSTER_BUILD)/final.odb flow/cluster/abstract.tcl flow/cluster/open.tcl \
-    $(CLUSTER_SDC_FILES) $(COMMON_FILES)
+CLUSTER_VIEW_INPUTS = $(CLUSTER_BUILD)/final.odb flow/cluster/abstract.tcl flow/cluster/open.tcl $(CLUSTER_SDC_FILES) \
+  $(COMMON_FILES)
+$(CLUSTER_BUILD)/stamps/views.inputs: $(CLUSTER_BUILD)/final.odb FORCE
+	$(call record_inputs,$@,CLUSTER_VIEW_CORNERS ENGINE_VIEW_HASH,$(CLUSTER_VIEW_INPUTS))
+
+$(CLUSTER_HANDOFF)/sequencer_cluster.lef: $(CLUSTER_BUILD)/stamps/views.inputs
 	@mkdir -p $(CLUSTER_HANDOFF)/constraints $(CLUSTER_BUILD)/logs
 	@for file in $(CLUSTER_SDC_FILES); do \
 	  grep -v '^ *set_driving_cell' $$file > $(CLUSTER_HANDOFF)/constraints/$$(basename $$file); \
 	done
 	@for corner in $(CLUSTER_VIEW_CORNERS); do \
 	  start=$$(date +%s); \
-	  DESIGN=sequencer_cluster CORNER=$$corner INPUT_DB=$< FLOW_SDC=$(CLUSTER_HANDOFF)/constraints/flow.sdc \
+	  DESIGN=sequencer_cluster CORNER=$$corner INPUT_DB=$(CLUSTER_BUILD)/final.odb \
+	  FLOW_SDC=$(CLUSTER_HANDOFF)/constraints/flow.sdc \
 	  VIEW_DIR=$(CLUSTER_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(call LAYOUT,flow/cluster/abstract.tcl) > $(CLUSTER_BUILD)/logs/abstract_$$corner.log 2>&1 || \
 	  { tail -20 $(CLUSTER_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
@@ -64,6 +74,10 @@ checks-cluster: engine-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks LEVEL=sequencer_cluster
 equivalence-cluster: engine-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence LEVEL=sequencer_cluster
+equivalence-placed-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence-placed LEVEL=sequencer_cluster
+equivalence-final-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence-final LEVEL=sequencer_cluster
 route-cluster: engine-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) final LEVEL=sequencer_cluster
 gds-cluster: engine-views
@@ -71,5 +85,6 @@ gds-cluster: engine-views
 
 # the cluster's stream also reads the engine's layout
 ifeq ($(LEVEL),sequencer_cluster)
-$(BUILD_DIR)/final.gds: flow/cluster/stream.py $(ENGINE_GDS)
+LEVEL_STREAM_INPUTS = flow/cluster/stream.py $(ENGINE_GDS)
+$(STAMPS)/stream.inputs: $(ENGINE_GDS)
 endif

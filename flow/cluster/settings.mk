@@ -27,7 +27,10 @@ export ENGINE_MASTER ENGINE_VIEWS SIGNAL_LAYERS CLOCK_LAYERS UPPER_LAYER_RESISTA
 # synthesis, the engine a black box timed by its slow view
 SYNTH_CORNER := slow
 SYNTH_RESETS := rst_n hresetn
+CLOCK_PORTS := clk hclk
 SYNTH_BLACKBOXES := $(ENGINE_MASTER)
+# the engines' chain inputs, which the rtl ties low and the engines ignore while scan_en is 0
+TIED_BOX_INPUTS := scan_in
 SYNTH_EXTRA_LIBERTY := $(ENGINE_VIEWS)/$(ENGINE_MASTER)_SS.lib
 VARIABLES.synth := SYNTH_CORNER SYNTH_RESETS SYNTH_BLACKBOXES SYNTH_EXTRA_LIBERTY ENGINE_VIEW_HASH
 

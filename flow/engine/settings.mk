@@ -7,6 +7,7 @@ VARIABLES.checks :=
 # synthesis
 SYNTH_CORNER := slow
 SYNTH_RESETS := rst_n
+CLOCK_PORTS := clk
 VARIABLES.synth := SYNTH_CORNER SYNTH_RESETS
 
 # floorplan
