@@ -170,7 +170,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
    endtask
  
    // first access actions_after a core reset: ERROR while the core is held, then OKAY
-@@ -1051,6 +1165,7 @@
+@@ -1087,6 +1201,7 @@
      logic [31:0] status;
      logic [31:0] threads;
      logic [31:0] total;
@@ -178,7 +178,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
  
      // status while loaded, waiting and empty
      make_program(10'h300, 12, 0, 1'b0, words);
-@@ -1058,12 +1173,12 @@
+@@ -1094,12 +1209,12 @@
      load_program(10'h300, words);
      configure(10'h300, 10'd0, 1'b0);
      read_status(status);
@@ -193,7 +193,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
        fail($sformatf("STATUS %h with a vector loaded and CONTROL enable clear, expected busy and live", status));
      total = '0;
      for (int e = 0; e < 8; e++) begin
-@@ -1076,12 +1191,12 @@
+@@ -1112,12 +1227,12 @@
      reg_write(REG_CONTROL, 32'd1);
      wait_cycles(400);
      read_status(status);
@@ -208,7 +208,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
        fail($sformatf("STATUS %h after the vector left", status));
  
      // program writes around the first accepted and the last departing beat
-@@ -1090,6 +1205,7 @@
+@@ -1126,6 +1241,7 @@
      variant_words.push_back(words[5]);
      versions_completed = 0;
      versions_issued = 0;
@@ -216,7 +216,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      for (int i = 0; i < 24; i++) begin
        logic [63:0] word;
        int offset;
-@@ -1113,6 +1229,10 @@
+@@ -1149,6 +1265,10 @@
          u_sink.hold = 1'b1;
          send(random_vector());
          wait_cycles(250);
@@ -227,7 +227,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
          fork
            begin
              wait_cycles(20 + offset);
-@@ -1124,10 +1244,14 @@
+@@ -1160,10 +1280,14 @@
              read_status(status);
            end
          join
@@ -242,7 +242,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
  
      // a loop ended by the action limit
      make_program(10'h380, 5, 0, 1'b1, loop_words);
-@@ -1138,21 +1262,21 @@
+@@ -1174,21 +1298,21 @@
      drain(4000);
      reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS after looping programs");
      read_status(status);
@@ -269,7 +269,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_write(REG_STATUS, 32'h2);
  
      // limit of one, and a limit past the last action
-@@ -1165,7 +1289,7 @@
+@@ -1201,7 +1325,7 @@
      for (int i = 0; i < 4; i++)
        send(random_vector());
      drain(2000);
@@ -278,7 +278,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS");
  
      // program writes while threads are live, outside the running program
-@@ -1177,10 +1301,14 @@
+@@ -1213,10 +1337,14 @@
      if (status[STATUS_LIVE] !== 1'b1)
        fail($sformatf("STATUS %h while threads run, expected live", status));
      make_program(10'h200, 16, 2, 1'b0, words);
@@ -293,7 +293,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      drain(8000);
      configure(10'h200, 10'd0, 1'b1);
      for (int i = 0; i < 16; i++)
-@@ -1233,7 +1361,7 @@
+@@ -1269,7 +1397,7 @@
        reg_expect(read_only, 32'h0, "read-only register after a write");
      end
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -302,7 +302,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_write(REG_START_POINTER, 32'h0);
      reg_write(REG_ACTION_LIMIT, 32'h0);
  
-@@ -1763,6 +1891,140 @@
+@@ -1799,6 +1927,140 @@
      check_counters(1'b0);
    endtask
  
@@ -443,7 +443,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
    initial begin
      real watchdog_ns;
      void'($value$plusargs("test=%s", test_name));
-@@ -1876,6 +2138,15 @@
+@@ -1912,6 +2174,15 @@
        finish_bench();
      end
    end

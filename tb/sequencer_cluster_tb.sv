@@ -793,6 +793,42 @@ module sequencer_cluster_tb;
                        departure_cycle[sent_tag] - accept_cycle[sent_tag], IDLE_LATENCY + 7 * 10));
       wait_cycles(pick(20, 120));
     end
+
+    // the same latency through half 1, while a thread of half 0 loops on bank 3
+    // and the vector's own program stays on bank 1, so that the slots never meet
+    words.delete();
+    words.push_back(action_word(OP_ADD, 10'h183, 1'b0, pick(64, 1023), pick(1, 32), 32'(next_random())));
+    load_program(10'h183, words);
+    for (int i = 0; i < 10; i++) begin
+      words.delete();
+      words.push_back(action_word((i % 2 == 0) ? OP_ADD : OP_MASK, 10'h141 + 4 * (i + 1), i == 9, pick(64, 1023),
+                                  pick(1, 32), (i % 2 == 0) ? 32'(next_random()) : ~(32'h1 << pick(0, 31))));
+      load_program(10'h141 + 4 * i, words);
+    end
+    configure(10'h183, 10'd400, 1'b1);
+    for (int i = 0; i < 8; i++)
+      send(random_vector());
+    while (u_source.pending() > 0)
+      @(posedge clk);
+    wait_cycles(100);
+    configure(10'h141, 10'd400, 1'b1);
+    for (int i = 0; i < 8; i++) begin
+      int waited;
+      send(random_vector());
+      waited = 0;
+      while (!departure_cycle.exists(sent_tag) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!departure_cycle.exists(sent_tag) || !accept_cycle.exists(sent_tag))
+        fail($sformatf("vector %0d beside a looping thread: no departure or acceptance cycle recorded", i));
+      else if (departure_cycle[sent_tag] - accept_cycle[sent_tag] != IDLE_LATENCY + 7 * 10)
+        fail($sformatf("vector %0d of 10 actions beside a looping thread left %0d cycles after its last beat, expected %0d",
+                       i, departure_cycle[sent_tag] - accept_cycle[sent_tag], IDLE_LATENCY + 7 * 10));
+    end
+    drain(5000);
+    reg_write(REG_STATUS, 32'h2);
+    configure(10'd0, 10'd0, 1'b1);
     read_engine_actions(actions_before, sample_time);
     for (int i = 0; i < 8; i++)
       send(random_vector());
