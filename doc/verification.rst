@@ -77,10 +77,15 @@ Run                                 What it checks                              
 ``+test=backpressure +seed=1``      Random gaps between ingress beats, random and held ``out_ready``,     R3
 ``+test=backpressure +seed=2``      valid/ready checkers on both links, every vector against the
                                     model, STATUS read in mid traffic.
-``+test=single``                    One vector at a time (16 times, each engine in turn), eight           R2
-                                    vectors to an idle cluster (each engine must run exactly one),
-                                    then growing bursts. Every tag must leave exactly once, and
-                                    ``out_valid`` must never rise with no vector inside.
+``+test=single``                    One vector at a time (16 times, each engine in turn), each of         R2
+                                    which must leave exactly 65 + 7 x 10 cycles after its last beat
+                                    (the idle latency). Then one vector for each engine that loops
+                                    on bank 3 in half 0, and one at a time a vector for each
+                                    engine's half 1 whose program stays on bank 1, which must leave
+                                    with the same latency. Then eight vectors to an idle cluster
+                                    (each engine must run exactly one) and growing bursts. Every
+                                    tag must leave exactly once, and ``out_valid`` must never rise
+                                    with no vector inside.
 ``+test=core_reset``                ``rst_n`` alone asserted in mid traffic with the ingress at beats     R5
                                     0 to 3 and the egress at beats 0 to 3, for 8 to 24 cycles, half
                                     of them at the shortest allowed 8. Both links stay quiet
@@ -133,13 +138,37 @@ Run                                 What it checks                              
                                     thread's action count is needed. In the first pass one thread
                                     of each engine ends its program after two actions while the
                                     rest of its slot keeps both header-vector ports busy, and it
-                                    must leave within 280 cycles of the enable.
+                                    must leave within 280 cycles of the enable. Then ten passes of
+                                    the pick at a limit of 320, each with all 128 threads loaded
+                                    first. In eight, seven threads of each slot loop on one action
+                                    bank beside a 4-action program on the same bank or a higher
+                                    one, the two slots on different banks, so that every bank is
+                                    shared within a slot and every slot meets a higher bank. The
+                                    short programs must leave within 572 cycles, and a vector then
+                                    loaded into each half while its slot writes every cycle within
+                                    812 cycles of its last beat. In the last two, one slot loops
+                                    with three threads on bank 0 and five on bank 3 against the
+                                    other slot's eight on bank 0, and the first vector of that slot
+                                    must leave each engine within 2,831 cycles. Each engine's
+                                    action counter then reads over 65,535.
 ==================================  ====================================================================  ========
 
 The limit of 280 cycles in ``limits`` is the sum of two actions (14 cycles),
 the 16 unload reads at 12 cycles each (192), one grant for each of the eight
 engines (32) and 40 cycles for the column pipelines, the request and the
 egress buffer.
+
+The bounds of the pick passes follow from the rules of the pick (Ports, links and
+registers, section Where requests meet). A short program takes up to 12 actions, with the
+compares that choose its bank, and each waits at most 16 cycles for its turn, seven picks of
+the other threads on its bank with the other slot winning every other collision. With the 192 cycles of its unload, 16 grants and 40 cycles of
+pipeline, that gives 12 x (7 + 16) + 192 + 64 + 40 = 572. A vector loaded beside a slot that
+writes every cycle waits at most 15 cycles for each of its 16 writes, 240 more. A slot that
+always has a ready thread on a bank that the other slot does not take picks every cycle, so
+one of its eight threads finishes within 8 x 320 cycles. Its first vector then leaves after
+one more action, its unload, 8 grants and the pipeline, within 2,831 cycles. A slot that
+stopped picking where it should, or a round robin that kept a thread or a bank waiting, misses
+these bounds by hundreds of cycles.
 
 Tags are drawn by multiplying a running count by an odd constant, so every
 bit of the tag is exercised and no tag repeats within 65,536 vectors.
@@ -203,8 +232,8 @@ Results
 -------
 
 All runs pass on the RTL in the simulator and in Verilator (``--binary --timing``), at the
-default ``clk`` period. The eleven runs take about 11 s together in Verilator, as sign-off's bench
-check measures them on a shared machine, and ``ahb_reset`` takes under 1 s of that.
+default ``clk`` period. The eleven runs take about 17 s together in Verilator on one core each,
+``limits`` 4.9 s and ``priming`` 4.3 s of that, and ``ahb_reset`` under 1 s.
 
 ==============================  ===========  ==================================================
 Run                             Cycles       Figures
@@ -214,22 +243,73 @@ Run                             Cycles       Figures
                                              at 1,693 to 1,703 actions per 1,000 cycles
 ``backpressure +seed=1``        6,731        618 vectors
 ``backpressure +seed=2``        6,539        480 vectors
-``single``                      6,689        128 vectors
-``core_reset``                  10,398       8 resets, 259 vectors after the last
+``single``                      10,611       144 vectors
+``core_reset``                  10,362       8 resets, 269 vectors
 ``ahb_reset``                   10,749       26 AHB resets, 1,757 vectors, 4 of 12 cut program
                                              writes carried out
 ``program``                     20,952       85 vectors, 14,031 actions
 ``ahb_rules``                   9,775        371 transfers, 34 ERROR responses
 ``priming``                     62,405       176 vectors, 84,744 actions
 ``egress_order``                10,194       74 vectors, all 48 dealt ones in round-robin order
-``limits``                      22,946       384 vectors, 253,840 actions, short programs out
-                                             after 216 cycles
+``limits``                      66,530       1,792 vectors, 625,328 actions, short programs out
+                                             after 216 cycles; pick passes: short programs
+                                             out after 340 to 358 cycles, loaded vectors
+                                             after 551 to 578, the first vector of the
+                                             slot on two banks after 2,475
 ==============================  ===========  ==================================================
 
 The worst engine runs 1,693 actions per 1,000 cycles, against 1,768 from the throughput
 estimate, which assumes evenly drawn operations and no compare skips.
 
 Runs that fail are listed in ``tb/pending``, which is empty.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and the engine's
+are drawn in the engine that the bench names. The base runs of commit 12a2d48 left these
+survivors, and the bench answers them as follows. Each was also applied by hand to a copy of the
+RTL, in every engine and both slots, and run in Verilator.
+
+=====================================================  ==================================================
+Surviving mutant                                       Test, and the first failure on the copy
+=====================================================  ==================================================
+scheduler: a slot's pick not marked valid, so its      ``limits``, pick pass 0: a short program on a
+bank round robin never moves (engine)                  higher bank left after 2,853 cycles
+scheduler: bank 3 left out of the loser's choice      none (see below); the copy with bank 3 left out
+after the round-robin point (engine)                   of the loser's fallback fails ``limits``, pick
+                                                       pass 8: its first vector left after 3,265 cycles
+scheduler: the thread round robin of one slot and      ``limits``, pick pass 0: a short program on the
+bank replaced by a fixed order (cluster, engine 2)     looping threads' bank left after 2,855 cycles
+scheduler: the bank round robin restarting at bank 0   ``limits``, pick pass 0: 2,798 cycles
+after a pick of bank 2 (cluster, engine 7)
+load buffer: no wait count, so the load gearbox        ``limits``, pick pass 0: a vector loaded beside
+never makes its slot skip a pick (engine, control)     the loops left 2,402 cycles after its last beat
+load buffer of half 1: full one beat early (engine)    ``single``: the first vector through half 1
+                                                       left after 134 cycles, expected 135
+action counter: no carry out of bits 15:8 (cluster,    ``limits``: the ACTIONS_ENGINE registers, which
+engine 1)                                              must read over 65,535, read 2,390
+unload gearbox: the head kept when both unload         none (see below)
+buffers fill in one cycle (engine, control)
+action store: a buffered program write taken           none (see below)
+without its valid bit (engine, control)
+unload buffer: bit 2 of the wait count inverted        none (see below)
+(engine, control)
+=====================================================  ==================================================
+
+Four survivors have no test that catches them. When a slot loses a collision and bank 3 is its
+only other candidate after the bank picked last, the scheduler mutant gives it the lowest other
+bank instead. The slot still picks, and the bank round robin reaches bank 3 again within its
+next picks, so a thread on bank 3 waits a few cycles more and no bound of the bench moves. A test
+would need a cycle-exact model of the pick, which the bench does not have. The head of the
+unload gearbox matters only when both unload buffers of an engine fill in the same cycle, and
+the interface specification leaves free which of those two vectors is sent first. The action
+store's write buffer holds a bank only in the cycle after a program write reached the engine's
+pin register, except in the first cycle of a core reset. There the mutant completes a broadcast
+word that was in flight, which the specification allows (Ports, links and registers, section
+Resets at the AHB port). Inverting bit 2 of the 3-bit wait count maps the count 0, 1, 2, ... 7
+onto 4, 1, 6, 3, 0, 5, 2, 7, so the skip still comes after exactly eight cycles of waiting, and
+that mutant is equivalent.
 
 Revision B bench
 ----------------
