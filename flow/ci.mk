@@ -36,7 +36,8 @@ ci-early-cluster: ci-flow
 # floorplan and scan targets on both placed levels, four-state runs, and the cases each check must fail
 ci-own-checks: ci-early-cluster
 	$(MAKE) --no-print-directory floorplan-checks check-floorplan-cases four-state-engine four-state-cluster crossing-check cell-targets check-cases
-	$(MAKE) --no-print-directory equivalence-placed-cluster check-equivalence-cases ENGINE_VIEW_STAGE=place
+	$(MAKE) --no-print-directory equivalence-placed-cluster ENGINE_VIEW_STAGE=place
+	$(MAKE) --no-print-directory check-equivalence-cases ENGINE_VIEW_STAGE=place
 
 # floorplan and scan targets of both placed levels
 ENGINE_CHAIN_LENGTH = $(shell awk '{ if ($$5 > longest) longest = $$5 } END { print longest }' build/sequencer_engine/reports/scan_chains.rpt)
