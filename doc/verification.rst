@@ -420,7 +420,7 @@ Run                             Cycles       Run time     Figures
                                                           1,660 to 1,696 actions per 1,000 cycles
 ``backpressure +seed=1``        7,019        0.6 s        591 vectors
 ``backpressure +seed=2``        6,539        0.5 s        480 vectors
-``single``                      6,689        0.5 s        128 vectors
+``single``                      10,611       0.8 s        144 vectors
 ``core_reset``                  10,416       0.6 s        288 vectors
 ``ahb_reset``                   10,743       0.8 s        1,757 vectors, 3 of 12 cut program writes
                                                           carried out
@@ -429,7 +429,7 @@ Run                             Cycles       Run time     Figures
 ``ahb_rules``                   9,751        0.7 s        371 transfers, 34 ERROR responses
 ``priming``                     62,405       4.1 s        176 vectors, 84,744 actions
 ``egress_order``                10,194       0.7 s        74 vectors
-``limits``                      22,880       1.6 s        384 vectors, 252,140 actions
+``limits``                      66,471       4.8 s        1,792 vectors, 623,628 actions
 ``respin``                      6,899        0.6 s        145 vectors, 128 with every case checked
 ==============================  ===========  ===========  ===========================================
 
@@ -466,7 +466,11 @@ any cycle in which the crossing's write data holds bit 3 outside a write to ``ST
 ``respin`` run then gained the step that writes bit 3 to two other registers with the flag set,
 and the second run caught the mutant there, with 27 of 30 (90%, at least 85) and 20 of 20 (at
 least 70) in 720 s on four threads. The three survivors are those of the base run, two in the
-scheduler's pick and one in an action counter.
+scheduler's pick and one in an action counter. With the pick, latency and counter tests of the
+base bench (commit 1fd1383), run eco-cluster-03 caught all 30 and all 20, and run eco-engine-03
+caught 29 of 30 and 17 of 20, with the engine survivors listed under Mutants above. The twelve
+runs then take 14.0 s of simulation in sign-off's bench check, and coverage of the patched RTL
+is 99.4% of lines and 98.7% of branches.
 
 Open items
 ----------

@@ -220,3 +220,83 @@ something has its own record in this folder.
      - 0
      - 7,175
      - eco-cluster-01.rst
+   * - engine-08
+     - ``sequencer_engine``
+     - engine-07's database, bench of f5b7959, whole sign-off run, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,977
+     - function-02-mutants.rst
+   * - eco-engine-02
+     - ``sequencer_engine``, revision B
+     - eco-engine-01's database, bench of f5b7959, whole sign-off run, SIGNOFF PASS
+     - +33.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,977
+     - function-02-mutants.rst
+   * - cluster-10
+     - ``sequencer_cluster``
+     - cluster-09's database, bench of f5b7959, stopped by hand in DRC
+     - +27.0
+     - 0
+     - +11.3
+     - 0
+     - not finished
+     - 7,175
+     - function-02-mutants.rst
+   * - eco-cluster-02
+     - ``sequencer_cluster``, revision B
+     - eco-cluster-01's database, killed when memory ran out
+     - not reached
+     -
+     -
+     -
+     -
+     - 7,175
+     - function-02-mutants.rst
+   * - engine-09
+     - ``sequencer_engine``
+     - engine-07's database, bench of 1fd1383, whole sign-off run, SIGNOFF PASS
+     - +53.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,977
+     - function-02-mutants.rst
+   * - eco-engine-03
+     - ``sequencer_engine``, revision B
+     - eco-engine-01's database, bench of 1fd1383, whole sign-off run, SIGNOFF PASS
+     - +33.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,977
+     - function-02-mutants.rst
+   * - cluster-11
+     - ``sequencer_cluster``
+     - cluster-09's database, bench of 1fd1383, whole sign-off run, SIGNOFF PASS
+     - +27.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 7,175
+     - function-02-mutants.rst
+   * - eco-cluster-03
+     - ``sequencer_cluster``, revision B
+     - eco-cluster-01's database, bench of 1fd1383, whole sign-off run, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 7,175
+     - function-02-mutants.rst
