@@ -288,8 +288,8 @@ RTL fails, as it must::
   RTL_FILES="<rtl/ of designs/sequencer_engine.json>" CHECKED_NETLIST=build/sequencer_engine_eco/final.v \
     REMOVED_PORTS=scan_out WORK_DIR=build/eco_engine_work/equivalence_unpatched tools/equivalence.sh
 
-  Found difference for PO: u_action_store.bank[0].u_bank.u_macro.addr_in[6] (index 0)
-  Verdict: NOT-EQUIVALENT (exit 1)
+The job exits 1, not equivalent, with its first difference at the action
+store's macro pin ``u_action_store.bank[0].u_bank.u_macro.addr_in[6]``.
 
 Whole sign-off run
 ------------------

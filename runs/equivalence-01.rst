@@ -40,7 +40,8 @@ reading the build folder at the time.
      - 24 s, 2
 
 Two runs on the way failed, as they had to. With the old edit the routed top
-was refused (``scan_out: a header's name with no direction``). With the port
+was refused, because ``scan_out`` stayed in the module's port list with no
+direction once its declaration had become a wire. With the port
 list mended but the engines' chain inputs left as routed, the checker found a
 difference at ``u_engine_0.scan_in[6]``: the chains run through the engines,
 whose ``scan_in`` the RTL ties low. The copy of the netlist now ties those
@@ -48,6 +49,7 @@ pins low too. That is sound only because the engine reads none of them while
 ``scan_en`` is 0, which the engine's own proof, made with ``scan_en`` held at
 0 against RTL that never reads ``scan_in``, establishes.
 
-The checker takes the boxes at their pins and leaves the crossings between
-``clk`` and ``hclk`` unchecked (it reports ``control_rule: off``); sign-off's
-crossing and equivalence checks cover those.
+The checker takes the boxes at their pins and, with two clocks named, does
+not look for glitches on clocks and resets or check the crossings between
+``clk`` and ``hclk``. Sign-off's crossing and equivalence checks cover
+those.
