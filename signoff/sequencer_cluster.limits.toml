@@ -66,3 +66,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_worst_engine_actions_per_kcycle"
 min = 1400                         # every engine sustains 1.4 actions per cycle
+
+[[goal]]
+figure = "die_area_um2"
+max = 149500                       # two rows of four engines, 12 um channels and the spine, frozen with the RTL

@@ -25,3 +25,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 14700                        # outline at 53% routed utilization, frozen with the RTL

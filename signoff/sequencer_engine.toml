@@ -40,8 +40,3 @@ reason = "the chains are stitched after placement, and the rtl ties scan_out low
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the engine has no test multiplexers; the port keeps both levels' test controls alike and the top drives it"
-
-# outline at RTL freeze, from the routed engine
-[[goal]]
-figure = "die_area_um2"
-max = 14700

@@ -47,11 +47,6 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the engine has no test multiplexers; the port keeps both levels' test controls alike and the top drives it"
 
-# outline of the base
-[[goal]]
-figure = "die_area_um2"
-max = 14700
-
 # metal only
 [[goal]]
 figure = "cells_added"
