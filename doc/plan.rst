@@ -498,6 +498,13 @@ the two action-store banks of each column. The gearboxes fill the band at
 the pin edge and the space between the header-vector banks. The scheduler
 and both slots sit in the centre column between the macro pin edges.
 
+.. image:: images/engine_routed.png
+   :width: 300
+   :alt: routed engine, with the SRAM macros in two columns and the signal pins along the south edge
+
+``make picture`` writes this picture of the routed engine in its own frame.
+Its cells are blue, the macros green and the signal pins white.
+
 Engine pin field
 ----------------
 

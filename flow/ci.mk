@@ -49,13 +49,14 @@ floorplan-checks:
 
 include tests/cases/floorplan.mk
 
-# the README's picture of the routed top
-KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+# pictures of the routed top and engine, drawn from their streams
+MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef)
 .PHONY: picture
 picture:
-	LEFS="$(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef) $(CURDIR)/build/sequencer_engine/handoff/sequencer_engine.lef" \
-	DEF=build/sequencer_cluster/final.def IMAGE=$(CURDIR)/doc/images/cluster_routed.png WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_cluster/final.gds --macro-lef $(MACRO_LEFS) \
+	  --blockages $(CURDIR)/build/sequencer_cluster/final.def --image $(CURDIR)/doc/images/cluster_routed.png --width 1200
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_engine/final.gds --macro-lef $(MACRO_LEFS) \
+	  --cell-colour 4a7fbf --image $(CURDIR)/doc/images/engine_routed.png --width 1000
 
 # every level to GDS, its whole sign-off run, and the project's own checks on the routed layouts
 .PHONY: signoff
