@@ -61,6 +61,31 @@ $(CLUSTER_HANDOFF)/sequencer_cluster.lef: $(CLUSTER_BUILD)/stamps/views.inputs
 	done
 	@ls -l $(CLUSTER_HANDOFF)/sequencer_cluster*
 
+# clock insertion at each corner for the chip's balancing, each corner in a
+# session of its own, and the slew at every input of the clock network
+CLOCK_CORNERS := slow typical fast
+CLOCK_TREE_SLEW_LIMIT := 60
+CLOCK_TREE_SLEW_CORNER := typical
+CLOCK_CORNER_INPUTS = $(CLUSTER_BUILD)/final.odb flow/cluster/clock_corner.tcl flow/cluster/corners.tcl \
+  flow/cluster/clock_report.tcl $(CLUSTER_SDC_FILES) $(COMMON_FILES)
+$(CLUSTER_BUILD)/stamps/clock.inputs: $(CLUSTER_BUILD)/final.odb FORCE
+	$(call record_inputs,$@,CLOCK_CORNERS CLOCK_TREE_SLEW_LIMIT CLOCK_TREE_SLEW_CORNER ENGINE_VIEW_HASH,$(CLOCK_CORNER_INPUTS))
+
+$(CLUSTER_BUILD)/reports/clock_corners.rpt: $(CLUSTER_BUILD)/stamps/clock.inputs
+	@rm -f $@
+	@for corner in $(CLOCK_CORNERS); do \
+	  TIMING_CORNERS=$$corner INPUT_DB=$(CLUSTER_BUILD)/final.odb CLOCK_TREE_SLEW_LIMIT=$(CLOCK_TREE_SLEW_LIMIT) \
+	  CLOCK_TREE_SLEW_CORNER=$(CLOCK_TREE_SLEW_CORNER) CLOCK_CORNER_REPORT=$(CLUSTER_BUILD)/reports/clock_$$corner.rpt \
+	  $(call LAYOUT,flow/cluster/clock_corner.tcl) > $(CLUSTER_BUILD)/logs/clock_$$corner.log 2>&1 || \
+	  { tail -5 $(CLUSTER_BUILD)/logs/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(CLUSTER_BUILD)/reports/clock_$(corner).rpt) > $@
+	@cat $@
+
+.PHONY: clock-corners-cluster
+clock-corners-cluster: engine-views
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CLUSTER_BUILD)/reports/clock_corners.rpt LEVEL=sequencer_cluster
+
 .PHONY: cluster-views
 cluster-views: engine-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(CLUSTER_HANDOFF)/sequencer_cluster.lef LEVEL=sequencer_cluster

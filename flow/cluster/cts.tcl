@@ -109,13 +109,16 @@ puts [format "cts: trunk of %d buffers at x %.2f from y %.2f to %.2f" [expr {$tr
 
 # Spine: the centre feeds a west and an east half, each half two columns. The
 # halves stand on the spine's north edge, clear of the keep-out below channel 0.
+# A repeater halfway to each half keeps the half buffers' inputs within the
+# registers' slew limit at TT, which the 105 um from the centre alone did not.
 set half_y [expr {$spine_top - $::env(HALF_NODE_INSET)}]
 set column_nets {}
 for {set half 0} {$half < 2} {incr half} {
   set first [expr {$half * $columns / 2}]
   set last [expr {$first + $columns / 2 - 1}]
   set half_x [expr {(($first + $last) / 2.0) * $column_pitch + $engine_width / 2.0}]
-  set half_net [clock_buffer half_$half $trunk_buffer $half_x $half_y $centre_net]
+  set feed_net [clock_buffer feed_$half $trunk_buffer [expr {($half_x + $channel_x) / 2.0}] $half_y $centre_net]
+  set half_net [clock_buffer half_$half $trunk_buffer $half_x $half_y $feed_net]
   for {set column $first} {$column <= $last} {incr column} {
     set column_x [expr {$column * $column_pitch + $engine_width / 2.0}]
     dict set column_nets $column [clock_buffer column_$column $trunk_buffer $column_x $spine_middle $half_net]
