@@ -22,10 +22,19 @@ FLAT_SDC := $(CURDIR)/constraints/sequencer_cluster/func.sdc
 .PHONY: scripted-checks scan-shift scan-shift-engine scan-shift-cluster
 .PHONY: four-state four-state-engine four-state-cluster four-state-netlists
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) cell-targets cell-targets-engine cell-targets-cluster
-.PHONY: crossing-check check-cases check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases \
+.PHONY: floorplan-targets crossing-check check-cases check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases \
   check-crossing-cases
 
-scripted-checks: scan-shift four-state flat-timing cell-targets crossing-check
+scripted-checks: scan-shift four-state flat-timing cell-targets crossing-check floorplan-targets
+
+# floorplan and scan targets of the layouts named here, placed or routed
+floorplan-targets:
+	@mkdir -p $(CHECKS_DIR)
+	@openroad -python -exit scripts/check_floorplan.py sequencer_engine $(ENGINE_DEF) > $(CHECKS_DIR)/floorplan_engine.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|note)|passed, ' $(CHECKS_DIR)/floorplan_engine.txt; exit $$status
+	@openroad -python -exit scripts/check_floorplan.py sequencer_cluster $(CLUSTER_DEF) --lef $(ENGINE_LEF) \
+	  --engine-chain $(ENGINE_CHAIN_LENGTH) > $(CHECKS_DIR)/floorplan_cluster.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|note)|passed, ' $(CHECKS_DIR)/floorplan_cluster.txt; exit $$status
 
 # scan shift through every chain
 scan-shift: scan-shift-engine scan-shift-cluster

@@ -58,27 +58,53 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_engine/final.gds --macro-lef $(MACRO_LEFS) \
 	  --cell-colour 4a7fbf --image $(CURDIR)/doc/images/engine_routed.png --width 1000
 
-# every level to GDS, its whole sign-off run, and the project's own checks on the routed layouts
-.PHONY: signoff
+# Every level to GDS, its whole sign-off run, and the project's own checks on
+# the routed layouts. The base and the respin build one after the other, and
+# their runs may then go side by side (SIGNOFF_PARALLEL=-j2): each top waits
+# for its engine's run, whose report its levels check reads.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_PARALLEL ?=
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff signoff-build signoff-build-eco signoff-runs signoff-own-checks signoff-own-checks-eco
+.PHONY: signoff-run-engine signoff-run-cluster signoff-run-engine-eco signoff-run-cluster-eco signoff-eco
 signoff:
+	$(MAKE) --no-print-directory signoff-build signoff-build-eco
+	$(MAKE) --no-print-directory $(SIGNOFF_PARALLEL) signoff-runs
+	$(MAKE) --no-print-directory signoff-own-checks signoff-own-checks-eco
+
+signoff-build:
 	$(MAKE) --no-print-directory route-engine gds-engine engine-views
-	$(SIGNOFF) run -j 8 signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
-	$(MAKE) --no-print-directory route-cluster gds-cluster equivalence-final-cluster
-	$(SIGNOFF) run -j 8 signoff/sequencer_cluster.toml --out build/signoff/sequencer_cluster
+	$(MAKE) --no-print-directory route-cluster gds-cluster equivalence-final-cluster clock-corners-cluster
+
+signoff-build-eco:
+	$(MAKE) --no-print-directory eco-sources gds-engine-eco engine-eco-views synth-engine-eco equivalence-engine-eco
+	$(MAKE) --no-print-directory gds-cluster-eco synth-cluster-eco
+
+signoff-runs: signoff-run-cluster signoff-run-cluster-eco
+
+signoff-run-engine:
+	$(SIGNOFF_RUN) signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
+
+signoff-run-cluster: signoff-run-engine
+	$(SIGNOFF_RUN) signoff/sequencer_cluster.toml --out build/signoff/sequencer_cluster
+
+signoff-run-engine-eco:
+	$(SIGNOFF_RUN) signoff/sequencer_engine_eco.toml --out build/signoff/sequencer_engine_eco
+
+signoff-run-cluster-eco: signoff-run-engine-eco
+	$(SIGNOFF_RUN) signoff/sequencer_cluster_eco.toml --out build/signoff/sequencer_cluster_eco
+
+signoff-own-checks:
 	$(MAKE) --no-print-directory scripted-checks \
 	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster/final.v \
 	  ENGINE_DEF=$(CURDIR)/build/sequencer_engine/final.def CLUSTER_DEF=$(CURDIR)/build/sequencer_cluster/final.def \
 	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster/final.spef \
 	  FLAT_CLOCKS=propagated
-	$(MAKE) --no-print-directory signoff-eco
 
-# the respin on the signed-off bases: each level's change, its whole run, the streams compared below M1
-.PHONY: signoff-eco
-signoff-eco:
-	$(MAKE) --no-print-directory eco-sources gds-engine-eco engine-eco-views synth-engine-eco equivalence-engine-eco
-	$(SIGNOFF) run -j 8 signoff/sequencer_engine_eco.toml --out build/signoff/sequencer_engine_eco
-	$(MAKE) --no-print-directory gds-cluster-eco synth-cluster-eco
-	$(SIGNOFF) run -j 8 signoff/sequencer_cluster_eco.toml --out build/signoff/sequencer_cluster_eco
+# the respin's layers compared with the base's below M1, and its netlists' own checks
+signoff-own-checks-eco:
 	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_engine \
 	  REVISED_GDS=$(CURDIR)/build/sequencer_engine_eco/final.gds
 	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_cluster \
@@ -87,6 +113,12 @@ signoff-eco:
 	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine_eco/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster_eco/final.v \
 	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine_eco/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster_eco/final.spef \
 	  FLAT_CLOCKS=propagated
+
+# the respin alone, on signed-off bases
+signoff-eco:
+	$(MAKE) --no-print-directory signoff-build-eco
+	$(MAKE) --no-print-directory signoff-run-cluster-eco
+	$(MAKE) --no-print-directory signoff-own-checks-eco
 
 # hand-off views of both levels: layout, netlist, parasitics, constraints, abstract and timing views
 .PHONY: handoff
