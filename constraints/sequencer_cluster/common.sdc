@@ -109,6 +109,10 @@ if {$sdc_mode eq "flow"} {
   # are clocked earlier than the top's, and read the scan inputs' hold 23 ps worse than this view (run
   # checks-01). Repair keeps 30 ps more hold on them.
   set_input_delay {*}$core_outside -min -30 $core_scan_inputs
+  # out_ready reaches the egress output registers through a few gates. After the detailed route the sign-off
+  # timer read its hold about 8 ps worse than this view, -1.9 ps at FF once the trunk had its repeaters, so
+  # repair keeps 15 ps more hold on it.
+  set_input_delay {*}$core_outside -min -15 [get_ports out_ready]
 }
 
 # asynchronous resets
