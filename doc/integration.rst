@@ -166,49 +166,111 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from a clean checkout into
 ``build/<level>/handoff/``, where ``<level>`` is ``sequencer_engine`` or
-``sequencer_cluster``. The engine's LEF and Liberty views are written there
-for the top. The top's abstract (``sequencer_cluster.lef``) and timing views
-(``sequencer_cluster_SS.lib``, ``sequencer_cluster_TT.lib`` and
-``sequencer_cluster_FF.lib``) are written from the routed top with the engine
-views of the same corner, extracted parasitics, propagated clocks and no
-on-chip derate, from constraints without ``set_driving_cell``.
+``sequencer_cluster``. The metal-only respin (revision B) keeps the outline,
+the pins and every layer below M1 of both levels, and ``make handoff-eco``
+writes its views into ``build/<level>_eco/handoff/``. ``make layer-compare``
+gives the comparison of each level's two streams, which must show no change
+below M1.
 
-The metal-only respin (revision B) keeps the outline, the pins and every
-layer below M1 of both levels. ``make handoff-eco`` writes its views into
-``build/sequencer_engine_eco/handoff/`` and
-``build/sequencer_cluster_eco/handoff/``: the GDS, netlist, SPEF and
-constraints of both levels, and the engine's LEF and Liberty views for each
-corner, written as the base's are. ``make layer-compare`` gives the
-comparison of each level's two streams, which must show no change below M1.
-The top's LEF is the base's, and its timing views are not rewritten for
-revision B.
+The abstracts and timing views are written from the routed level, each corner
+in a session of its own, with extracted parasitics, propagated clocks, no
+on-chip derate and constraints without ``set_driving_cell``. The top's views
+are written with the engine views of the same corner and revision. Revision
+B's top abstract is written as well and compared with the base's
+(``reports/abstract_compare.rpt`` in its build folder). It equals the base's
+byte for byte. Revision B's top timing views have the same arcs as the
+base's. The sticky flag changes only paths inside the top, so no arc moves by
+more than 1.6 ps (the clock-to-output arcs of ``ahb_hrdata[8]`` at SS, where
+the respin rerouted a wire between the output register and the pin).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
+     - Base, written by
+     - Revision B, written by
+   * - ``<level>.gds``
      - the routed layout, with the engines' layouts merged at the cluster
-   * - LEF
-     - abstract with outline, pins and routing obstructions (M1 to M6 for
-       the engine; for the cluster every layer over the whole die, with the
-       power pins on M9)
-   * - Liberty
-     - one timing view for each corner, slow (SS, 0.63 V, 100 C), typical
-       (TT) and fast (FF, 0.77 V, 0 C), each written with only its corner
-       loaded
-   * - netlist
-     - the routed Verilog netlist, scan chains stitched
-   * - SPEF
-     - parasitics of the routed level (ASAP7 has one set of RC rules, so
-       one file serves both corners)
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - ``handoff``
+     - ``handoff-eco``
+   * - ``<level>.v``
+     - the routed Verilog netlist, scan chains stitched, without the
+       physical-only cells
+     - ``handoff``
+     - ``handoff-eco``
+   * - ``<level>.spef``
+     - parasitics of the routed level (ASAP7 has one set of RC rules, so one
+       file serves every corner)
+     - ``handoff``
+     - ``handoff-eco``
+   * - ``constraints/<level>.func.sdc``
+     - constraints of the functional mode
+     - ``handoff``
+     - ``handoff-eco``
+   * - ``constraints/<level>.shift.sdc``
+     - constraints of the scan shift mode
+     - ``handoff``
+     - ``handoff-eco``
+   * - ``sequencer_engine.lef``
+     - the engine's abstract: outline, pins and routing obstructions on M1
+       to M6
+     - ``engine-views``
+     - ``engine-eco-views``
+   * - ``sequencer_engine_SS.lib``, ``sequencer_engine_TT.lib``,
+       ``sequencer_engine_FF.lib``
+     - the engine's timing views for the slow (SS, 0.63 V, 100 C), typical
+       (TT) and fast (FF, 0.77 V, 0 C) corners
+     - ``engine-views``
+     - ``engine-eco-views``
+   * - ``sequencer_engine_SS.spef``, ``sequencer_engine_TT.spef``,
+       ``sequencer_engine_FF.spef``
+     - the parasitics that each of the engine's timing views was written
+       from
+     - ``engine-views``
+     - ``engine-eco-views``
+   * - ``sequencer_cluster.lef``
+     - the top's abstract: outline, pins, every layer obstructed over the
+       whole die, and the power pins on M9
+     - ``cluster-views``
+     - ``cluster-eco-views``
+   * - ``sequencer_cluster_SS.lib``, ``sequencer_cluster_TT.lib``,
+       ``sequencer_cluster_FF.lib``
+     - the top's timing views for the same three corners
+     - ``cluster-views``
+     - ``cluster-eco-views``
+   * - ``sequencer_cluster_SS.spef``, ``sequencer_cluster_TT.spef``,
+       ``sequencer_cluster_FF.spef``
+     - the parasitics that each of the top's timing views was written from
+     - ``cluster-views``
+     - ``cluster-eco-views``
+
+``handoff`` and ``handoff-eco`` run the views targets of their revision
+first, so either builds its whole folder.
 
 The Liberty views of the SRAM macros inside the engines are typical only
 and are derated by 10% at every corner, so the timing of paths through the
 macros in these views is an estimate.
+
+Constraints
+-----------
+
+``<level>.func.sdc`` constrains the functional mode and
+``<level>.shift.sdc`` the scan shift mode, as given in the Scan section. The
+timer writes each from the routed level after reading the project's
+constraints of that mode, so every value is resolved and neither file
+sources another. Clocks are propagated. Each input and output delay counts
+from the clock pin of one register (``-reference_pin``), the register nearest
+the mean clock arrival at all three corners together, so the files are read
+with the level's netlist. Sign-off reads each corner alone and takes the
+register nearest that corner's mean. With sign-off's parasitics and
+libraries, the slack of a port path under these files differs from sign-off's
+by at most 4.1 ps (the engine's port hold at SS).
+
+The build reads each file back in a new session with only the netlist, the
+libraries and the parasitics. It fails unless the unconstrained endpoints,
+the findings of the constraint check and the setup and hold slack at every
+corner are those of the project's constraints.
 
 
 Power

@@ -129,19 +129,62 @@ handoff:
 	  cp build/$$level/final.gds build/$$level/handoff/$$level.gds; \
 	  cp build/$$level/final.v build/$$level/handoff/$$level.v; \
 	  cp build/$$level/final.spef build/$$level/handoff/$$level.spef; \
-	  cp constraints/$$level/*.sdc build/$$level/handoff/constraints/; \
-	  ls -l build/$$level/handoff; \
+	  find build/$$level/handoff/constraints -type f ! -name "$$level.*.sdc" -delete; \
 	done
+	$(MAKE) --no-print-directory $(foreach level,sequencer_engine sequencer_cluster,$(call handoff_sdc_files,$(level),$(level)))
+	@for level in sequencer_engine sequencer_cluster; do ls -l build/$$level/handoff build/$$level/handoff/constraints; done
 
-# the respin's views: the engine's abstract and timing views, and both levels' layout, netlist, parasitics
+# the respin's views: both levels' layout, netlist, parasitics, constraints, abstract and timing views
 .PHONY: handoff-eco
 handoff-eco:
-	$(MAKE) --no-print-directory gds-engine-eco engine-eco-views gds-cluster-eco
+	$(MAKE) --no-print-directory gds-engine-eco engine-eco-views gds-cluster-eco cluster-eco-views
 	@for level in sequencer_engine sequencer_cluster; do \
 	  mkdir -p build/$${level}_eco/handoff/constraints; \
 	  cp build/$${level}_eco/final.gds build/$${level}_eco/handoff/$$level.gds; \
 	  cp build/$${level}_eco/final.v build/$${level}_eco/handoff/$$level.v; \
 	  cp build/$${level}_eco/final.spef build/$${level}_eco/handoff/$$level.spef; \
-	  cp constraints/$$level/*.sdc build/$${level}_eco/handoff/constraints/; \
-	  ls -l build/$${level}_eco/handoff; \
+	  find build/$${level}_eco/handoff/constraints -type f ! -name "$$level.*.sdc" -delete; \
 	done
+	$(MAKE) --no-print-directory $(foreach level,sequencer_engine sequencer_cluster,$(call handoff_sdc_files,$(level)_eco,$(level)))
+	@for level in sequencer_engine sequencer_cluster; do \
+	  ls -l build/$${level}_eco/handoff build/$${level}_eco/handoff/constraints; \
+	done
+
+# Each mode's constraints for the chip are written by the timer from the routed
+# level, so that every value is resolved and no file is sourced, and then read
+# back in a session of their own with the netlist alone, which must give the
+# same figures.
+HANDOFF_MODES := func shift
+HANDOFF_SDC_SCRIPT := flow/handoff/constraints.tcl
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(CURDIR)/build/$(1)/handoff/constraints/$(2).$(mode).sdc)
+
+# build folder, level, and the engine views that a top reads
+define handoff_constraints
+$(1)/stamps/handoff_sdc.inputs: STAMPS := $(1)/stamps
+$(1)/stamps/handoff_sdc.inputs: LOGS := $(1)/logs
+$(1)/stamps/handoff_sdc.inputs: REPORT_DIR := $(1)/reports
+$(1)/stamps/handoff_sdc.inputs: $(1)/final.odb FORCE
+	$$(call record_inputs,$$@,HANDOFF_MODES,$(1)/final.odb $(1)/final.spef $(1)/final.v $(HANDOFF_SDC_SCRIPT) \
+	  $(wildcard constraints/$(2)/*.sdc) $(COMMON_FILES) $(if $(3),$(wildcard $(3)/sequencer_engine*.l*)))
+
+$(1)/handoff/constraints/$(2).%.sdc: LOGS := $(1)/logs
+$(1)/handoff/constraints/$(2).%.sdc: $(1)/stamps/handoff_sdc.inputs
+	@mkdir -p $$(@D)
+	$$(call timed,DESIGN=$(2) ENGINE_MASTER=sequencer_engine ENGINE_VIEWS=$(3) INPUT_DB=$(1)/final.odb \
+	  INPUT_SPEF=$(1)/final.spef MODE_SDC=$(CURDIR)/constraints/$(2)/$$*.sdc OUTPUT_SDC=$$@.new \
+	  FIGURES=$(1)/reports/handoff_sdc_$$*_written.rpt $(call LAYOUT,$(HANDOFF_SDC_SCRIPT)),handoff_sdc_$$*_write)
+	$$(call timed,DESIGN=$(2) ENGINE_MASTER=sequencer_engine ENGINE_VIEWS=$(3) NETLIST=$(1)/final.v \
+	  INPUT_SPEF=$(1)/final.spef MODE_SDC=$$@.new \
+	  FIGURES=$(1)/reports/handoff_sdc_$$*_read.rpt $(call LAYOUT,$(HANDOFF_SDC_SCRIPT)),handoff_sdc_$$*_read)
+	@if grep -E -q "$$(UNMATCHED_CONSTRAINT)" $(1)/logs/handoff_sdc_$$*_read.log; then \
+	  grep -E "$$(UNMATCHED_CONSTRAINT)" $(1)/logs/handoff_sdc_$$*_read.log; echo "a constraint matches nothing"; exit 1; fi
+	@diff $(1)/reports/handoff_sdc_$$*_written.rpt $(1)/reports/handoff_sdc_$$*_read.rpt || \
+	  { echo "$(2) $$*: the written constraints time the level differently"; exit 1; }
+	@grep -h "^constraints:" $(1)/logs/handoff_sdc_$$*_write.log $(1)/logs/handoff_sdc_$$*_read.log
+	@mv $$@.new $$@
+endef
+
+$(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_engine,sequencer_engine,))
+$(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_cluster,sequencer_cluster,$(CURDIR)/build/sequencer_engine/handoff))
+$(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_engine_eco,sequencer_engine,))
+$(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_cluster_eco,sequencer_cluster,$(CURDIR)/build/sequencer_engine_eco/handoff))

@@ -7,12 +7,15 @@ ECO_DESIGN ?= $(ECO_SOURCES_DIR)/design.json
 ENGINE_GDS_ECO ?= $(shell readlink -f build)/sequencer_engine_eco/final.gds
 ECO_CLUSTER_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=sequencer_cluster
 
-.PHONY: eco-cluster gds-cluster-eco synth-cluster-eco
+.PHONY: eco-cluster gds-cluster-eco synth-cluster-eco cluster-eco-views
 eco-cluster:
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/final.odb
 
 gds-cluster-eco:
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/final.gds
+
+cluster-eco-views: engine-eco-views
+	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/handoff/sequencer_cluster.lef
 
 synth-cluster-eco:
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/1_synth.v
@@ -68,5 +71,38 @@ $(ECO_CLUSTER_DIR)/synth/netlist.v: $(ECO_CLUSTER_DIR)/stamps/synth.inputs
 
 $(ECO_CLUSTER_DIR)/1_synth.v: $(ECO_CLUSTER_DIR)/synth/netlist.v
 	cp $< $@
+
+# the top's views for the chip on the engine views of revision B, written as
+# the base's, with the abstract compared to the base's
+ECO_CLUSTER_HANDOFF := $(ECO_CLUSTER_DIR)/handoff
+ENGINE_ECO_VIEW_HASH := $(firstword $(shell cat $(sort $(wildcard $(ENGINE_ECO_HANDOFF)/$(ENGINE_MASTER)*.l*)) /dev/null | sha256sum))
+ECO_CLUSTER_VIEW_INPUTS = $(ECO_CLUSTER_DIR)/final.odb $(ECO_CLUSTER_BASE)/handoff/sequencer_cluster.lef \
+  flow/cluster/abstract.tcl flow/cluster/open.tcl $(SDC_FILES) $(COMMON_FILES)
+
+$(ECO_CLUSTER_DIR)/stamps/views.inputs: $(ECO_CLUSTER_DIR)/final.odb FORCE
+	$(call record_inputs,$@,CLUSTER_VIEW_CORNERS ENGINE_ECO_VIEW_HASH,$(ECO_CLUSTER_VIEW_INPUTS))
+
+$(ECO_CLUSTER_HANDOFF)/sequencer_cluster.lef: $(ECO_CLUSTER_DIR)/stamps/views.inputs
+	@mkdir -p $(ECO_CLUSTER_HANDOFF) $(ECO_CLUSTER_DIR)/view_constraints
+	@for file in $(SDC_FILES); do \
+	  grep -v '^ *set_driving_cell' $$file > $(ECO_CLUSTER_DIR)/view_constraints/$$(basename $$file); \
+	done
+	@for corner in $(CLUSTER_VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  DESIGN=sequencer_cluster CORNER=$$corner INPUT_DB=$(ECO_CLUSTER_DIR)/final.odb \
+	  FLOW_SDC=$(ECO_CLUSTER_DIR)/view_constraints/flow.sdc ENGINE_VIEWS=$(ENGINE_ECO_HANDOFF) \
+	  VIEW_DIR=$(ECO_CLUSTER_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(call LAYOUT,flow/cluster/abstract.tcl) > $(LOGS)/abstract_$$corner.log 2>&1 || \
+	  { tail -20 $(LOGS)/abstract_$$corner.log; exit 1; }; \
+	  echo "abstract_$$corner $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt; \
+	done
+	@if cmp -s $(ECO_CLUSTER_BASE)/handoff/sequencer_cluster.lef $@; then \
+	  echo "abstract: equal to the base's" > $(REPORT_DIR)/abstract_compare.rpt; \
+	else \
+	  { echo "abstract: differs from the base's"; diff $(ECO_CLUSTER_BASE)/handoff/sequencer_cluster.lef $@ || true; } \
+	    > $(REPORT_DIR)/abstract_compare.rpt; \
+	fi
+	@head -1 $(REPORT_DIR)/abstract_compare.rpt
+	@ls -l $(ECO_CLUSTER_HANDOFF)/sequencer_cluster*
 
 endif

@@ -84,13 +84,13 @@ $(ENGINE_ECO_STAMPS)/views.inputs: $(ENGINE_ECO_DIR)/final.odb FORCE
 	$(call record_inputs,$@,ENGINE_ECO_CORNERS,$(ENGINE_ECO_DIR)/final.odb flow/engine/abstract.tcl $(SDC_FILES) $(COMMON_FILES))
 
 $(ENGINE_ECO_HANDOFF)/sequencer_engine.lef: $(ENGINE_ECO_STAMPS)/views.inputs
-	@mkdir -p $(ENGINE_ECO_HANDOFF)/constraints $(LOGS)
+	@mkdir -p $(ENGINE_ECO_HANDOFF) $(ENGINE_ECO_DIR)/view_constraints $(LOGS)
 	@for file in $(SDC_FILES); do \
-	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_ECO_HANDOFF)/constraints/$$(basename $$file); \
+	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_ECO_DIR)/view_constraints/$$(basename $$file); \
 	done
 	@for corner in $(ENGINE_ECO_CORNERS); do \
 	  start=$$(date +%s); \
-	  CORNER=$$corner INPUT_DB=$(ENGINE_ECO_DIR)/final.odb FLOW_SDC=$(ENGINE_ECO_HANDOFF)/constraints/flow.sdc \
+	  CORNER=$$corner INPUT_DB=$(ENGINE_ECO_DIR)/final.odb FLOW_SDC=$(ENGINE_ECO_DIR)/view_constraints/flow.sdc \
 	  VIEW_DIR=$(ENGINE_ECO_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(call LAYOUT,flow/engine/abstract.tcl) > $(LOGS)/abstract_$$corner.log 2>&1 || \
 	  { tail -20 $(LOGS)/abstract_$$corner.log; exit 1; }; \

@@ -13,14 +13,14 @@ $(ENGINE_BUILD)/stamps/views.inputs: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb FO
 	$(call record_inputs,$@,ENGINE_VIEW_STAGE ENGINE_VIEW_CORNERS,$(ENGINE_VIEW_INPUTS))
 
 $(ENGINE_HANDOFF)/sequencer_engine.lef: $(ENGINE_BUILD)/stamps/views.inputs
-	@mkdir -p $(ENGINE_HANDOFF)/constraints $(ENGINE_BUILD)/logs
+	@mkdir -p $(ENGINE_HANDOFF) $(ENGINE_BUILD)/view_constraints $(ENGINE_BUILD)/logs
 	@for file in $(ENGINE_SDC_FILES); do \
-	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_HANDOFF)/constraints/$$(basename $$file); \
+	  grep -v '^ *set_driving_cell' $$file > $(ENGINE_BUILD)/view_constraints/$$(basename $$file); \
 	done
 	@for corner in $(ENGINE_VIEW_CORNERS); do \
 	  start=$$(date +%s); \
 	  DESIGN=sequencer_engine CORNER=$$corner INPUT_DB=$(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).odb \
-	  FLOW_SDC=$(ENGINE_HANDOFF)/constraints/flow.sdc \
+	  FLOW_SDC=$(ENGINE_BUILD)/view_constraints/flow.sdc \
 	  VIEW_DIR=$(ENGINE_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(call LAYOUT,flow/engine/abstract.tcl) > $(ENGINE_BUILD)/logs/abstract_$$corner.log 2>&1 || \
 	  { tail -20 $(ENGINE_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
@@ -46,14 +46,14 @@ $(CLUSTER_BUILD)/stamps/views.inputs: $(CLUSTER_BUILD)/final.odb FORCE
 	$(call record_inputs,$@,CLUSTER_VIEW_CORNERS ENGINE_VIEW_HASH,$(CLUSTER_VIEW_INPUTS))
 
 $(CLUSTER_HANDOFF)/sequencer_cluster.lef: $(CLUSTER_BUILD)/stamps/views.inputs
-	@mkdir -p $(CLUSTER_HANDOFF)/constraints $(CLUSTER_BUILD)/logs
+	@mkdir -p $(CLUSTER_HANDOFF) $(CLUSTER_BUILD)/view_constraints $(CLUSTER_BUILD)/logs
 	@for file in $(CLUSTER_SDC_FILES); do \
-	  grep -v '^ *set_driving_cell' $$file > $(CLUSTER_HANDOFF)/constraints/$$(basename $$file); \
+	  grep -v '^ *set_driving_cell' $$file > $(CLUSTER_BUILD)/view_constraints/$$(basename $$file); \
 	done
 	@for corner in $(CLUSTER_VIEW_CORNERS); do \
 	  start=$$(date +%s); \
 	  DESIGN=sequencer_cluster CORNER=$$corner INPUT_DB=$(CLUSTER_BUILD)/final.odb \
-	  FLOW_SDC=$(CLUSTER_HANDOFF)/constraints/flow.sdc \
+	  FLOW_SDC=$(CLUSTER_BUILD)/view_constraints/flow.sdc \
 	  VIEW_DIR=$(CLUSTER_HANDOFF) VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(call LAYOUT,flow/cluster/abstract.tcl) > $(CLUSTER_BUILD)/logs/abstract_$$corner.log 2>&1 || \
 	  { tail -20 $(CLUSTER_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
