@@ -720,8 +720,12 @@ east and west to the four columns, and in each column to the column stage
 and to the clock pins of the north and south engines, which lie at the
 middle of their pin edges (x = ``c p + W / 2``), 25 um above and below the
 spine's centre line. The west branch point falls over the keep-out, so its
-buffer is placed in the band north of the keep-out. The top's tree allows
-for each engine's own insertion delay, taken from the engine's timing view.
+buffer is placed in the band north of the keep-out. Each branch from the
+centre to a half has a repeater halfway along it. Without them the 105 um
+of wire gave the half buffers' inputs 77.5 ps of slew at TT, and every input
+of the clock network is held to the registers' 60 ps at TT. The top's tree
+allows for each engine's own insertion delay, taken from the engine's
+timing view.
 ``hclk`` has a small tree of its own from the north pins to the front end
 under the central channel.
 

@@ -300,3 +300,14 @@ something has its own record in this folder.
      - 0
      - 7,175
      - function-02-mutants.rst
+   * - cluster-12
+     - ``sequencer_cluster``
+     - repeaters on the clock trunk's branches, 15 ps hold kept on ``out_ready``, rebuilt from synthesis;
+       sign-off's timing check alone
+     - +52.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,222
+     - cluster-12-clock-trunk.rst
