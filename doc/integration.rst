@@ -3,11 +3,10 @@ Integration notes
 =================
 
 The header-vector action sequencer cluster (``sequencer_cluster``) is a hard
-block of about 396 x 353 um in ASAP7 at its planned size, placed four times
-on the chip. It takes
-header vectors from the parser on its west edge, returns them to the traffic
-manager on its east edge, and is programmed over AHB-Lite from its north
-edge. Its eight engines (``sequencer_engine``) are hardened inside it and
+block of 408.078 x 363.960 um in ASAP7, placed four times on the chip. It
+takes header vectors from the parser on its west edge, returns them to the
+traffic manager on its east edge, and is programmed over AHB-Lite from its
+north edge. Its eight engines (``sequencer_engine``) are hardened inside it and
 need no work at chip level. Ports, pin timing and registers are specified
 in the interface specification.
 
@@ -16,8 +15,8 @@ Pins by edge
 ============
 
 The link pins lie on the west and east edges within the 50 um spine between
-the two rows of engines (y from about 151.7 to 201.7 um in the cluster's
-frame, origin at its south-west corner). The AHB, clock, reset and scan pins
+the two rows of engines (y from 156.9 to 207.1 um in the cluster's frame,
+origin at its south-west corner). The AHB, clock, reset and scan pins
 lie on the north edge above the central channel, between columns 1 and 2.
 The measured outline and pin positions are those of the hand-off LEF. The south edge has no pins.
 
@@ -78,9 +77,10 @@ Keep-out
 --------
 
 A region of 25 x 35 um in the spine, centred vertically in it and ending
-2 um east of the channel between columns 0 and 1 (x from about 79 to 104 um
-and y from about 159 to 194 um at the planned size), is kept free of cells and of the cluster's routing on M1 to M4, for
-the process monitor and droop detector that power management reads. The
+2 um east of the channel between columns 0 and 1 (x from 81.972 to
+106.974 um and y from 164.295 to 199.665 um), is kept free of cells and of
+the cluster's routing on M1 to M4, for the process monitor and droop
+detector that power management reads. The
 cluster routes on M5 to M7 over it.
 
 
@@ -120,6 +120,52 @@ A reset of the AHB domain alone leaves traffic running. After ``hresetn``
 rises, the first transfer is held in wait states for at least 8 ``hclk``
 cycles.
 
+
+Clock balancing
+---------------
+
+Both trees start at their pins, so the chip balances the cluster by the
+insertion delay from ``clk`` and ``hclk`` to the registers. The table gives
+it at each corner without on-chip derate, as the timing views hold it, for
+the latest edge at each register (min, mean and max over the registers, ps).
+The engines' registers count as their clock pins plus the engine view's own
+insertion delay. The spread is the largest difference between two registers
+of one clock, which is the skew that chip-level timing of the ports sees.
+The figures come from ``make clock-corners-cluster`` on the routed top of run
+cluster-12, which writes the early edge as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, top registers
+     - ``clk``, engines' registers
+     - ``clk`` spread
+     - ``hclk`` registers
+     - ``hclk`` spread
+   * - SS
+     - 670.0, 697.0, 722.8
+     - 693.5, 697.4, 699.9
+     - 52.8
+     - 320.1, 330.5, 338.1
+     - 18.0
+   * - TT
+     - 481.9, 501.0, 522.6
+     - 498.5, 502.0, 504.3
+     - 40.7
+     - 225.5, 231.5, 236.1
+     - 10.7
+   * - FF
+     - 372.4, 387.7, 406.9
+     - 390.2, 393.3, 395.4
+     - 34.5
+     - 170.4, 174.3, 177.3
+     - 7.0
+
+Every input of both clock networks, buffers and clock gates included, stays
+within 60 ps of slew at TT (51.4 ps at worst, a column buffer of the spine).
+The port budgets of the interface specification count from the mean clock
+arrival at the cluster's port registers.
 
 AHB address window
 ==================
