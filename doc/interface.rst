@@ -665,16 +665,19 @@ Where requests meet
    * - two slots want one action bank
      - The pick never picks them together. On a collision between the two
        slots' best candidates, the bank goes to the slot that lost the
-       previous collision, so priority alternates. The other slot picks its
-       best candidate on another bank in the same cycle, if it has a ready
-       thread there.
+       previous collision, so priority alternates, and slot 0 wins the first
+       collision after a core reset. The other slot picks its best candidate
+       on another bank in the same cycle, if it has a ready thread there.
    * - ready threads of one slot
      - Each slot picks in every cycle in which it has a ready thread on a
        bank that the other slot does not take. The banks are served in
        round-robin order from the bank picked last, and the threads of one
        bank in round-robin order from the thread picked last, so a ready
        thread is passed over by at most seven picks of other threads on its
-       bank.
+       bank. A pick moves both round robins at the end of the cycle after
+       it, so the bank and thread picked last are those of the slot's latest
+       pick made at least two cycles earlier. After a core reset the round
+       robins start at bank 0 and thread 0.
    * - a gearbox and a slot want one header-vector port
      - The slot wins. The gearbox waits, and after 8 cycles of waiting it
        makes the slot skip one pick, which frees the port 3 cycles (read) or

@@ -132,7 +132,9 @@ Run                                 What it checks                              
                                     and once it is released the vectors must leave in the arbiter's
                                     round-robin order over the engines that still hold one. Single
                                     vectors between the four rounds move both round robins on.
-``+test=limits``                    All 128 threads of the cluster loaded with CONTROL enable clear,      R6
+``+test=limits``                    First the pick-order pass from the reset state (below), in which      R6
+                                    thread 0 of slot 0 must leave every engine ahead of thread 1. Then
+                                    all 128 threads of the cluster loaded with CONTROL enable clear,
                                     then started together on a 7-action loop ended by the action
                                     limit, at limits 1,024, 682 and 341, so that every bit of every
                                     thread's action count is needed. In the first pass one thread
@@ -169,6 +171,37 @@ one of its eight threads finishes within 8 x 320 cycles. Its first vector then l
 one more action, its unload, 8 grants and the pipeline, within 2,831 cycles. A slot that
 stopped picking where it should, or a round robin that kept a thread or a bank waiting, misses
 these bounds by hundreds of cycles.
+
+The pick-order pass checks which bank a slot takes after it loses a collision, a choice that
+moves a thread by only a few cycles and so escapes those bounds. It needs the scheduler's reset
+state, in which slot 0 wins the first collision and no thread or bank counts as picked last, so
+it runs first after the reset that opens the run. Three compares on bits 31:0 of each vector, in
+a program at 0x300, send each thread down one of five paths, and the loops end on an action
+limit of 20. The 128 vectors are loaded with CONTROL enable clear, so that every engine holds
+these sixteen threads.
+
+====  ============================  =================  =================
+Path  Action banks                  Threads of slot 0  Threads of slot 1
+====  ============================  =================  =================
+0     0, 1, 2, then a loop on 3     2                  5, 7
+1     0, 1, 2, 2, 1, 3              0, 6, 7            1, 2, 6
+2     0, 1, 0, 1, 1, 1              1, 3, 5            none
+3     0, 1, 0, then a loop on 3     4                  3
+4     0, then a loop on 2           none               0, 4
+====  ============================  =================  =================
+
+All sixteen threads become ready in the same cycle when CONTROL enable is set. Stepping the
+rule of the pick from that cycle, with the scheduler's timing, in which a pick moves its slot's
+round robins one cycle later, slot 0 loses a collision on bank 2 to slot 1 in cycle 39. Bank 1
+was picked last, and the slot has threads ready on banks 1 and 3. The rule gives it the first
+bank after bank 1 other than bank 2, which is bank 3 and the last action of thread 0, so thread
+0 ends in cycle 46 and thread 1 in cycle 48. Thread 0 is unloaded first and its vector leaves
+64 cycles ahead in the run. The interface specification gives both the cycle in which the
+round robins move and the slot that wins the first collision (Ports, links and registers, section
+Where requests meet). A model of the pick written for this pass, which matched engine 0's picks
+in the first 57 cycles and is not kept in the repository, puts thread 0 one to six cycles ahead
+also with the round robins moved in the cycle of the pick or with slot 1 winning first. The pass
+fails when thread 1 of slot 0 leaves any engine first.
 
 Tags are drawn by multiplying a running count by an odd constant, so every
 bit of the tag is exercised and no tag repeats within 65,536 vectors.
@@ -233,7 +266,7 @@ Results
 
 All runs pass on the RTL in the simulator and in Verilator (``--binary --timing``), at the
 default ``clk`` period. The eleven runs take about 17 s together in Verilator on one core each,
-``limits`` 4.9 s and ``priming`` 4.3 s of that, and ``ahb_reset`` under 1 s.
+``limits`` 5.0 s and ``priming`` 4.8 s of that, and ``ahb_reset`` under 1 s.
 
 ==============================  ===========  ==================================================
 Run                             Cycles       Figures
@@ -251,11 +284,13 @@ Run                             Cycles       Figures
 ``ahb_rules``                   9,775        371 transfers, 34 ERROR responses
 ``priming``                     62,405       176 vectors, 84,744 actions
 ``egress_order``                10,194       74 vectors, all 48 dealt ones in round-robin order
-``limits``                      66,530       1,792 vectors, 625,328 actions, short programs out
-                                             after 216 cycles; pick passes: short programs
-                                             out after 340 to 358 cycles, loaded vectors
+``limits``                      68,851       1,920 vectors, 626,880 actions; pick order:
+                                             thread 0 of slot 0 out 64 cycles ahead of
+                                             thread 1 in every engine; short programs out
+                                             after 222 cycles; pick passes: short programs
+                                             out after 337 to 357 cycles, loaded vectors
                                              after 551 to 578, the first vector of the
-                                             slot on two banks after 2,475
+                                             slot on two banks after 2,474
 ==============================  ===========  ==================================================
 
 The worst engine runs 1,693 actions per 1,000 cycles, against 1,768 from the throughput
@@ -276,9 +311,9 @@ Surviving mutant                                       Test, and the first failu
 =====================================================  ==================================================
 scheduler: a slot's pick not marked valid, so its      ``limits``, pick pass 0: a short program on a
 bank round robin never moves (engine)                  higher bank left after 2,853 cycles
-scheduler: bank 3 left out of the loser's choice      none (see below); the copy with bank 3 left out
-after the round-robin point (engine)                   of the loser's fallback fails ``limits``, pick
-                                                       pass 8: its first vector left after 3,265 cycles
+scheduler: bank 3 left out of the loser's choice      ``limits``, pick order: thread 1 of slot 0 left
+after the round-robin point (engine)                   every engine 64 cycles ahead of thread 0, in
+                                                       cycle 2,492 (see below)
 scheduler: the thread round robin of one slot and      ``limits``, pick pass 0: a short program on the
 bank replaced by a fixed order (cluster, engine 2)     looping threads' bank left after 2,855 cycles
 scheduler: the bank round robin restarting at bank 0   ``limits``, pick pass 0: 2,798 cycles
@@ -297,11 +332,18 @@ unload buffer: bit 2 of the wait count inverted        none (see below)
 (engine, control)
 =====================================================  ==================================================
 
-Four survivors have no test that catches them. When a slot loses a collision and bank 3 is its
-only other candidate after the bank picked last, the scheduler mutant gives it the lowest other
-bank instead. The slot still picks, and the bank round robin reaches bank 3 again within its
-next picks, so a thread on bank 3 waits a few cycles more and no bound of the bench moves. A test
-would need a cycle-exact model of the pick, which the bench does not have. The head of the
+When a slot loses a collision and bank 3 is its only other candidate after the bank picked last,
+the scheduler mutant gives it the lowest other bank instead. The slot still picks, and the bank
+round robin reaches bank 3 again within its next picks, so a thread on bank 3 waits a few cycles
+more and no bound of the pick passes moves. The mutant survived every run of the engine up to
+engine-09 and eco-engine-03, and the pick-order pass now answers it. The draw changed slot 0
+alone. The pass fails on a copy with that change and on a copy with the change in both slots,
+because slot 0 takes bank 1 in cycle 39 and thread 1 ends first. A copy with the change in slot 1
+alone still passes, because slot 1 never meets that case in the pass. With the pass, sign-off's
+mutant check catches 30 of 30 and 17 of 20 in the engine, leaving the three survivors below, and
+30 of 30 and 20 of 20 at the top (run function-03).
+
+Three survivors have no test that catches them. The head of the
 unload gearbox matters only when both unload buffers of an engine fill in the same cycle, and
 the interface specification leaves free which of those two vectors is sent first. The action
 store's write buffer holds a bank only in the cycle after a program write reached the engine's
@@ -405,9 +447,9 @@ waiting in the ingress buffer, the other busy-but-not-live case, is not driven o
 
 All twelve runs pass on the patched copy in sign-off's bench check (Verilator), run on
 ``build/eco/design.json``, and in the simulator, in four states (``make eco-simulate
-ECO_RUN="+test=respin"`` runs one of them there). Sign-off records 11.9 s of simulation for the
-twelve runs, and their wall times add up to 13.4 s on the shared machine. The bench check took
-175 s with the build. Coverage of the patched RTL is 99.1% of lines and 98.4% of branches. The
+ECO_RUN="+test=respin"`` runs one of them there). Sign-off records 16.3 s of simulation for the
+twelve runs, and their wall times add up to 16.6 s on the shared machine. The bench check took
+106 s with the build. Coverage of the patched RTL is 99.1% of lines and 98.4% of branches. The
 compare change moves the random programs, whose one-bit compares now take every field that reads
 one, so phase 1 of ``workload`` runs 42.5 actions a vector instead of 44.5, and the worst engine
 in phase 2 runs 1,660 actions per 1,000 cycles.
@@ -415,22 +457,22 @@ in phase 2 runs 1,660 actions per 1,000 cycles.
 ==============================  ===========  ===========  ===========================================
 Run                             Cycles       Run time     Figures
 ==============================  ===========  ===========  ===========================================
-``workload``                    16,461       1.2 s        phase 1: 750 vectors in 3,000 cycles;
+``workload``                    16,461       1.0 s        phase 1: 750 vectors in 3,000 cycles;
                                                           phase 2: 58.0 actions a vector, engines at
                                                           1,660 to 1,696 actions per 1,000 cycles
-``backpressure +seed=1``        7,019        0.6 s        591 vectors
-``backpressure +seed=2``        6,539        0.5 s        480 vectors
-``single``                      10,611       0.8 s        144 vectors
-``core_reset``                  10,416       0.6 s        288 vectors
-``ahb_reset``                   10,743       0.8 s        1,757 vectors, 3 of 12 cut program writes
+``backpressure +seed=1``        7,019        0.4 s        591 vectors
+``backpressure +seed=2``        6,539        0.4 s        480 vectors
+``single``                      10,611       0.6 s        144 vectors
+``core_reset``                  10,416       0.8 s        288 vectors
+``ahb_reset``                   10,743       0.6 s        1,757 vectors, 3 of 12 cut program writes
                                                           carried out
-``program``                     21,584       1.5 s        85 vectors, 2 of the 24 writes around the
+``program``                     21,584       1.1 s        85 vectors, 2 of the 24 writes around the
                                                           beats set the flag
 ``ahb_rules``                   9,751        0.7 s        371 transfers, 34 ERROR responses
-``priming``                     62,405       4.1 s        176 vectors, 84,744 actions
-``egress_order``                10,194       0.7 s        74 vectors
-``limits``                      66,471       4.8 s        1,792 vectors, 623,628 actions
-``respin``                      6,899        0.6 s        145 vectors, 128 with every case checked
+``priming``                     62,405       5.0 s        176 vectors, 84,744 actions
+``egress_order``                10,194       0.5 s        74 vectors
+``limits``                      68,785       4.9 s        1,920 vectors, 625,520 actions
+``respin``                      6,899        0.5 s        145 vectors, 128 with every case checked
 ==============================  ===========  ===========  ===========================================
 
 The patched bench was seen to fail on RTL without the changes. On the unpatched RTL sign-off's

@@ -1738,11 +1738,120 @@ module sequencer_cluster_tb;
         fail($sformatf("ACTIONS_ENGINE_%0d reads %0d, the run needs more than 65,535 in every engine", e, actions[e]));
   endtask
 
+  // pick order from the reset state. Compares on bits 31:0 of the vector send each
+  // thread down one of five paths of action banks.
+  //   0: banks 0 1 2, then a loop on bank 3
+  //   1: banks 0 1 2 2 1 3, six actions
+  //   2: banks 0 1 0 1 1 1, six actions
+  //   3: banks 0 1 0, then a loop on bank 3
+  //   4: bank 0, then a loop on bank 2
+  localparam logic [9:0] ORDER_START = 10'h300;
+  localparam int ORDER_LIMIT = 20;
+
+  // paths of threads 0 to 7 of slot 0, then of slot 1
+  int order_paths [2][8] = '{'{1, 2, 0, 2, 3, 2, 1, 1}, '{4, 1, 1, 3, 4, 0, 1, 0}};
+
+  task automatic load_order_programs();
+    logic [63:0] words [$];
+    words.delete();
+    words.push_back(action_word(OP_COMPARE, 10'h306, 1'b0, 0, 8, 32'h51));
+    words.push_back(action_word(OP_COMPARE, 10'h304, 1'b0, 8, 8, 32'h52));
+    words.push_back(action_word(OP_COMPARE, 10'h30A, 1'b0, 16, 8, 32'h53));
+    words.push_back(action_word(OP_SET, 10'h303, 1'b0, 64, 8, 32'h10));
+    words.push_back(action_word(OP_COMPARE, 10'h307, 1'b0, 24, 8, 32'h54));
+    words.push_back(action_word(OP_SET, 10'h309, 1'b0, 72, 8, 32'h11));
+    words.push_back(action_word(OP_SET, 10'h306, 1'b0, 80, 8, 32'h12));
+    words.push_back(action_word(OP_SET, 10'h307, 1'b0, 88, 8, 32'h13));
+    load_program(10'h300, words);
+
+    // ends of paths 1 and 2
+    words.delete();
+    words.push_back(action_word(OP_SET, 10'h30D, 1'b0, 96, 8, 32'h14));
+    words.push_back(action_word(OP_SET, 10'h311, 1'b0, 104, 8, 32'h15));
+    load_program(10'h309, words);
+    words.delete();
+    words.push_back(action_word(OP_SET, 10'h30E, 1'b1, 112, 8, 32'h16));
+    load_program(10'h30D, words);
+    words.delete();
+    words.push_back(action_word(OP_SET, 10'h313, 1'b0, 120, 8, 32'h17));
+    load_program(10'h311, words);
+    words.delete();
+    words.push_back(action_word(OP_SET, 10'h314, 1'b1, 128, 8, 32'h18));
+    load_program(10'h313, words);
+  endtask
+
+  // an untaken compare reads its immediate with bit 7 inverted, which is never all ones
+  function automatic logic [1023:0] order_vector(input int path);
+    logic [1023:0] vector;
+    vector = random_vector();
+    vector[7:0] = (path == 4) ? 8'h51 : 8'hD1;
+    vector[15:8] = (path == 2 || path == 3) ? 8'h52 : 8'hD2;
+    vector[23:16] = (path == 1) ? 8'h53 : 8'hD3;
+    vector[31:24] = (path == 3) ? 8'h54 : 8'hD4;
+    return vector;
+  endfunction
+
+  // run first after a core reset, while slot 0 wins the first collision and no thread or
+  // bank has been picked. Thread 0 of slot 0 then ends ahead of thread 1 by the rule of
+  // the pick, and its vector leaves first.
+  task automatic test_pick_order();
+    logic [31:0] threads [8];
+    logic [15:0] first_tags [8];
+    logic [15:0] second_tags [8];
+    longint enable_cycle;
+    longint earliest_gap;
+    longint latest_gap;
+    load_order_programs();
+    configure(ORDER_START, 10'(ORDER_LIMIT), 1'b0);
+
+    // round r of an engine lands in half r % 2 as thread r / 2
+    for (int i = 0; i < 128; i++) begin
+      int round;
+      round = i / 8;
+      send(order_vector(order_paths[round % 2][round / 2]));
+      if (round == 0)
+        first_tags[i % 8] = sent_tag;
+      if (round == 2)
+        second_tags[i % 8] = sent_tag;
+    end
+    while (u_source.pending() > 0)
+      @(posedge clk);
+    wait_cycles(150);
+    read_engine_threads(threads);
+    for (int e = 0; e < 8; e++)
+      if (threads[e] !== 32'd16)
+        fail($sformatf("pick order: THREADS_ENGINE_%0d %0d after the deal, expected 16", e, threads[e]));
+    reg_write(REG_CONTROL, 32'd1);
+    enable_cycle = cycle;
+    drain(20000);
+
+    earliest_gap = 1 << 30;
+    latest_gap = -(1 << 30);
+    for (int k = 0; k < 8; k++) begin
+      longint gap;
+      if (!departure_cycle.exists(first_tags[k]) || !departure_cycle.exists(second_tags[k])) begin
+        fail($sformatf("pick order: vector %0d of round 0 or 2 never left", k));
+        continue;
+      end
+      gap = departure_cycle[second_tags[k]] - departure_cycle[first_tags[k]];
+      if (gap < earliest_gap)
+        earliest_gap = gap;
+      if (gap > latest_gap)
+        latest_gap = gap;
+      if (gap <= 0)
+        fail($sformatf("pick order: thread 1 of slot 0 left %0d cycles before thread 0, in the engine of vector %0d",
+                       -gap, k));
+    end
+    $display("pick order: thread 0 of slot 0 out %0d to %0d cycles ahead of thread 1, all out %0d cycles after the enable",
+             earliest_gap, latest_gap, cycle - enable_cycle);
+  endtask
+
   // programs ended on the action limit in every thread of every engine
   task automatic test_limits();
     logic [63:0] words [$];
     logic [9:0] limits [3];
     limits = '{10'd0, 10'h2AA, 10'h155};
+    test_pick_order();
 
     // marked vectors end at once, the others loop on the header-vector ports
     words.delete();
