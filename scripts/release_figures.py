@@ -141,6 +141,7 @@ def windows(arguments):
 
     seen = set()
     total = None
+    lower_bound = False
     for run in arguments.paths:
         report = read_report(run)
         notes = report["checks"]["drc"].get("notes", [])
@@ -152,15 +153,19 @@ def windows(arguments):
         files = glob.glob(os.path.join(run, "drc", "window*.gds"))
         if len(files) != int(counts[0].group(1)):
             fail("%s: %d window files for %s windows" % (run, len(files), counts[0].group(1)))
+        # Windows whose clipped layout has the same extent and shape count (those
+        # that hold only the power grid, for example) cannot be told apart, so
+        # each such group counts once and the union is a lower bound.
         mine = {signature(path) for path in files}
-        if len(mine) != len(files):
-            fail("%s: two windows could not be told apart" % run)
+        alike = len(files) - len(mine)
         added = len(mine - seen)
         seen |= mine
         figures = report["checks"]["drc"]["figures"]
-        print("%s: %d windows, %d not drawn before, drc_violations %s, stock markers %s" % (run, len(files), added,
-              figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"]))
-    print("windows covered: %d of %d (%.1f%%)" % (len(seen), total, 100.0 * len(seen) / total))
+        print("%s: %d windows, %d not drawn before, %d not told apart, drc_violations %s, stock markers %s" % (
+              run, len(files), added, alike, figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"]))
+        lower_bound = lower_bound or alike > 0
+    print("windows covered: %s%d of %d (%.1f%%)" % ("at least " if lower_bound else "", len(seen), total,
+          100.0 * len(seen) / total))
 
 
 def hold(arguments):
