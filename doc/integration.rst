@@ -226,8 +226,8 @@ B's top abstract is written as well and compared with the base's
 (``reports/abstract_compare.rpt`` in its build folder). It equals the base's
 byte for byte. Revision B's top timing views have the same arcs as the
 base's. The sticky flag changes only paths inside the top, so no arc moves by
-more than 1.6 ps (the clock-to-output arcs of ``ahb_hrdata[8]`` at SS, where
-the respin rerouted a wire between the output register and the pin).
+more than 0.8 ps (the hold check of ``scan_in[3]`` at SS, on the top of run
+cluster-12).
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +333,9 @@ this needs a new IR run of the cluster.
 The static drop limit of 2.5% per rail, measured from the bumps, is divided
 into 0.75% inside each engine and 1.75% in the cluster's own grid, because the
 two drops add. Drop in the package and the bumps themselves is outside
-this budget. The estimate for planning is 30 mW per engine and 250 mW for
-the whole cluster. The signed-off figure comes from the workload run and
-stands in the run table in runs/.
+this budget. On the workload run at TT, each engine draws 42.6 mW (run
+engine-09) and the whole cluster 357.3 mW (run cluster-12), of which
+340.8 mW is the eight engines', and the worst static drop is 1.22% of the
+supply on VSS and 0.98% on VDD.
+The macros' share rests on their stated power and typical-only views, so
+these figures are estimates.

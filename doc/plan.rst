@@ -42,9 +42,12 @@ The first synthesis corrected the engine's size. With ``THREADS`` at 16, the
 top of its range, the engine synthesizes to 16,241 cells, about a third below
 the planned 24,000, which was an estimate made before any synthesis. No function was cut and nothing was added to
 reach the plan. Clock tree, hold repair on the macro inputs and the port
-buffers take the routed engine to 22,177 placed cells (run engine-04), and the
-routed top has 58,323 cells of its own (run cluster-04), so the routed cluster
-holds 8 x 22,177 + 58,323 = 235,739 placed cells and 48 SRAM macros.
+buffers take the routed engine to 22,056 placed cells (run engine-07), and the
+routed top has 46,948 cells of its own (run cluster-12), so the routed cluster
+holds 8 x 22,056 + 46,948 = 223,396 placed cells and 48 SRAM macros, against
+the estimate of about 206,000 and 48. Hold buffers are the largest share of
+the difference: 3,241 in each engine (247.6 um2) and 6,692 in the top
+(566.7 um2), most of them on scan links.
 
 
 Action programs
@@ -540,8 +543,8 @@ keeps the engines' M3 (0.036 um) and M5 (0.048 um) pins on the top's tracks
 
 From the cores alone (88 x 149.5 um, 12 um channels, no margins) these sums
 give 388 x 349 um. With the engines' margins, ``W`` = 90.16 um, ``H`` =
-151.66 um and ``p`` = 101.952 um, so the die is about 396 x 353 um and each
-channel 11.8 um. The die follows any change of the engine outline by the
+151.66 um and ``p`` = 101.952 um, so the die would be about 396 x 353 um
+and each channel 11.8 um. The die follows any change of the engine outline by the
 same sums. On the measured engine (93.15 x 156.87 um with its margins) the
 column pitch is 104.976 um, the channels 11.826 um and the die
 408.078 x 363.960 um, with the keep-out at x 81.972 to 106.974 um and
@@ -655,14 +658,18 @@ their drops add. The engine's own grid takes 0.75% and the cluster's grid
 For sign-off each bump is modelled as several source points on the M9
 straps under its 16 um pad. One point per bump overstates the drop by about
 a factor of two, because all of the bump's current then enters the mesh
-through one via stack. At an estimated 30 mW per engine and 250 mW for the
-whole cluster, the power density is 250 mW / (0.396 mm x 0.353 mm) = 1.8
-W/mm2 at the typical corner. Scaled from a recorded ASAP7 grid (2.7% at
+through one via stack. At the planning estimate of 30 mW per engine and
+250 mW for the whole cluster, the power density was 250 mW / (0.396 mm x
+0.353 mm) = 1.8 W/mm2 at the typical corner. Scaled from a recorded ASAP7 grid (2.7% at
 1.6 W/mm2 with one point on each bump of a 50 um pitch), one point per bump
 would give 2.7% x (2.0 / 1.6) x (40 / 50)^2 = 2.2%, above the cluster's
-share. Several points per pad bring the estimate to about 1%. The power of
-the workload run replaces these estimates once it exists. The macros' part
-(16 mW per engine) rests on typical-only views and stays an estimate.
+share. Several points per pad bring the estimate to about 1%. The workload
+run measures 42.6 mW per engine (run engine-09) and 357.3 mW for the whole
+cluster (run cluster-12) at TT, or 357.3 mW / (0.408 mm x 0.364 mm) =
+2.4 W/mm2, and the drop with several points per pad is at most 1.22% of the
+supply (VSS, run cluster-12).
+The macros' part (16 mW per engine) rests on typical-only views and stays an
+estimate.
 
 
 Timing budget

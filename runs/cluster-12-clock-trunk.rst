@@ -61,3 +61,55 @@ the database of cluster-09 it fails::
   clock network slew 77.5 ps at clkbuf_half_0/A over the limit of 60 ps at typical
 
 and on cluster-12 it passes at 58.2 ps (SS), 51.4 ps (TT) and 48.9 ps (FF).
+
+Whole sign-off run
+------------------
+
+The whole run with the release bars started from commit e2cf275, with the
+engine's run of engine-07 under build/signoff for the levels check::
+
+  signoff run -j 6 --release signoff/sequencer_cluster.toml --out build/signoff/cluster_12
+
+It ended in 6,759 s, the drc check the longest, beside a second drc draw of
+the same top and revision B's run::
+
+  SIGNOFF PASS sequencer_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster-11 (cluster-09's layout)
+     - cluster-12
+   * - setup at SS, func / shift
+     - +27.0 / +136.7 ps
+     - +52.6 / +166.4 ps
+   * - hold at FF
+     - +11.3 ps
+     - +9.4 ps (an ``hclk`` path)
+   * - ``hclk`` setup at SS
+     - +695.2 ps
+     - +787.4 ps
+   * - clock skew, slew at the registers at TT
+     - 57.5 ps, 30.1 ps
+     - 65.1 ps, 32.7 ps
+   * - mean clock arrival at SS / TT / FF, ``clk``
+     - 682.4 / 494.6 / 385.4 ps
+     - 687.9 / 496.4 / 385.5 ps
+   * - power at TT, drop VSS / VDD
+     - 357.3 mW, 1.22% / 0.98%
+     - 357.3 mW, 1.22% / 0.98%
+   * - placed cells, cell area
+     - 46,818, 7,174.9 um2
+     - 46,948, 7,221.6 um2
+   * - router violations, DRC beyond a stock block
+     - 0, 0
+     - 0, 0 (212,654 stock markers in 14 rules)
+   * - mutants, coverage (bench of 1fd1383)
+     - 30 / 30, 20 / 20; 99.4%, 98.7%
+     - the same
+
+The record check passed against the figures that the timing, power,
+placement and routing checks had recorded on this layout. The skew grew by
+7.6 ps with the repeaters, inside what the port budgets allow (port skew
+25.6 ps against at most 55.6 ps).

@@ -303,7 +303,7 @@ something has its own record in this folder.
    * - cluster-12
      - ``sequencer_cluster``
      - repeaters on the clock trunk's branches, 15 ps hold kept on ``out_ready``, rebuilt from synthesis;
-       sign-off's timing check alone
+       whole sign-off run with the release bars, SIGNOFF PASS
      - +52.6
      - 0
      - +9.4
