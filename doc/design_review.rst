@@ -118,7 +118,7 @@ results name their record in runs/.
      - Sign-off ir on the cluster with the stated sources, in the first
        full pass. Passes: at 357.3 mW and TT, with the bumps as 720 points a rail
        on the M9 straps under their pads, the drop is 0.98% on VDD and 1.22%
-       on VSS (run cluster-09).
+       on VSS (runs cluster-09 and cluster-12).
    * - R8
      - Sized at 53% on the scan netlist, the engine ends at 55 to 60% once
        routed, because the clock tree, repair and about five hold buffers
@@ -132,8 +132,10 @@ results name their record in runs/.
        alone, or about 396 x 353 um with the engines' 1.08 um margins.
      - The project's utilization check on the routed engine, and the
        die-area goal set at RTL freeze. The routed engine stands at 52.6%
-       (run engine-07), and its die area of 14,612 um2 is held under a goal
-       of 14,700 um2 from the freeze on.
+       (run engine-07), and its die area of 14,612 um2 is held under the
+       specification's limit of 14,700 um2 from the freeze on. The routed
+       cluster is 408.078 x 363.960 um (148,524 um2, limit 149,500 um2, run
+       cluster-12).
    * - S1
      - A sticky flag built on busy is set when no thread is live. Busy
        stays 1 while a finished vector waits in the unload or egress
