@@ -98,30 +98,38 @@ def grid(die):
     return windows, width, height
 
 
+# the via layers of the kit's stream, V1 to V8: a via touching a window is kept
+# whole in its clip, and is small, so the vias' extent shows the window
+VIA_LAYERS = ((21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0))
+
+
 def locate(path, windows, width, height):
-    """The grid window of a drawn window's clip, by a vote of its layers' extents."""
+    """The grid window of a drawn window's clip: the one whose box with the halo
+    holds at least 80% of the extent of the clip's vias, and twice as much of it
+    as any other."""
     import klayout.db as db
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cells()[0]
-    votes = {}
-    for index in layout.layer_indexes():
+    extent = db.DBox()
+    for layer, datatype in VIA_LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
         region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() > width + 3 * HALO or box.height() > height + 3 * HALO:
-            continue
-        centre = ((box.left + box.right) / 2.0, (box.bottom + box.top) / 2.0)
-        for key, window in windows.items():
-            if window[0] <= centre[0] < window[2] and window[1] <= centre[1] < window[3]:
-                votes[key] = votes.get(key, 0) + 1
-    if not votes:
-        fail("%s: no layer places the window" % path)
-    ranked = sorted(votes.items(), key=lambda item: -item[1])
-    if len(ranked) > 1 and ranked[1][1] * 2 > ranked[0][1]:
-        fail("%s: its layers place it in more than one window" % path)
-    return ranked[0][0]
+        if not region.is_empty():
+            extent += region.bbox().to_dtype(layout.dbu)
+    if extent.empty():
+        fail("%s: no via places the window" % path)
+    scores = []
+    for key, window in windows.items():
+        common = db.DBox(window[0] - HALO, window[1] - HALO, window[2] + HALO, window[3] + HALO) & extent
+        if not common.empty():
+            scores.append((common.area() / max(extent.area(), 1e-9), key))
+    scores.sort(reverse=True)
+    if not scores or scores[0][0] < 0.8 or (len(scores) > 1 and scores[1][0] > 0.5 * scores[0][0]):
+        fail("%s: its vias' extent %s lies in no single window" % (path, extent))
+    return scores[0][1]
 
 
 def categories(report):
