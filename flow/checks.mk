@@ -210,10 +210,19 @@ DRC_WINDOWS_DEF ?= $(CURDIR)/build/sequencer_engine/final.def
 DRC_WINDOWS_RUNS ?= $(CURDIR)/build/signoff/sequencer_engine
 DRC_WINDOWS_ARGS = --gds $(DRC_WINDOWS_GDS) --def $(DRC_WINDOWS_DEF) --macro-lef $(DRC_MACRO_LEFS) --deck $(DRC_DECK) \
   --signoff-drc $(DRC_WINDOWS_RUNS)
-.PHONY: drc-windows check-drc-windows-cases
+.PHONY: drc-windows drc-windows-cluster check-drc-windows-cases
 drc-windows:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_ARGS) --out $(CHECKS_DIR)/drc_windows --jobs $(CHECK_THREADS)
+
+# the same at the top, on the windows that do not lie wholly inside an engine,
+# whose layout drc-windows checks on its own
+DRC_WINDOWS_CLUSTER_RUNS ?= $(CURDIR)/build/signoff/sequencer_cluster
+drc-windows-cluster:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/drc_windows.py --gds $(CURDIR)/build/sequencer_cluster/final.gds \
+	  --def $(CURDIR)/build/sequencer_cluster/final.def --macro-lef $(ENGINE_LEF) --deck $(DRC_DECK) \
+	  --signoff-drc $(DRC_WINDOWS_CLUSTER_RUNS) --skip-inside-macros --out $(CHECKS_DIR)/drc_windows_cluster --jobs $(CHECK_THREADS)
 
 check-drc-windows-cases:
 	@mkdir -p $(CHECKS_DIR)

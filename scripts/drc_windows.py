@@ -164,11 +164,16 @@ def clip(gds, boxes, folder, suffix="", kit_cells=None):
         fail("%s: %d top cells" % (gds, len(tops)))
     top = tops[0]
     if kit_cells is not None:
-        for index in layout.layer_indexes():
-            top.shapes(index).clear()
-        for instance in list(top.each_inst()):
-            if not re.search(kit_cells, layout.cell(instance.cell_index).name):
-                instance.delete()
+        # in the top and in each hardened block: no wires, no vias, the kit's cells kept
+        for cell in list(layout.each_cell()):
+            if re.search(kit_cells, cell.name) or cell.is_leaf():
+                continue
+            for index in layout.layer_indexes():
+                cell.shapes(index).clear()
+            for instance in list(cell.each_inst()):
+                child = layout.cell(instance.cell_index)
+                if child.is_leaf() and not re.search(kit_cells, child.name):
+                    instance.delete()
     files = {}
     for key, box in boxes.items():
         index = layout.clip(top.cell_index(), db.DBox(box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO))
@@ -230,6 +235,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--kit-cells", default=r"_ASAP7_75t_[RLS]+$|^fake", help="names of the kit's cells")
+    parser.add_argument("--skip-inside-macros", action="store_true",
+                        help="leave out windows wholly inside a macro (at a top, a hardened block checked on its own)")
     parser.add_argument("--only-windows", nargs="*", help="column,row of the windows to run, for a short try")
     arguments = parser.parse_args()
     for path in (arguments.gds, arguments.deck):
@@ -263,6 +270,11 @@ def main():
     print("rules that those draws showed, all judged a stock block's by sign-off: %s" % (" ".join(sorted(stock)) or "none"))
 
     chosen = {key: box for key, box in windows.items() if key not in drawn}
+    if arguments.skip_inside_macros:
+        inside_macro = {key for key, box in chosen.items()
+                        if any(m[0] <= box[0] and box[2] <= m[2] and m[1] <= box[1] and box[3] <= m[3] for _, m in macros)}
+        chosen = {key: box for key, box in chosen.items() if key not in inside_macro}
+        print("drc windows: %d windows that lie wholly inside a macro left out" % len(inside_macro))
     if arguments.only_windows is not None:
         wanted = {tuple(int(part) for part in text.split(",")) for text in arguments.only_windows}
         chosen = {key: box for key, box in chosen.items() if key in wanted}
