@@ -292,7 +292,8 @@ cluster-12).
      - ``cluster-eco-views``
 
 ``handoff`` and ``handoff-eco`` run the views targets of their revision
-first, so either builds its whole folder.
+first, so either builds its whole folder. The release run of release 1.0
+(commit 0240fbc, run release-1.0) wrote both folders from a clean clone.
 
 The Liberty views of the SRAM macros inside the engines are typical only
 and are derated by 10% at every corner, so the timing of paths through the

@@ -311,3 +311,14 @@ something has its own record in this folder.
      - 0
      - 7,222
      - cluster-12-clock-trunk.rst
+   * - release-1.0
+     - all four configurations
+     - commit 0240fbc from a clean clone, every level rebuilt; whole sign-off runs with the release bars,
+       SIGNOFF PASS at all four; own checks and hand-off of both revisions
+     - +53.7 engine, +52.6 cluster (revision B +33.8, +51.1)
+     - 0
+     - +8.3 engine, +9.4 cluster (the same in revision B)
+     - 0
+     - 0
+     - 3,977 engine, 7,222 cluster
+     - release-1.0.rst
