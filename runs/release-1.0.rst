@@ -326,8 +326,11 @@ Not run
 
 - The deck on the 821 windows of the top that lie wholly inside an engine
   and that neither draw took. The engine's check covers the engine's layout
-  there, not the top's own wires and vias above it (M7 to M9); the deck on
-  them would take about an hour and a half on ten cores.
+  there, not the top's own wires and vias above it (M7 to M9). A run of
+  ``drc_windows.py`` on those windows on eleven cores was stopped after the
+  deck had finished 100 of them, so that the release could land: clipping
+  the 821 windows took about 15 minutes and the deck about 6.5 seconds a
+  window, so the whole would take about two hours.
 - No further seeds of sign-off's mutant or sampled checks than those of
   function-03 and drc-01.
 - The stock flow's LVS target (it fails as installed); sign-off's lvs check
