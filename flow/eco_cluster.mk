@@ -1,10 +1,10 @@
 # top respin: the sticky flag on the signed-off top
-# The base and the engines' layout are named by their real paths, so that make
-# takes them as finished inputs and never runs their own rules.
-ECO_CLUSTER_BASE := $(shell readlink -f build)/sequencer_cluster
+# The engines' layout of revision B is a plain input here, built by its own
+# rules under LEVEL=sequencer_engine.
+ECO_CLUSTER_BASE := $(CURDIR)/build/sequencer_cluster
 ECO_CLUSTER_DIR := $(CURDIR)/build/sequencer_cluster_eco
 ECO_DESIGN ?= $(ECO_SOURCES_DIR)/design.json
-ENGINE_GDS_ECO ?= $(shell readlink -f build)/sequencer_engine_eco/final.gds
+ENGINE_GDS_ECO ?= $(CURDIR)/build/sequencer_engine_eco/final.gds
 ECO_CLUSTER_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=sequencer_cluster
 
 .PHONY: eco-cluster gds-cluster-eco synth-cluster-eco cluster-eco-views

@@ -1,7 +1,8 @@
 # engine respin: the all-ones compare on the signed-off engine
-# The base is named by its real path, so that make takes it as a finished input
-# and never runs the base's own stage rules, which would write into its folder.
-ENGINE_ECO_BASE := $(shell readlink -f build)/sequencer_engine
+# The respin's rules stand only with LEVEL=sequencer_engine, where the base's
+# own stage rules see the same constraints. Under the top they would take the
+# top's constraints and redo the respin, so there its files are plain inputs.
+ENGINE_ECO_BASE := $(CURDIR)/build/sequencer_engine
 ENGINE_ECO_DIR := $(CURDIR)/build/sequencer_engine_eco
 ENGINE_ECO_STAMPS := $(ENGINE_ECO_DIR)/stamps
 ENGINE_ECO_HANDOFF := $(ENGINE_ECO_DIR)/handoff
@@ -23,6 +24,8 @@ synth-engine-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_ECO_DIR)/1_synth.v LEVEL=sequencer_engine
 equivalence-engine-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ENGINE_ECO_DIR)/equivalence/passed LEVEL=sequencer_engine
+
+ifeq ($(LEVEL),sequencer_engine)
 
 $(ENGINE_ECO_DIR)/%: STAMPS := $(ENGINE_ECO_STAMPS)
 $(ENGINE_ECO_DIR)/%: LOGS := $(ENGINE_ECO_DIR)/logs
@@ -97,3 +100,5 @@ $(ENGINE_ECO_HANDOFF)/sequencer_engine.lef: $(ENGINE_ECO_STAMPS)/views.inputs
 	  echo "abstract_$$corner $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt; \
 	done
 	@ls -l $(ENGINE_ECO_HANDOFF)/sequencer_engine*
+
+endif
