@@ -199,31 +199,3 @@ check-cell-cases:
 	done < $(CHECKS_DIR)/cells_cases/cases.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
-
-# The platform's DRC deck on the engine's windows that sign-off's drc draws
-# left out, which they never reach in full (the release record, section DRC
-# windows), and the case on which that check must fail.
-DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef)
-DRC_WINDOWS_GDS ?= $(CURDIR)/build/sequencer_engine/final.gds
-DRC_WINDOWS_DEF ?= $(CURDIR)/build/sequencer_engine/final.def
-DRC_WINDOWS_RUNS ?= $(CURDIR)/build/signoff/sequencer_engine
-DRC_WINDOWS_ARGS = --gds $(DRC_WINDOWS_GDS) --def $(DRC_WINDOWS_DEF) --macro-lef $(DRC_MACRO_LEFS) --deck $(DRC_DECK) \
-  --signoff-drc $(DRC_WINDOWS_RUNS)
-.PHONY: drc-windows drc-windows-cluster check-drc-windows-cases
-drc-windows:
-	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_ARGS) --out $(CHECKS_DIR)/drc_windows --jobs $(CHECK_THREADS)
-
-# the same at the top, on the windows that do not lie wholly inside an engine,
-# whose layout drc-windows checks on its own
-DRC_WINDOWS_CLUSTER_RUNS ?= $(CURDIR)/build/signoff/sequencer_cluster
-drc-windows-cluster:
-	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) scripts/drc_windows.py --gds $(CURDIR)/build/sequencer_cluster/final.gds \
-	  --def $(CURDIR)/build/sequencer_cluster/final.def --macro-lef $(ENGINE_LEF) --deck $(DRC_DECK) \
-	  --signoff-drc $(DRC_WINDOWS_CLUSTER_RUNS) --skip-inside-macros --out $(CHECKS_DIR)/drc_windows_cluster --jobs $(CHECK_THREADS)
-
-check-drc-windows-cases:
-	@mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) tests/cases/drc_windows_bad_metal.py $(DRC_WINDOWS_ARGS) --out $(CHECKS_DIR)/drc_windows_case

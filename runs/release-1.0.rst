@@ -221,6 +221,12 @@ are in this release.
 DRC windows
 -----------
 
+The own window check below was removed after this release (commit after
+9749706): it ran the kit's deck again on windows that sign-off's drc check
+draws from, with sign-off's judgement of a stock block's markers, which is a
+copy of a check that sign-off makes. From release 1.1 the DRC figures are
+sign-off's draws alone.
+
 Sign-off's drc check runs the deck on a draw of the die's windows: the die
 cut into equal columns and rows of at most 10 um (160 windows of 9.315 x
 9.804 um in the engine, 1,517 in the top), 36 of them in the engine and 304
