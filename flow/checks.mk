@@ -23,7 +23,7 @@ FLAT_SDC := $(CURDIR)/constraints/sequencer_cluster/func.sdc
 .PHONY: four-state four-state-engine four-state-cluster four-state-netlists
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) cell-targets cell-targets-engine cell-targets-cluster
 .PHONY: floorplan-targets crossing-check check-cases check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases \
-  check-crossing-cases
+  check-crossing-cases hold-buffers check-hold-buffers-cases
 
 scripted-checks: scan-shift four-state flat-timing cell-targets crossing-check floorplan-targets
 
@@ -129,8 +129,19 @@ cell-targets-engine:
 cell-targets-cluster:
 	openroad -python -exit scripts/check_cells.py $(CLUSTER_DEF) --lef $(ENGINE_LEF)
 
+# hold buffers of the routed levels by class
+HOLD_ENGINE_DEF ?= $(CURDIR)/build/sequencer_engine/final.def
+HOLD_CLUSTER_DEF ?= $(CURDIR)/build/sequencer_cluster/final.def
+
+hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/hold_buffers.py $(HOLD_ENGINE_DEF) > $(CHECKS_DIR)/hold_buffers_engine.txt
+	python3 scripts/hold_buffers.py $(HOLD_CLUSTER_DEF) > $(CHECKS_DIR)/hold_buffers_cluster.txt
+	@cat $(CHECKS_DIR)/hold_buffers_engine.txt $(CHECKS_DIR)/hold_buffers_cluster.txt
+
 # each check fails on its bad input
-check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases check-crossing-cases
+check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases check-crossing-cases \
+  check-hold-buffers-cases
 
 check-scan-cases:
 	@mkdir -p $(CHECKS_DIR)/scan_broken
@@ -183,6 +194,23 @@ check-flat-timing-cases:
 	@if $(CHECKS_MAKE) flat-timing-slow_slowed; then echo "the slowed path was not caught"; exit 1; fi
 	@grep -q "^top to engine  setup *-.*u_engine_3/unload_grant" $(CHECKS_DIR)/flat_timing/slow_slowed.rpt
 	@echo "ok: the slowed grant into u_engine_3 fails setup across the boundary"
+
+# a placed engine with one hold buffer added, good and damaged copies of it
+check-hold-buffers-cases:
+	@rm -rf $(CHECKS_DIR)/hold_buffers_cases
+	python3 tests/cases/hold_buffers_bad_def.py $(ENGINE_DEF) $(CHECKS_DIR)/hold_buffers_cases
+	@passed=0; failed=0; \
+	while read -r name expected pattern; do \
+	  python3 scripts/hold_buffers.py $(CHECKS_DIR)/hold_buffers_cases/$$name.def \
+	    > $(CHECKS_DIR)/hold_buffers_cases/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status = $$expected ] && grep -Eq "$$pattern" $(CHECKS_DIR)/hold_buffers_cases/$$name.log; then result=ok; \
+	  else result=wrong; fi; \
+	  echo "$$result $$name (exit $$status, expected $$expected)"; \
+	  if [ $$result = ok ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done < $(CHECKS_DIR)/hold_buffers_cases/cases.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 check-cell-cases:
 	python3 tests/cases/cells_cases.py $(CHECKS_DIR)/cells_cases
