@@ -102,6 +102,7 @@ signoff-own-checks:
 	  ENGINE_DEF=$(CURDIR)/build/sequencer_engine/final.def CLUSTER_DEF=$(CURDIR)/build/sequencer_cluster/final.def \
 	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster/final.spef \
 	  FLAT_CLOCKS=propagated
+	$(MAKE) --no-print-directory hold-buffers
 
 # the respin's layers compared with the base's below M1, and its netlists' own checks
 signoff-own-checks-eco:

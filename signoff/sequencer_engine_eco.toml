@@ -20,11 +20,20 @@ sdc = ["constraints/sequencer_engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/sequencer_engine/shift.sdc"]
 
-# every pin is registered next to it, and the cluster keeps 60% of the period
+# every pin is registered next to it; inputs arrive 45 ps (scan data 40 ps) or more after the registers' clock
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
-output_pct = [0, 60]
+modes = ["func"]
+input_ns = [0.045, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.045, 6.0]
+output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

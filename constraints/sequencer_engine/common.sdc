@@ -39,17 +39,23 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set port_budget [expr {round(0.6 * $clk_period)}]
+# Every input is driven from a register of the cluster, whose data reaches the
+# engine pins no earlier than 45 ps after the engine's own registers are clocked
+# at FF, and scan data no earlier than 40 ps. The cluster's timing holds both
+# through these views, and flat timing checks them.
+set input_hold_budget 45
+set scan_hold_budget 40
 
 # load
 set load_inputs [get_ports {load_valid load_data[*] load_tag[*]}]
 set_input_delay {*}$outside -max $port_budget $load_inputs
-set_input_delay {*}$outside -min 0 $load_inputs
+set_input_delay {*}$outside -min $input_hold_budget $load_inputs
 set_output_delay {*}$outside -max $port_budget [get_ports load_credit]
 set_output_delay {*}$outside -min 0 [get_ports load_credit]
 
 # unload
 set_input_delay {*}$outside -max $port_budget [get_ports unload_grant]
-set_input_delay {*}$outside -min 0 [get_ports unload_grant]
+set_input_delay {*}$outside -min $input_hold_budget [get_ports unload_grant]
 set unload_outputs [get_ports {unload_request unload_valid unload_data[*] unload_tag[*]}]
 set_output_delay {*}$outside -max $port_budget $unload_outputs
 set_output_delay {*}$outside -min 0 $unload_outputs
@@ -57,7 +63,7 @@ set_output_delay {*}$outside -min 0 $unload_outputs
 # program and configuration
 set control_inputs [get_ports {program_write program_address[*] program_data[*] config_enable config_start_pointer[*] config_action_limit[*]}]
 set_input_delay {*}$outside -max $port_budget $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $input_hold_budget $control_inputs
 
 # status
 set status_outputs [get_ports {status_threads_live[*] status_actions[*] status_limit_event}]
@@ -66,11 +72,11 @@ set_output_delay {*}$outside -min 0 $status_outputs
 
 # reset, already synchronized to clk by the cluster
 set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_hold_budget [get_ports rst_n]
 
 # scan
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max $port_budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $scan_hold_budget $scan_inputs
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

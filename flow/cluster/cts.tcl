@@ -277,25 +277,58 @@ foreach group $groups {
 }
 puts [format "cts: aims %.1f ps on clk and %.1f ps on hclk" [dict get $aims clk] [dict get $aims hclk]]
 
-# The aims stay fixed, and a group that overshoots by less than half a buffer
-# is left, so that the rounds end. The unit follows what a buffer added.
+# The aim of a clock is its latest group that carries no delay buffer. A group
+# takes as many whole buffers as it is short of its aim, and gives back its
+# last buffer once it stands more than 0.6 of one past it, so that an early
+# guess of the unit does not leave it late of the rest. A group within half a
+# buffer of its aim is left, so that the rounds end.
+proc natural_aims {groups means offsets delays} {
+  set aims [dict create clk 0.0 hclk 0.0]
+  foreach group $groups {
+    lassign $group label clock
+    if {[dict exists $delays $label] && [llength [dict get $delays $label]] > 0} {
+      continue
+    }
+    dict set aims $clock [expr {max([dict get $aims $clock], [dict get $means $label] + [dict get $offsets $label])}]
+  }
+  return $aims
+}
+
+proc delay_remove {input buffer} {
+  set inner [[$buffer findITerm A] getNet]
+  set outer [$input getNet]
+  $input disconnect
+  $input connect $inner
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $outer
+}
+set delays [dict create]
 set rounds 0
 while {1} {
+  set aims [natural_aims $groups $means $offsets $delays]
   set added {}
+  set removed 0
   foreach group $groups {
     lassign $group label clock kind input
     set late [expr {[dict get $aims $clock] - [dict get $offsets $label] - [dict get $means $label]}]
     if {$late > $unit / 2.0} {
-      set count [expr {max(1, round($late / $unit))}]
+      set count [expr {max(1, int($late / $unit))}]
       for {set index 0} {$index < $count} {incr index} {
-        delay_ahead $input delay_${rounds}_[llength $added]_$index $delay_buffer
+        set name delay_${rounds}_[llength $added]_$index
+        delay_ahead $input $name $delay_buffer
+        dict lappend delays $label [$block findInst clkbuf_$name]
       }
       lappend added [list $group $count]
+    } elseif {$late < -0.6 * $unit && [dict exists $delays $label] && [llength [dict get $delays $label]] > 0} {
+      set buffers [dict get $delays $label]
+      delay_remove $input [lindex $buffers end]
+      dict set delays $label [lrange $buffers 0 end-1]
+      incr removed
     }
   }
-  puts [format "cts: round %d, %d groups delayed by %d buffers of about %.1f ps" $rounds [llength $added] \
-    [tcl::mathop::+ 0 {*}[lmap entry $added {lindex $entry 1}]] $unit]
-  if {[llength $added] == 0} {
+  puts [format "cts: round %d, %d groups delayed by %d buffers of about %.1f ps, %d buffers taken back" $rounds \
+    [llength $added] [tcl::mathop::+ 0 {*}[lmap entry $added {lindex $entry 1}]] $unit $removed]
+  if {[llength $added] == 0 && $removed == 0} {
     break
   }
   incr rounds
@@ -315,8 +348,74 @@ while {1} {
       }
     }
   }
-  set unit [expr {max($unit / 2.0, [mean $gained])}]
+  if {[llength $gained] > 0} {
+    set unit [expr {max($unit / 2.0, [mean $gained])}]
+  }
 }
+
+# Trim: half a buffer is still 15 ps at SS. Each group that stands further
+# than CLOCK_TRIM from its aim tries its last delay buffer in each size of
+# CLOCK_TRIM_BUFFERS, without it, or one more buffer of each size, and keeps
+# the choice that lands nearest.
+proc group_error {group aims offsets} {
+  lassign $group label clock
+  return [expr {[group_arrival $group] + [dict get $offsets $label] - [dict get $aims $clock]}]
+}
+set aims [natural_aims $groups $means $offsets $delays]
+set trims $::env(CLOCK_TRIM_BUFFERS)
+set trimmed 0
+foreach group $groups {
+  lassign $group label clock kind input
+  set error [group_error $group $aims $offsets]
+  if {abs($error) <= $::env(CLOCK_TRIM)} {
+    continue
+  }
+  set buffers [expr {[dict exists $delays $label] ? [dict get $delays $label] : {}}]
+  set best [list [expr {abs($error)}] keep {}]
+  if {[llength $buffers] > 0} {
+    set last [lindex $buffers end]
+    set master [[$last getMaster] getName]
+    foreach trial $trims {
+      $last swapMaster [$db findMaster $trial]
+      set trial_error [group_error $group $aims $offsets]
+      if {abs($trial_error) < [lindex $best 0]} {
+        set best [list [expr {abs($trial_error)}] size $trial]
+      }
+    }
+    $last swapMaster [$db findMaster $master]
+  }
+  foreach trial $trims {
+    set name trim_[llength $buffers]_[string map {\\ {} [ _ ] _ . _} $label]
+    delay_ahead $input $name $trial
+    estimate_parasitics -placement
+    set trial_error [group_error $group $aims $offsets]
+    delay_remove $input [$block findInst clkbuf_$name]
+    if {abs($trial_error) < [lindex $best 0]} {
+      set best [list [expr {abs($trial_error)}] add $trial]
+    }
+  }
+  estimate_parasitics -placement
+  lassign $best left choice trial
+  switch -- $choice {
+    size {
+      [lindex $buffers end] swapMaster [$db findMaster $trial]
+    }
+    add {
+      set name trim_[llength $buffers]_[string map {\\ {} [ _ ] _ . _} $label]
+      delay_ahead $input $name $trial
+      dict lappend delays $label [$block findInst clkbuf_$name]
+    }
+  }
+  if {$choice ne "keep"} {
+    incr trimmed
+    estimate_parasitics -placement
+  }
+  puts [format "cts: trim %s from %+.1f ps to %+.1f ps (%s %s)" $label $error \
+    [expr {$choice eq "keep" ? $error : [group_error $group $aims $offsets]}] $choice $trial]
+}
+puts "cts: $trimmed groups trimmed"
+detailed_placement
+estimate_parasitics -placement
 
 # the distribution stays as built through every repair
 foreach inst [$block getInsts] {
@@ -327,6 +426,10 @@ foreach inst [$block getInsts] {
 foreach net [concat [list $clock_net $centre_net $bus_net $bus_root] [dict values $column_nets] [dict values $engine_nets]] {
   $net setDoNotTouch 1
 }
+
+source $::env(FLOW_DIR)/common/scan_order.tcl
+scan_order $reports/scan_order.rpt
+detailed_placement
 
 # constraints again, port budgets against the built tree
 set ::clock_tree_built 1
@@ -341,8 +444,18 @@ report_worst_slack -min >> $reports/cts_before_repair.rpt
 # setup at the slow corner, hold at both
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# delay cells serve hold alone, and stay out of every other repair
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $hold_cells]
+# A delay cell that drives a long net can pass the slew limit, so design
+# rules are repaired again, and hold once more for what that took.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement
 

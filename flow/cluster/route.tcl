@@ -18,8 +18,18 @@ report_worst_slack -min >> $reports/global_route.rpt
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# delay cells serve hold alone, and stay out of every other repair
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $hold_cells]
+# A delay cell that drives a long net can pass the slew limit, so design
+# rules are repaired again, and hold once more for what that took.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -42,6 +42,8 @@ foreach vt $vt_flavours {
 # cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and the kit's x1p and xp sizes crowd the routing
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* SDF* DHL* DLL*}
+# the kit's delay cells, which only hold repair may use
+set hold_cells {*/HB*xp67_ASAP7_75t_R}
 
 # placement and routing layers
 set site_name asap7sc7p5t

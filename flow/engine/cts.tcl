@@ -175,6 +175,9 @@ dict for {name inst} $joined {
 global_connect
 detailed_placement
 
+source $::env(FLOW_DIR)/common/scan_order.tcl
+scan_order $reports/scan_order.rpt
+
 # constraints again, port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -190,7 +193,16 @@ report_clock_skew -hold >> $reports/cts_skew.rpt
 # setup at the slow corner, hold at both
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# delay cells serve hold alone, and stay out of every other repair
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+set_dont_use [get_lib_cells $hold_cells]
+# A delay cell that drives a long net can pass the slew limit, so design
+# rules are repaired again, and hold once more for what that took.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement
 

@@ -12,7 +12,8 @@ VARIABLES.synth := SYNTH_CORNER SYNTH_RESETS
 
 # floorplan
 ROUTED_UTILIZATION := 0.53
-ROUTED_CELL_GROWTH := 1.2
+# the routed cells stood at 1.12 to 1.13 times the scan netlist once hold repair was taken to its causes
+ROUTED_CELL_GROWTH := 1.13
 CORE_ASPECT := 1.7
 DIE_MARGIN := 1.08
 MACRO_STACK_GAP := 0
@@ -72,8 +73,10 @@ VARIABLES.place := SLEW_MARGIN CAP_MARGIN SETUP_MARGIN PORT_BUFFER
 
 # clock tree and repair at both corners
 # The macros hang on the register tree through buffers of their own, strong enough
-# for the 51 fF of a register file's two clock pins. Hold is repaired with a margin
-# for the routed wires.
+# for the 51 fF of a register file's two clock pins. Hold is repaired on the
+# placed wires and again on the global routes. A margin just under zero keeps
+# repair to the endpoints that miss hold; the flow constraints add 2 ps to the
+# hold uncertainty for the extracted wires.
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
 CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 CTS_MACRO_BUFFER := BUFx16f_ASAP7_75t_R
@@ -81,7 +84,7 @@ CTS_MAX_SKEW := 20
 CTS_MAX_SLEW := 60
 CTS_CLUSTER_SIZE := 24
 CTS_CLUSTER_DIAMETER := 20
-HOLD_MARGIN := 10
+HOLD_MARGIN := -0.01
 VARIABLES.cts := CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN
 
