@@ -7,7 +7,10 @@ targets by readers who had no part in writing it. Each finding was
 shown with a concrete failing case, and the specification was changed as
 the table states. Rows R1 to R8 come from that review. Rows S1 to S4 come
 from a second reading of the changed specification, which worked the same
-kind of cases through the late changes and the resets.
+kind of cases through the late changes and the resets. Rows T1 to T7 come
+from a third reading, of the specification as changed for release 1.1 (the
+engine's input hold budgets, its outline, the top's clock trim and the chain
+order), which worked the boundary's hold and setup cases at FF and SS.
 
 Every row names the testbench run (``+test=NAME``) or the layout check that
 covers it, and its latest result. Bench results are from sign-off's bench
@@ -200,3 +203,80 @@ results name their record in runs/.
        once, restarts while the cluster still accepts beats that it then
        drops. The interface specification now requires ``rst_n`` low for at
        least 8 cycles, and the run uses 8 to 24.
+   * - T1
+     - The engine's input budgets rest on arrivals that flat timing
+       measured on release 1.0. The top's clock trim and the new outline
+       move the top's registers against the engine pins, so a column whose
+       engine pins were early in 1.0 can now deliver data earlier than the
+       budget that the engine was signed off with.
+     - moderate
+     - The earliest arrivals were measured again on the layouts of release
+       1.1, against the register that sign-off takes as the engine's
+       reference: 48.9 ps for the scan inputs, 50.0 ps for ``load_data``
+       and 53.3 ps for ``program_data`` at FF. The data and control budget
+       was lowered from 50 to 45 ps, which leaves the top 5 ps on data and
+       9 ps on scan.
+     - Run release-1.1 (section Engine input budgets), and flat timing at
+       every corner in each build, which times the top's registers into the
+       engines' registers with both layouts.
+   * - T2
+     - The reference edge of the engine's port delays is not stated. Counted
+       from the edge at the engine's clock pin, the minimum delay would ask
+       the engine for its insertion delay of hold on every input again, and
+       the setup budget would leave the engine its insertion delay more than
+       its share.
+     - moderate
+     - The constraints count every port delay from the clock at the engine's
+       reference register, the one nearest the mean arrival at its
+       registers, as sign-off's port rule takes it. The plan and the
+       interface specification now say so.
+     - Sign-off's clocks and sdc checks on the engine in every whole run
+       (ports against registers near their mean arrival, budgets no easier
+       than configured).
+   * - T3
+     - The plan does not say on which side the 8 ps of hold uncertainty at
+       the boundary falls. If both the engine's views and the top's
+       constraints carry it, the scan pins need 48 ps against 47.6 ps.
+     - minor
+     - The budgets are judged by flat timing, which applies the top's
+       uncertainty once to each path from a top register into an engine
+       register. The views only steer the top's repair.
+     - Flat timing in run release-1.1: top to engine hold at FF is positive.
+   * - T4
+     - The outline leaves no margin under 53%: at a growth of 1.13 the
+       formula itself gives 52.97%, and taps are counted in utilization but
+       left out of the formula.
+     - minor
+     - The factor 1.13 is measured on routed engines, taps included, and the
+       utilization check accepts 53% with 3 points either way. The routed
+       engine stands at 52.6 to 52.9%.
+     - The floorplan check on the routed engine in run release-1.1.
+   * - T5
+     - The east macros follow the core's east edge, so their pin edges move
+       against the M5 tracks with the core's width, in steps of 0.006 um a
+       site, and repeat every 0.432 um. The failing width of factor 1.12 has
+       the same phase as factor 1.14 would.
+     - moderate
+     - None in this release: the outline stays at factor 1.13, whose layout
+       routed clean in every build. A change of the outline has to be routed
+       before it is taken, and the open items say so.
+     - Run hold-01 (242 violations at factor 1.12, none at 1.13), and the
+       detailed route's own count in each build.
+   * - T6
+     - The die coordinates of the plan are still those of release 1.0 (die,
+       keep-out), which a floorplan check could be held to.
+     - minor
+     - The plan now gives the 1.1 die, pitch, channels and keep-out. The
+       floorplan check reads the keep-out and the channels from the
+       database, not from the plan.
+     - The floorplan check in run release-1.1.
+   * - T7
+     - The trim can leave a group up to 0.6 of a buffer late of its aim,
+       with no bound, and a late engine-pin group eats the scan budget's
+       margin.
+     - minor
+     - The trim reports every group's residual, which lay between -9.6 ps
+       and +10.0 ps at SS in release 1.1 (28 of 45 groups beyond 3 ps). What
+       is left is hold that repair and sign-off see at every corner.
+     - Sign-off's slack check at SS, TT and FF and flat timing in run
+       release-1.1.

@@ -3,7 +3,7 @@ Integration notes
 =================
 
 The header-vector action sequencer cluster (``sequencer_cluster``) is a hard
-block of 408.078 x 363.960 um in ASAP7, placed four times on the chip. It
+block of 402.732 x 359.100 um in ASAP7, placed four times on the chip. It
 takes header vectors from the parser on its west edge, returns them to the
 traffic manager on its east edge, and is programmed over AHB-Lite from its
 north edge. Its eight engines (``sequencer_engine``) are hardened inside it and
@@ -11,11 +11,29 @@ need no work at chip level. Ports, pin timing and registers are specified
 in the interface specification.
 
 
+Changes from release 1.0
+========================
+
+Release 1.1 took most of the hold buffers out of both levels, so each engine
+shrank to 91.692 x 154.440 um and the cluster with it. For chip integration:
+
+- The block is 402.732 x 359.100 um, 5.346 um narrower and 4.860 um lower
+  than in release 1.0 (408.078 x 363.960 um).
+- Every port keeps its edge, layer and clock, but the pins move: the spine
+  lies 2.43 um lower and the central channel about 2.7 um further west, and
+  the pins are placed again along them. Take their positions from the 1.1
+  LEF.
+- The timing views are new. The clock insertion delays of the table below
+  are lower, by about 25 ps at SS and 15 ps at FF at the mean of the top's
+  registers, and their spread is smaller.
+- The port budgets, the modes and the hand-off files and their names are
+  unchanged.
+
 Pins by edge
 ============
 
 The link pins lie on the west and east edges within the 50 um spine between
-the two rows of engines (y from 156.9 to 207.1 um in the cluster's frame,
+the two rows of engines (y from 154.4 to 204.7 um in the cluster's frame,
 origin at its south-west corner). The AHB, clock, reset and scan pins
 lie on the north edge above the central channel, between columns 1 and 2.
 The measured outline and pin positions are those of the hand-off LEF. The south edge has no pins.
@@ -77,8 +95,8 @@ Keep-out
 --------
 
 A region of 25 x 35 um in the spine, centred vertically in it and ending
-2 um east of the channel between columns 0 and 1 (x from 81.972 to
-106.974 um and y from 164.295 to 199.665 um), is kept free of cells and of
+2 um east of the channel between columns 0 and 1 (x from 80.676 to
+105.678 um and y from 161.865 to 197.235 um), is kept free of cells and of
 the cluster's routing on M1 to M4, for the process monitor and droop
 detector that power management reads. The
 cluster routes on M5 to M7 over it.
@@ -131,8 +149,8 @@ the latest edge at each register (min, mean and max over the registers, ps).
 The engines' registers count as their clock pins plus the engine view's own
 insertion delay. The spread is the largest difference between two registers
 of one clock, which is the skew that chip-level timing of the ports sees.
-The figures come from ``make clock-corners-cluster`` on the routed top of run
-cluster-12, which writes the early edge as well.
+The figures come from ``make clock-corners-cluster`` on the routed top of
+release 1.1, which writes the early edge as well.
 
 .. list-table::
    :header-rows: 1
@@ -144,26 +162,26 @@ cluster-12, which writes the early edge as well.
      - ``hclk`` registers
      - ``hclk`` spread
    * - SS
-     - 670.0, 697.0, 722.8
-     - 693.5, 697.4, 699.9
-     - 52.8
-     - 320.1, 330.5, 338.1
-     - 18.0
+     - 660.2, 672.0, 691.2
+     - 681.5, 682.8, 686.3
+     - 31.0
+     - 288.7, 299.1, 304.4
+     - 15.6
    * - TT
-     - 481.9, 501.0, 522.6
-     - 498.5, 502.0, 504.3
-     - 40.7
-     - 225.5, 231.5, 236.1
-     - 10.7
+     - 471.2, 482.2, 497.3
+     - 492.7, 494.2, 497.2
+     - 26.1
+     - 199.5, 210.3, 214.9
+     - 15.3
    * - FF
-     - 372.4, 387.7, 406.9
-     - 390.2, 393.3, 395.4
-     - 34.5
-     - 170.4, 174.3, 177.3
-     - 7.0
+     - 361.6, 372.7, 385.2
+     - 387.6, 389.2, 391.8
+     - 30.1
+     - 148.5, 159.2, 163.1
+     - 14.6
 
 Every input of both clock networks, buffers and clock gates included, stays
-within 60 ps of slew at TT (51.4 ps at worst, a column buffer of the spine).
+within 60 ps of slew at TT (47.6 ps at worst, a feed buffer of the spine).
 The port budgets of the interface specification count from the mean clock
 arrival at the cluster's port registers.
 

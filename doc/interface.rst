@@ -389,7 +389,10 @@ The top relies on these relations exactly.
   without a counted request.
 
 The engine's constraints give 60% of the ``clk`` period to the top on every
-port, in both directions.
+port, in both directions. For hold, the top must not change an engine input
+earlier than 45 ps after the engine's registers are clocked (40 ps for
+``scan_in``, ``scan_en`` and ``scan_mode``), at every corner. Outputs may
+change at the clock edge.
 
 
 Links

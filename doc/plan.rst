@@ -42,12 +42,12 @@ The first synthesis corrected the engine's size. With ``THREADS`` at 16, the
 top of its range, the engine synthesizes to 16,241 cells, about a third below
 the planned 24,000, which was an estimate made before any synthesis. No function was cut and nothing was added to
 reach the plan. Clock tree, hold repair on the macro inputs and the port
-buffers take the routed engine to 22,056 placed cells (run engine-07), and the
-routed top has 46,948 cells of its own (run cluster-12), so the routed cluster
-holds 8 x 22,056 + 46,948 = 223,396 placed cells and 48 SRAM macros, against
-the estimate of about 206,000 and 48. Hold buffers are the largest share of
-the difference: 3,241 in each engine (247.6 um2) and 6,692 in the top
-(566.7 um2), most of them on scan links.
+buffers take the routed engine to 18,986 placed cells, and the routed top
+has 42,488 cells of its own, so the routed cluster holds 8 x 18,986 + 42,488
+= 194,376 placed cells and 48 SRAM macros, against the estimate of about
+206,000 and 48 (run hold-01). Up to release 1.0 the hold buffers made it
+223,396: 3,241 in each engine and 6,692 in the top, which release 1.1 took
+to their causes.
 
 
 Action programs
@@ -469,11 +469,11 @@ Engine outline
 The engine's core is a rectangle of 1.7:1, taller than wide, sized so that
 standard cells (clock and repair buffers included, fill and decap excluded),
 taps and macros fill 53% of it in the routed engine. Cell area grows by
-about a fifth from the scan netlist to routing (clock tree, hold buffers on
-the 584 data and control inputs of the macros, repair), so the outline is
-sized from the synthesized area times 1.2::
+about an eighth from the scan netlist to routing (clock tree, repair, port
+buffers and hold repair on the macro inputs), so the outline is sized from
+the synthesized area times 1.13::
 
-    core area = (1.2 x synthesized cell area + macro area) / 0.53
+    core area = (1.13 x synthesized cell area + macro area) / 0.53
     width     = sqrt(core area / 1.7)
     height    = 1.7 x width
 
@@ -483,12 +483,22 @@ routed) the core is (3,600 + 3,371) / 0.53 = 13,150 um2, or about 88 x 149.5
 um. Taps and end caps are under 1% of the core and are left out of the first
 outline. The outline is recomputed with the same formula from the first
 synthesis and checked on the first routed engine by the utilization check.
-The first synthesis gave 3,407.6 um2 after the scan swap, so the core is
-(1.2 x 3,407.6 + 3,370.8) / 0.53 = 14,075 um2, or 90.99 x 154.71 um (run
-engine-01), and the routed engine fills 52.7% of it (run engine-04). The core is rounded to whole sites
-and rows of 0.27 um. The engine's block outline adds a margin of 1.08 um
-(four rows) on every side of the core and has no ring, so at the planned
-size it is about 90.2 x 151.7 um.
+The first synthesis gave 3,407.6 um2 after the scan swap. Up to release 1.0
+the factor was 1.2, which gave a core of 14,075 um2 (90.99 x 154.71 um, run
+engine-01) that the routed engine filled to 52.6%. Release 1.1 took the hold
+buffers to their causes (run hold-01), and the routed cells then stood at
+1.12 to 1.13 times the scan netlist, so the core is (1.13 x 3,407.6 +
+3,370.8) / 0.53 = 13,625 um2, or 89.53 x 152.28 um. The core is rounded to
+whole sites and rows of 0.27 um. The engine's block outline adds a margin of
+1.08 um (four rows) on every side of the core and has no ring, so it is
+91.69 x 154.44 um.
+
+The east column's pins face west, so their distance from the vertical
+routing tracks moves with the core's width. A core 0.22 um narrower (factor
+1.12) put the header-vector bank's pin edge where the router could not reach
+its pins clear of the macro's own supply stripes on M4 (242 violations left,
+run hold-01). The utilization check on every routed engine and the detailed
+route's own count catch such a case.
 
 Engine placement
 ----------------
@@ -545,10 +555,12 @@ From the cores alone (88 x 149.5 um, 12 um channels, no margins) these sums
 give 388 x 349 um. With the engines' margins, ``W`` = 90.16 um, ``H`` =
 151.66 um and ``p`` = 101.952 um, so the die would be about 396 x 353 um
 and each channel 11.8 um. The die follows any change of the engine outline by the
-same sums. On the measured engine (93.15 x 156.87 um with its margins) the
-column pitch is 104.976 um, the channels 11.826 um and the die
-408.078 x 363.960 um, with the keep-out at x 81.972 to 106.974 um and
-y 164.295 to 199.665 um (run cluster-01).
+same sums. Up to release 1.0 the engine measured 93.15 x 156.87 um with its
+margins, the column pitch was 104.976 um, the channels 11.826 um and the die
+408.078 x 363.960 um (run cluster-01). From release 1.1 the engine measures
+91.692 x 154.440 um, so the column pitch is 103.680 um, the channels
+11.988 um and the die 402.732 x 359.100 um (144,621 um2), with the keep-out
+at x 80.676 to 105.678 um and y 161.865 to 197.235 um (run hold-01).
 
 .. list-table:: Coordinates (origin at the south-west corner, figures in um at the planned size)
    :header-rows: 1
@@ -667,7 +679,8 @@ share. Several points per pad bring the estimate to about 1%. The workload
 run measures 42.6 mW per engine (run engine-09) and 357.3 mW for the whole
 cluster (run cluster-12) at TT, or 357.3 mW / (0.408 mm x 0.364 mm) =
 2.4 W/mm2, and the drop with several points per pad is at most 1.22% of the
-supply (VSS, run cluster-12).
+supply (VSS, run cluster-12). Release 1.1 has the smaller die of the next
+section and fewer cells. Its figures are in the release record.
 The macros' part (16 mW per engine) rests on typical-only views and stays an
 estimate.
 
@@ -687,6 +700,38 @@ with 240 ps of derated clock to output instead of 90 ps, which leaves about
 Every engine port is registered next to its pin, and the engine's
 constraints give 60% of the period (667 ps) to the top. The remaining
 444 ps covers the path from the pin to its register inside the engine.
+
+Hold at the engine's inputs is budgeted from what the top guarantees. Every
+input is driven by a register of the top (a column stage, the dispatcher or
+a scan segment), and the top clocks the engine pins ahead of its own
+registers by the engine's insertion delay, so that registers on both sides
+share one edge. Like every port delay of the engine, the budget counts from
+the clock at the engine's reference register, the register nearest the mean
+clock arrival at its registers, as sign-off takes it for port budgets. Flat
+timing of release 1.0 at FF measured the top's earliest arrival at the
+engine pins at 61.2 ps after that register for data and control inputs
+(``load_tag``) and 47.6 ps for the scan inputs. On the layouts of release
+1.1, after the top's clock trim and with the smaller engine, it measured
+50.0 ps for data (``load_data``) and 48.9 ps for scan. The engine's
+constraints take 45 ps for data and control inputs and 40 ps for the scan
+inputs (``scan_in``, ``scan_en``, ``scan_mode``) as their minimum input
+delays, which leaves the top 5 ps and 9 ps. The engine's timing views then
+ask for hold at its pins, the top's repair meets it there, and flat timing
+of every build times each path from a top register into an engine register
+with both layouts and the uncertainty applied once. With a minimum input
+delay of 0, as up to release 1.0, the engine repaired hold against data that
+cannot arrive that early, with 1,054 hold buffers on its inputs. Outputs
+keep a minimum delay of 0.
+
+Hold repair aims at zero slack in both levels. The flow's own constraints add
+2 ps to the hold uncertainty of each clock, because sign-off read hold at FF
+up to 1.7 ps below the routed estimate on which repair had ended (release
+1.0). The constraints of the two modes keep the specification's 8 ps. Hold
+repair alone may use the kit's delay cells (HB1xp67 to HB4xp67), one of which
+takes the place of two to four buffers. The top's flow constraints keep 30 ps
+more hold on its scan inputs and 15 ps on ``out_ready``, the gaps between the
+flow's view and flat timing or sign-off that runs checks-01 and cluster-12
+measured.
 
 .. list-table:: Cluster ports
    :header-rows: 1
@@ -733,6 +778,16 @@ of wire gave the half buffers' inputs 77.5 ps of slew at TT, and every input
 of the clock network is held to the registers' 60 ps at TT. The top's tree
 allows for each engine's own insertion delay, taken from the engine's
 timing view.
+
+Below the taps, each group of the tree (the registers of a tap, those
+behind one clock gate, or a column's engine pins with the engine's
+insertion delay) is brought to the latest group that needs no delay, at SS,
+by delay buffers ahead of it. A group that a first guess of the buffer's
+delay has taken more than 0.6 of a buffer past that aim gives its last
+buffer back. The rest is trimmed by sizing a group's last delay buffer, or by
+adding one more of another size, to within 3 ps where the sizes allow.
+Before the trim the groups stood up to 50 ps apart at SS, and the registers
+of different groups then needed hold buffers between them (run hold-01).
 ``hclk`` has a small tree of its own from the north pins to the front end
 under the central channel.
 
@@ -760,6 +815,16 @@ together. A link between the branches of two gates meets their skew and the
 5% derate on the unshared part in shift, and needs hold buffers. Ordered by
 position alone, the top's chains needed 18,888 hold buffers (run
 cluster-07); ordered gate by gate, 6,292 (run cluster-09).
+
+The chains are stitched by position before the tree is built. Once it
+stands, each run of a chain between two other chain elements (a port or an
+engine's scan pins) keeps its flip-flops, and its first and last flip-flop,
+which lie beside those elements. The flip-flops between them are put in
+order of their clocks: those behind one clock gate together, and within them
+those of one leaf together, each group where its members stood on average.
+A link inside a leaf sees no skew. In the engine, whose chains follow
+position stripes blind to its 41 clock gates, the links between gates fell
+from 3,696 to 116 (run hold-01).
 
 
 Spare cells

@@ -221,8 +221,8 @@ are in this release.
 DRC windows
 -----------
 
-The own window check below was removed after this release (commit after
-9749706): it ran the kit's deck again on windows that sign-off's drc check
+The own window check below was removed after this release, in the work for
+release 1.1: it ran the kit's deck again on windows that sign-off's drc check
 draws from, with sign-off's judgement of a stock block's markers, which is a
 copy of a check that sign-off makes. From release 1.1 the DRC figures are
 sign-off's draws alone.

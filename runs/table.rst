@@ -322,3 +322,14 @@ something has its own record in this folder.
      - 0
      - 3,977 engine, 7,222 cluster
      - release-1.0.rst
+   * - hold-01
+     - both levels
+     - hold buffers taken to their causes, engine outline at factor 1.13; routed both levels and both
+       revisions, sign-off's timing, power, drop, placement and routing checks recorded
+     - +68.6 engine, +42.3 cluster (revision B +51.2, +40.1)
+     - 0
+     - +6.4 engine, +7.2 cluster (the same in revision B)
+     - 0
+     - 0
+     - 3,752 engine, 6,814 cluster
+     - hold-01.rst
