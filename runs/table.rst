@@ -333,3 +333,14 @@ something has its own record in this folder.
      - 0
      - 3,752 engine, 6,814 cluster
      - hold-01.rst
+   * - release-1.1
+     - all four configurations
+     - commit e46326f from a clean clone with a plain build folder, every level rebuilt; whole sign-off
+       runs with the release bars, SIGNOFF PASS at all four; own checks and hand-off of both revisions
+     - +68.6 engine, +42.3 cluster (revision B +51.2, +40.1)
+     - 0
+     - +6.4 engine, +7.2 cluster (the same in revision B)
+     - 0
+     - 0
+     - 3,752 engine, 6,814 cluster
+     - release-1.1.rst
