@@ -6,8 +6,12 @@ level_dir.sequencer_cluster := cluster
 level_files.sequencer_engine := designs/sequencer_engine.json
 level_files.sequencer_cluster := design.json
 
+# a speed grade: the level's name with the grade's suffix, built from the same
+# sources, scripts and constraints in a folder of its own
+include flow/grade.mk
+
 FLOW_DIR := $(CURDIR)/flow
-LEVEL_DIR := $(FLOW_DIR)/$(level_dir.$(LEVEL))
+LEVEL_DIR := $(FLOW_DIR)/$(level_dir.$(DESIGN_LEVEL))
 BUILD_DIR := $(CURDIR)/build/$(LEVEL)
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -18,15 +22,18 @@ PYTHON_EXE ?= python3
 STREAM = $(PYTHON_EXE) $(CURDIR)/flow/common/stream.py --technology $(STREAM_TECHNOLOGY) \
   --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --empty $(STREAM_EMPTY)
 -include $(LEVEL_DIR)/settings.mk
+ifneq ($(GRADE),)
+include $(LEVEL_DIR)/settings_$(GRADE).mk
+endif
 
-RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(level_files.$(LEVEL)))
-SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
-FLOW_SDC := $(CURDIR)/constraints/$(LEVEL)/flow.sdc
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(level_files.$(DESIGN_LEVEL)))
+SDC_FILES := $(wildcard constraints/$(DESIGN_LEVEL)/*.sdc)
+FLOW_SDC := $(CURDIR)/constraints/$(DESIGN_LEVEL)/flow.sdc
 COMMON_FILES := $(wildcard $(FLOW_DIR)/common/*.tcl) tools/tools.mk
 NETLIST := $(BUILD_DIR)/synth/netlist.v
 
 export FLOW_DIR BUILD_DIR REPORT_DIR FLOW_SDC NETLIST THREADS
-export DESIGN := $(LEVEL)
+export DESIGN := $(DESIGN_LEVEL)
 export CORNER := slow
 
 .PHONY: synth $(LAYOUT_STAGES) $(ROUTE_STAGES) place report gds
@@ -36,21 +43,21 @@ export CORNER := slow
 
 # engine shortcuts
 synth-engine:
-	$(MAKE) synth LEVEL=sequencer_engine
+	$(MAKE) synth LEVEL=$(ENGINE_LEVEL)
 place-engine:
-	$(MAKE) place LEVEL=sequencer_engine
+	$(MAKE) place LEVEL=$(ENGINE_LEVEL)
 ci-engine:
-	$(MAKE) checks LEVEL=sequencer_engine
+	$(MAKE) checks LEVEL=$(ENGINE_LEVEL)
 equivalence-engine:
-	$(MAKE) equivalence LEVEL=sequencer_engine
+	$(MAKE) equivalence LEVEL=$(ENGINE_LEVEL)
 equivalence-placed-engine:
-	$(MAKE) equivalence-placed LEVEL=sequencer_engine
+	$(MAKE) equivalence-placed LEVEL=$(ENGINE_LEVEL)
 equivalence-final-engine:
-	$(MAKE) equivalence-final LEVEL=sequencer_engine
+	$(MAKE) equivalence-final LEVEL=$(ENGINE_LEVEL)
 route-engine:
-	$(MAKE) $(lastword $(ROUTE_STAGES)) LEVEL=sequencer_engine
+	$(MAKE) $(lastword $(ROUTE_STAGES)) LEVEL=$(ENGINE_LEVEL)
 gds-engine:
-	$(MAKE) gds LEVEL=sequencer_engine
+	$(MAKE) gds LEVEL=$(ENGINE_LEVEL)
 signoff-engine: gds-engine engine-views
 	signoff run signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
 
@@ -71,7 +78,7 @@ endef
 
 # synthesis
 $(STAMPS)/synth.inputs: $(RTL_FILES) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES) FORCE
-	$(call record_inputs,$@,LEVEL FLOW_SDC $(VARIABLES.synth),$(RTL_FILES) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES))
+	$(call record_inputs,$@,LEVEL FLOW_SDC $(GRADE_VARIABLES) $(VARIABLES.synth),$(RTL_FILES) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES))
 
 $(NETLIST): $(STAMPS)/synth.inputs
 	@mkdir -p $(BUILD_DIR)/synth
@@ -84,7 +91,7 @@ synth: $(NETLIST)
 # layout stages, each from the database of the one before
 define layout_stage
 $(STAMPS)/$(1).inputs: $(2) $(LEVEL_DIR)/$(1).tcl $(SDC_FILES) $(COMMON_FILES) FORCE
-	$$(call record_inputs,$$@,FLOW_SDC $(3),$(2) $(LEVEL_DIR)/$(1).tcl $(SDC_FILES) $(COMMON_FILES))
+	$$(call record_inputs,$$@,FLOW_SDC $(GRADE_VARIABLES) $(3),$(2) $(LEVEL_DIR)/$(1).tcl $(SDC_FILES) $(COMMON_FILES))
 
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1).inputs
 	$$(call timed,$(foreach name,$(3),$(name)="$($(name))") $(if $(filter %.odb,$(2)),INPUT_DB=$(2)) OUTPUT_DB=$$@.new OUTPUT_DEF=$(BUILD_DIR)/$(1).def OUTPUT_NETLIST=$(BUILD_DIR)/$(1).v $(call LAYOUT,$(LEVEL_DIR)/$(1).tcl),$(1))
@@ -99,7 +106,7 @@ PLACED := $(BUILD_DIR)/$(lastword $(LAYOUT_STAGES)).odb
 
 # reports on the placed design
 $(STAMPS)/report.inputs: $(PLACED) $(LEVEL_DIR)/report.tcl $(SDC_FILES) $(COMMON_FILES) FORCE
-	$(call record_inputs,$@,FLOW_SDC $(VARIABLES.report),$(PLACED) $(LEVEL_DIR)/report.tcl $(SDC_FILES) $(COMMON_FILES))
+	$(call record_inputs,$@,FLOW_SDC $(GRADE_VARIABLES) $(VARIABLES.report),$(PLACED) $(LEVEL_DIR)/report.tcl $(SDC_FILES) $(COMMON_FILES))
 
 $(REPORT_DIR)/summary.rpt: $(STAMPS)/report.inputs
 	$(call timed,$(foreach name,$(VARIABLES.report),$(name)="$($(name))") INPUT_DB=$(PLACED) $(call LAYOUT,$(LEVEL_DIR)/report.tcl),report)
@@ -132,7 +139,7 @@ gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/1_synth.v
 # checks that fail the build, on the stage that continuous integration reaches
 CHECKED := $(BUILD_DIR)/$(CHECKED_STAGE).odb
 $(STAMPS)/checks.inputs: $(CHECKED) $(LEVEL_DIR)/checks.tcl $(SDC_FILES) $(COMMON_FILES) FORCE
-	$(call record_inputs,$@,FLOW_SDC $(VARIABLES.checks),$(CHECKED) $(LEVEL_DIR)/checks.tcl $(SDC_FILES) $(COMMON_FILES))
+	$(call record_inputs,$@,FLOW_SDC $(GRADE_VARIABLES) $(VARIABLES.checks),$(CHECKED) $(LEVEL_DIR)/checks.tcl $(SDC_FILES) $(COMMON_FILES))
 
 $(REPORT_DIR)/checks.rpt: $(STAMPS)/checks.inputs
 	$(call timed,$(foreach name,$(VARIABLES.checks),$(name)="$($(name))") INPUT_DB=$(CHECKED) $(call LAYOUT,$(LEVEL_DIR)/checks.tcl),checks)

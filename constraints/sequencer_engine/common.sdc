@@ -1,6 +1,9 @@
 # clock
+# A speed grade sets its core period in the environment; the 900 MHz base has none.
 if {$sdc_mode eq "shift"} {
   set clk_period 10000
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set clk_period $::env(CORE_PERIOD_PS)
 } else {
   set clk_period 1111
 }

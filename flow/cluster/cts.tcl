@@ -177,13 +177,75 @@ foreach iterm $bus_sinks {
 detailed_placement
 estimate_parasitics -placement
 
+# A gate whose enable comes late from a pin gets a shallow branch of its own: a
+# driver beside it and a leaf buffer for each nearby group of its registers. Its
+# registers then stand early of the others, and the delay buffers that bring
+# them level go ahead of the gate, which gives its enable that much more time.
+set shallow_leaves {}
+foreach name $::env(SHALLOW_GATES) {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate $name"
+  }
+  # the gate itself may take a faster flavour, whose enable setup is shorter
+  if {$::env(SHALLOW_GATE_FLAVOUR) ne ""} {
+    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$gate getMaster] getName] -> stem
+    $gate swapMaster [[ord::get_db] findMaster $stem$::env(SHALLOW_GATE_FLAVOUR)]
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set label [string map {. _ [ _ ] _ \\ {}} $name]
+  set trunk [clock_buffer shallow_$label $::env(SHALLOW_DRIVER) [expr {double($gate_x) / $dbu}] \
+    [expr {double($gate_y) / $dbu}] $gated_net]
+  set rows [expr {max(1, int(round(sqrt([llength $loads] / double($::env(SHALLOW_LEAF_SIZE))))))}]
+  set by_y [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}
+  }}} $loads]
+  set per_row [expr {int(ceil([llength $by_y] / double($rows)))}]
+  set leaves 0
+  for {set row 0} {$row < $rows} {incr row} {
+    set band [lsort -command {apply {{a b} {
+      lassign [$a getAvgXY] found ax ay
+      lassign [$b getAvgXY] found bx by
+      expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+    }}} [lrange $by_y [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]]
+    set count [expr {max(1, int(round([llength $band] / double($::env(SHALLOW_LEAF_SIZE)))))}]
+    set size [expr {int(ceil([llength $band] / double($count)))}]
+    for {set start 0} {$start < [llength $band]} {incr start $size} {
+      set members [lrange $band $start [expr {$start + $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set leaf [clock_buffer shallow_${label}_$leaves $::env(SHALLOW_LEAF_BUFFER) \
+        [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}] $trunk]
+      foreach iterm $members {
+        $iterm connect $leaf
+      }
+      lappend shallow_leaves $leaf
+      incr leaves
+    }
+  }
+  puts "cts: $name drives [llength $loads] registers through one driver and $leaves leaf buffers"
+}
+
 # leaves below the taps and behind the clock gates
 set gated {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $::env(SHALLOW_GATES)} {
     lappend gated [[$inst findITerm GCLK] getNet]
   }
 }
+lappend gated {*}$shallow_leaves
 set leaf_nets [concat [dict values $register_nets] [dict values $gate_nets] [list $bus_registers $bus_gates] $gated]
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \

@@ -64,6 +64,21 @@ set spine_top $north_row_y
 set die_width [snap_up [expr {($engine_columns - 1) * $column_pitch + $engine_width}] $site_width]
 set die_height [snap_up [expr {$north_row_y + $engine_height}] $row_height]
 
+
+# A grade that drops into the chip's floorplan keeps the released outline, and the
+# engine abstract must fit it.
+if {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE) ne ""} {
+  lassign $::env(FIXED_OUTLINE) die_width die_height column_pitch north_row_y
+  set channel_width [expr {$column_pitch - $engine_width}]
+  set spine_top $north_row_y
+  if {abs($channel_width - $channel_limit) > $engine_x_grid || $north_row_y < $engine_height + $spine_height ||
+      abs($die_height - $north_row_y - $engine_height) > 1e-6 ||
+      abs($die_width - ($engine_columns - 1) * $column_pitch - $engine_width) > $site_width} {
+    error "floorplan: the engine ($engine_width x $engine_height um) does not fit the fixed outline $::env(FIXED_OUTLINE)"
+  }
+  puts "floorplan: fixed outline $::env(FIXED_OUTLINE)"
+}
+
 puts "floorplan: engine $engine_width x $engine_height um"
 puts [format "floorplan: column pitch %.3f = snap_down(%.3f + %.1f, %.3f), channel %.3f um" \
   $column_pitch $engine_width $channel_limit $engine_x_grid $channel_width]

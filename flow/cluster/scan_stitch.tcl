@@ -105,6 +105,44 @@ dict for {band members} $bands {
   }
 }
 
+# A chain may start on its own flops nearest its scan pin, which in mission mode
+# takes 60% of the period. Flops behind a clock gate are passed over: their clock
+# moves against the mean arrival from corner to corner, early at SS and late at
+# FF, which costs the pin setup at one and hold at the other. Synchronizers keep
+# their places in the chains.
+proc gated {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+set head_flops $::env(SCAN_HEAD_FLOPS)
+set heads [dict create]
+if {$head_flops > 0} {
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set box [[$block findBTerm scan_in\[$chain\]] getBBox]
+    set pin_x [expr {double([$box xCenter]) / $dbu}]
+    set pin_y [expr {double([$box yCenter]) / $dbu}]
+    set ranked {}
+    dict for {band members} [dict get $segments $chain] {
+      foreach entry $members {
+        if {![gated [lindex $entry 0]] && ![string match u_sync_* [[lindex $entry 0] getName]]} {
+          lappend ranked [list [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}] $band $entry]
+        }
+      }
+    }
+    if {[llength $ranked] < $head_flops} {
+      error "scan: chain $chain has [llength $ranked] flops outside clock gates and synchronizers"
+    }
+    set head {}
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$head_flops - 1}]] {
+      lassign $item distance band entry
+      lappend head $entry
+      dict set segments $chain $band [lsearch -all -inline -not -exact [dict get $segments $chain $band] $entry]
+      puts [format "scan: chain %d starts on %s, %.1f um from its pin" $chain [[lindex $entry 0] getName] $distance]
+    }
+    dict set heads $chain $head
+  }
+}
+
 # chain nets
 proc driven_net {iterm name} {
   set net [$iterm getNet]
@@ -161,6 +199,14 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set net [port_net scan_in\[$chain\]]
   set length 0
   set path {}
+  if {[dict exists $heads $chain]} {
+    foreach entry [dict get $heads $chain] {
+      set inst [lindex $entry 0]
+      into [$inst findITerm SI] $net
+      set net [driven_net [$inst findITerm QN] [$inst getName]_scan]
+      incr length
+    }
+  }
   foreach band [concat [lsort -integer [lsearch -all -inline -not [dict keys $bands] tail]] tail] {
     if {[dict exists $segments $chain $band]} {
       foreach entry [dict get $segments $chain $band] {

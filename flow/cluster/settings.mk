@@ -7,7 +7,7 @@ CHECKED_STAGE := place
 
 # engine views, written from the engine's database by flow/engine/abstract.tcl
 ENGINE_MASTER := sequencer_engine
-ENGINE_VIEWS := $(CURDIR)/build/$(ENGINE_MASTER)/handoff
+ENGINE_VIEWS := $(CURDIR)/build/$(ENGINE_LEVEL)/handoff
 ENGINE_VIEW_HASH := $(firstword $(shell cat $(sort $(wildcard $(ENGINE_VIEWS)/$(ENGINE_MASTER)*.l*)) /dev/null | sha256sum))
 # scripts that the stages source besides their own
 SOURCED_HASH := $(firstword $(shell cat $(sort $(wildcard $(CURDIR)/flow/cluster/open.tcl $(CURDIR)/flow/cluster/corners.tcl \
@@ -100,7 +100,8 @@ VARIABLES.spares := $(VIEW_VARIABLES) SPARE_GROUP SPARE_STATUS_GROUP SPARE_READ_
 # scan chains: one for each engine chain and row on clk, and one on hclk
 ENGINE_CHAINS := 8
 SCAN_TAIL_WIDTH := 30
-VARIABLES.scan_stitch := $(VIEW_VARIABLES) ENGINE_CHAINS SCAN_TAIL_WIDTH
+SCAN_HEAD_FLOPS := 0
+VARIABLES.scan_stitch := $(VIEW_VARIABLES) ENGINE_CHAINS SCAN_TAIL_WIDTH SCAN_HEAD_FLOPS
 
 # placement and timing repair
 SLEW_MARGIN := 10
@@ -132,17 +133,26 @@ CTS_CLUSTER_DIAMETER := 20
 # hold repair as in the engine, to the endpoints that miss
 HOLD_MARGIN := -0.01
 HOLD_BUFFER_PERCENT := 60
+# clock gates with a shallow branch of their own
+SHALLOW_GATES :=
+SHALLOW_DRIVER := BUFx12_ASAP7_75t_R
+SHALLOW_LEAF_BUFFER := BUFx6f_ASAP7_75t_R
+SHALLOW_LEAF_SIZE := 24
+SHALLOW_GATE_FLAVOUR :=
 VARIABLES.cts := $(VIEW_VARIABLES) ENGINE_COLUMNS TRUNK_BUFFER TRUNK_STEP TRUNK_PIN_OFFSET HALF_NODE_INSET \
   ENGINE_CLOCK_BUFFER TAP_BUFFER CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_DELAY_ROUNDS CLOCK_TRIM \
   CLOCK_TRIM_BUFFERS CTS_ROOT_BUFFER \
   CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SLEW_MARGIN CAP_MARGIN \
-  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_BUFFER
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT PORT_BUFFER SHALLOW_GATES SHALLOW_DRIVER SHALLOW_LEAF_BUFFER \
+  SHALLOW_LEAF_SIZE SHALLOW_GATE_FLAVOUR
 
 # routing: signals on M2 to M7, judged at global route before the detailed route
 ROUTE_LAYER_ADJUSTMENT := M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 ROUTE_ITERATIONS := 64
+ENGINE_HOP_FLAVOUR :=
+ROUTE_HOLD_OPTIONS :=
 VARIABLES.route := $(VIEW_VARIABLES) ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN \
-  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+  SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ENGINE_HOP_FLAVOUR ROUTE_HOLD_OPTIONS
 
 # fill and final reports, fillers of each threshold flavour for its implant
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -159,7 +169,7 @@ VARIABLES.final := $(VIEW_VARIABLES) FILL_CELLS TIMING_CORNERS DROP_CORNER DROP_
 
 # layout stream: the kit's cells, then the engines' own layout in the eight places
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-ENGINE_GDS := $(CURDIR)/build/$(ENGINE_MASTER)/final.gds
+ENGINE_GDS := $(CURDIR)/build/$(ENGINE_LEVEL)/final.gds
 STREAM_TECHNOLOGY := $(PLATFORM)/KLayout/asap7.lyt
 STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ENGINE_VIEWS)/$(ENGINE_MASTER).lef

@@ -43,6 +43,13 @@ puts "outline: cells [format %.1f $cell_area] um2, after scan [format %.1f $scan
 puts "outline: ([format %.1f $scan_area] x $growth + [format %.1f $macro_area]) / $utilization = [format %.1f $core_area] um2"
 puts "outline: core [format %.3f $core_width] x [format %.3f $core_height] um at $aspect:1, [format %.1f [expr {$core_width * $core_height}]] um2 on the placement grid"
 
+# A grade that drops into the chip's floorplan keeps the released core, whatever its netlist.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set share [expr {100.0 * ($scan_area + $macro_area) / ($core_width * $core_height)}]
+  puts "outline: fixed core $core_width x $core_height um, [format %.1f $share]% of it taken by the cells after scan and the macros"
+}
+
 set margin $::env(DIE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
