@@ -4,13 +4,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PYTHONDONTWRITEBYTECODE := 1
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-CHECKS_DIR := $(CURDIR)/build/checks
+CHECKS_DIR := $(CURDIR)/build/checks$(if $(GRADE),/$(GRADE))
 CHECK_THREADS := 4
-ENGINE_NETLIST ?= $(CURDIR)/build/sequencer_engine/place.v
-CLUSTER_NETLIST ?= $(CURDIR)/build/sequencer_cluster/place.v
-ENGINE_DEF ?= $(CURDIR)/build/sequencer_engine/place.def
-CLUSTER_DEF ?= $(CURDIR)/build/sequencer_cluster/place.def
-ENGINE_LEF ?= $(CURDIR)/build/sequencer_engine/handoff/sequencer_engine.lef
+ENGINE_NETLIST ?= $(CURDIR)/build/$(ENGINE_LEVEL)/place.v
+CLUSTER_NETLIST ?= $(CURDIR)/build/$(CLUSTER_LEVEL)/place.v
+ENGINE_DEF ?= $(CURDIR)/build/$(ENGINE_LEVEL)/place.def
+CLUSTER_DEF ?= $(CURDIR)/build/$(CLUSTER_LEVEL)/place.def
+ENGINE_LEF ?= $(CURDIR)/build/$(ENGINE_LEVEL)/handoff/sequencer_engine.lef
 
 # flat timing; without both SPEFs the wires count zero
 ENGINE_SPEF ?=
@@ -18,6 +18,8 @@ CLUSTER_SPEF ?=
 FLAT_CLOCKS ?= ideal
 FLAT_CORNERS := slow typical fast
 FLAT_SDC := $(CURDIR)/constraints/sequencer_cluster/func.sdc
+# the engines' minimum input delays, data and scan
+FLAT_INPUT_BUDGETS := 45 40
 
 .PHONY: scripted-checks scan-shift scan-shift-engine scan-shift-cluster
 .PHONY: four-state four-state-engine four-state-cluster four-state-netlists
@@ -92,7 +94,7 @@ flat-timing-$(1)$(2):
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@FLOW_DIR=$(CURDIR)/flow THREADS=$(CHECK_THREADS) CORNER=$(1) FLAT_REPORT=$(CHECKS_DIR)/flat_timing/$(1)$(2).rpt \
 	  ENGINE_NETLIST=$(ENGINE_NETLIST) CLUSTER_NETLIST=$(CLUSTER_NETLIST) ENGINE_SPEF="$(ENGINE_SPEF)" \
-	  CLUSTER_SPEF="$(CLUSTER_SPEF)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) FLAT_EXTRA_SDC="$(3)" \
+	  CLUSTER_SPEF="$(CLUSTER_SPEF)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) FLAT_EXTRA_SDC="$(3)" FLAT_INPUT_BUDGETS="$(FLAT_INPUT_BUDGETS)" \
 	  $(call FLAT_TIMER,$(CURDIR)/scripts/flat_timing.tcl) > $(CHECKS_DIR)/flat_timing/$(1)$(2).log 2>&1 || \
 	  { tail -20 $(CHECKS_DIR)/flat_timing/$(1)$(2).log; exit 1; }
 	@cat $(CHECKS_DIR)/flat_timing/$(1)$(2).rpt
@@ -130,8 +132,8 @@ cell-targets-cluster:
 	openroad -python -exit scripts/check_cells.py $(CLUSTER_DEF) --lef $(ENGINE_LEF)
 
 # hold buffers of the routed levels by class
-HOLD_ENGINE_DEF ?= $(CURDIR)/build/sequencer_engine/final.def
-HOLD_CLUSTER_DEF ?= $(CURDIR)/build/sequencer_cluster/final.def
+HOLD_ENGINE_DEF ?= $(CURDIR)/build/$(ENGINE_LEVEL)/final.def
+HOLD_CLUSTER_DEF ?= $(CURDIR)/build/$(CLUSTER_LEVEL)/final.def
 
 hold-buffers:
 	@mkdir -p $(CHECKS_DIR)
@@ -140,7 +142,7 @@ hold-buffers:
 	@cat $(CHECKS_DIR)/hold_buffers_engine.txt $(CHECKS_DIR)/hold_buffers_cluster.txt
 
 # each check fails on its bad input
-check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases check-crossing-cases \
+check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases check-crossing-cases check-dropin-cases \
   check-hold-buffers-cases
 
 check-scan-cases:
@@ -227,3 +229,57 @@ check-cell-cases:
 	done < $(CHECKS_DIR)/cells_cases/cases.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# a speed grade's footprint against the base's, from the same run
+DROPIN_GRADE ?= 1ghz
+ENGINE_LEF_BASE ?= $(CURDIR)/build/sequencer_engine/handoff/sequencer_engine.lef
+ENGINE_LEF_GRADE ?= $(CURDIR)/build/sequencer_engine_$(DROPIN_GRADE)/handoff/sequencer_engine.lef
+CLUSTER_DEF_BASE ?= $(CURDIR)/build/sequencer_cluster/final.def
+CLUSTER_DEF_GRADE ?= $(CURDIR)/build/sequencer_cluster_$(DROPIN_GRADE)/final.def
+BUMPS_BASE ?= $(CURDIR)/signoff/sequencer_cluster.bumps.toml
+BUMPS_GRADE ?= $(BUMPS_BASE)
+DROPIN_DIR := $(CURDIR)/build/checks/dropin_$(DROPIN_GRADE)
+
+.PHONY: dropin-check check-dropin-cases
+dropin-check:
+	@mkdir -p $(DROPIN_DIR)
+	@status=0; \
+	python3 scripts/dropin_compare.py engine $(ENGINE_LEF_BASE) $(ENGINE_LEF_GRADE) \
+	  > $(DROPIN_DIR)/engine.txt 2>&1 || status=1; \
+	python3 scripts/dropin_compare.py cluster $(CLUSTER_DEF_BASE) $(CLUSTER_DEF_GRADE) \
+	  --bumps-base $(BUMPS_BASE) --bumps-grade $(BUMPS_GRADE) > $(DROPIN_DIR)/cluster.txt 2>&1 || status=1; \
+	cat $(DROPIN_DIR)/engine.txt $(DROPIN_DIR)/cluster.txt; exit $$status
+
+# a pin moved by one track in each view fails, and untouched copies pass
+DROPIN_CASES_DIR := $(CURDIR)/build/checks/dropin_cases
+DROPIN_ENGINE_PIN := unload_valid
+DROPIN_CLUSTER_PIN := in_valid
+dropin_engine_case = python3 scripts/dropin_compare.py engine $(ENGINE_LEF_BASE) $(DROPIN_CASES_DIR)/$(1).lef \
+  > $(DROPIN_CASES_DIR)/$(1)_engine.log 2>&1
+dropin_cluster_case = python3 scripts/dropin_compare.py cluster $(CLUSTER_DEF_BASE) $(DROPIN_CASES_DIR)/$(1).def \
+  --bumps-base $(BUMPS_BASE) --bumps-grade $(BUMPS_BASE) > $(DROPIN_CASES_DIR)/$(1)_cluster.log 2>&1
+
+check-dropin-cases:
+	@rm -rf $(DROPIN_CASES_DIR) && mkdir -p $(DROPIN_CASES_DIR)
+	python3 tests/cases/dropin_moved_pin.py engine $(DROPIN_CASES_DIR)/moved_pin.lef --lef $(ENGINE_LEF_BASE) \
+	  --pin $(DROPIN_ENGINE_PIN)
+	python3 tests/cases/dropin_moved_pin.py cluster $(DROPIN_CASES_DIR)/moved_pin.def --def $(CLUSTER_DEF_BASE) \
+	  --pin $(DROPIN_CLUSTER_PIN)
+	@cp $(ENGINE_LEF_BASE) $(DROPIN_CASES_DIR)/untouched.lef
+	@cp $(CLUSTER_DEF_BASE) $(DROPIN_CASES_DIR)/untouched.def
+	@$(call dropin_engine_case,untouched) || { tail -3 $(DROPIN_CASES_DIR)/untouched_engine.log; \
+	  echo "the untouched LEF failed the comparison"; exit 1; }
+	@status=0; $(call dropin_engine_case,moved_pin) || status=$$?; \
+	  if [ $$status != 1 ]; then tail -3 $(DROPIN_CASES_DIR)/moved_pin_engine.log; \
+	  echo "the moved LEF pin was not caught (exit $$status)"; exit 1; fi
+	@grep -q "^FAIL pin shapes: pin $(DROPIN_ENGINE_PIN): base M3 RECT " $(DROPIN_CASES_DIR)/moved_pin_engine.log
+	@grep -q ", 1 failed, 1 difference$$" $(DROPIN_CASES_DIR)/moved_pin_engine.log
+	@echo "ok: $(DROPIN_ENGINE_PIN) moved by one track fails the engine comparison, an untouched copy passes"
+	@$(call dropin_cluster_case,untouched) || { tail -3 $(DROPIN_CASES_DIR)/untouched_cluster.log; \
+	  echo "the untouched DEF failed the comparison"; exit 1; }
+	@status=0; $(call dropin_cluster_case,moved_pin) || status=$$?; \
+	  if [ $$status != 1 ]; then tail -3 $(DROPIN_CASES_DIR)/moved_pin_cluster.log; \
+	  echo "the moved DEF pin was not caught (exit $$status)"; exit 1; fi
+	@grep -q "^FAIL pin placement: pin $(DROPIN_CLUSTER_PIN): base PLACED " $(DROPIN_CASES_DIR)/moved_pin_cluster.log
+	@grep -q ", 1 failed, 1 difference$$" $(DROPIN_CASES_DIR)/moved_pin_cluster.log
+	@echo "ok: $(DROPIN_CLUSTER_PIN) moved by one track fails the cluster comparison, an untouched copy passes"

@@ -1,12 +1,14 @@
 # continuous integration: function at both levels, the engine through placement
-# with equivalence, early sign-off at both levels, and the project's own checks
+# with equivalence, early sign-off at both levels, the project's own checks, and
+# the 1 GHz grade's files, engine flow and early sign-off
 SIGNOFF ?= signoff
 CI_DIR := $(CURDIR)/build/ci
 
 .PHONY: ci ci-layout ci-function ci-function-engine ci-function-cluster ci-flow ci-early ci-early-engine ci-early-cluster ci-own-checks
+.PHONY: ci-grade ci-grade-flow ci-grade-early-engine ci-grade-early-cluster
 
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function-engine ci-function-cluster ci-layout
+	$(MAKE) --no-print-directory -j 4 ci-function-engine ci-function-cluster ci-layout ci-grade
 
 ci-layout: ci-flow ci-early ci-own-checks
 
@@ -35,9 +37,34 @@ ci-early-cluster: ci-flow
 
 # floorplan and scan targets on both placed levels, four-state runs, and the cases each check must fail
 ci-own-checks: ci-early-cluster
-	$(MAKE) --no-print-directory floorplan-checks check-floorplan-cases four-state-engine four-state-cluster crossing-check cell-targets check-cases
+	$(MAKE) --no-print-directory floorplan-checks check-floorplan-cases four-state-engine four-state-cluster crossing-check cell-targets check-cases \
+	  CLUSTER_DEF_BASE=$(CURDIR)/build/sequencer_cluster/place.def
 	$(MAKE) --no-print-directory equivalence-placed-cluster ENGINE_VIEW_STAGE=place
 	$(MAKE) --no-print-directory check-equivalence-cases ENGINE_VIEW_STAGE=place
+
+# The 1 GHz grade: its configurations and design files, the engine through
+# global placement with its flow checks, and early sign-off at both levels, the
+# top placed on views of the globally placed engine. The grade's whole flow and
+# sign-off run in make signoff-1ghz.
+GRADE_CI = $(MAKE) --no-print-directory LEVEL=sequencer_engine_1ghz
+ci-grade: ci-grade-early-engine ci-grade-early-cluster
+
+ci-grade-flow:
+	$(GRADE_CI) grade-design-1ghz
+	$(SIGNOFF) validate signoff/sequencer_engine_1ghz.toml
+	$(SIGNOFF) validate signoff/sequencer_cluster_1ghz.toml
+	$(SIGNOFF) run signoff/sequencer_engine_1ghz.toml --only lock,design --out $(CI_DIR)/files_engine_1ghz
+	$(SIGNOFF) run signoff/sequencer_cluster_1ghz.toml --only lock,design --out $(CI_DIR)/files_cluster_1ghz
+	$(GRADE_CI) checks
+
+ci-grade-early-engine: ci-grade-flow
+	$(SIGNOFF) run -j 4 signoff/sequencer_engine_1ghz.toml --early build/sequencer_engine_1ghz/global_place.def \
+	  --out $(CI_DIR)/early_engine_1ghz
+
+ci-grade-early-cluster: ci-grade-flow
+	$(GRADE_CI) place-cluster ENGINE_VIEW_STAGE=global_place
+	$(SIGNOFF) run -j 4 signoff/sequencer_cluster_1ghz.toml --early build/sequencer_cluster_1ghz/place.def \
+	  --out $(CI_DIR)/early_cluster_1ghz
 
 # floorplan and scan targets of both placed levels
 ENGINE_CHAIN_LENGTH = $(shell awk '{ if ($$5 > longest) longest = $$5 } END { print longest }' build/sequencer_engine/reports/scan_chains.rpt)
@@ -74,7 +101,7 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) --no-print-directory signoff-own-checks signoff-own-checks-eco
 
-signoff-build:
+signoff-build: $(if $(GRADE),grade-design-$(GRADE))
 	$(MAKE) --no-print-directory route-engine gds-engine engine-views
 	$(MAKE) --no-print-directory route-cluster gds-cluster equivalence-final-cluster clock-corners-cluster
 
@@ -85,10 +112,10 @@ signoff-build-eco:
 signoff-runs: signoff-run-cluster signoff-run-cluster-eco
 
 signoff-run-engine:
-	$(SIGNOFF_RUN) signoff/sequencer_engine.toml --out build/signoff/sequencer_engine
+	$(SIGNOFF_RUN) signoff/$(ENGINE_LEVEL).toml --out build/signoff/$(ENGINE_LEVEL)
 
-signoff-run-cluster: signoff-run-engine
-	$(SIGNOFF_RUN) signoff/sequencer_cluster.toml --out build/signoff/sequencer_cluster
+signoff-run-cluster: signoff-run-engine $(if $(GRADE),signoff-engine-power)
+	$(SIGNOFF_RUN) signoff/$(CLUSTER_LEVEL).toml --out build/signoff/$(CLUSTER_LEVEL)
 
 signoff-run-engine-eco:
 	$(SIGNOFF_RUN) signoff/sequencer_engine_eco.toml --out build/signoff/sequencer_engine_eco
@@ -98,9 +125,9 @@ signoff-run-cluster-eco: signoff-run-engine-eco
 
 signoff-own-checks:
 	$(MAKE) --no-print-directory scripted-checks \
-	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster/final.v \
-	  ENGINE_DEF=$(CURDIR)/build/sequencer_engine/final.def CLUSTER_DEF=$(CURDIR)/build/sequencer_cluster/final.def \
-	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster/final.spef \
+	  ENGINE_NETLIST=$(CURDIR)/build/$(ENGINE_LEVEL)/final.v CLUSTER_NETLIST=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.v \
+	  ENGINE_DEF=$(CURDIR)/build/$(ENGINE_LEVEL)/final.def CLUSTER_DEF=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.def \
+	  ENGINE_SPEF=$(CURDIR)/build/$(ENGINE_LEVEL)/final.spef CLUSTER_SPEF=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.spef \
 	  FLAT_CLOCKS=propagated
 	$(MAKE) --no-print-directory hold-buffers
 
@@ -126,14 +153,15 @@ signoff-eco:
 handoff:
 	$(MAKE) --no-print-directory gds-engine engine-views gds-cluster cluster-views
 	@for level in sequencer_engine sequencer_cluster; do \
-	  mkdir -p build/$$level/handoff/constraints; \
-	  cp build/$$level/final.gds build/$$level/handoff/$$level.gds; \
-	  cp build/$$level/final.v build/$$level/handoff/$$level.v; \
-	  cp build/$$level/final.spef build/$$level/handoff/$$level.spef; \
-	  find build/$$level/handoff/constraints -type f ! -name "$$level.*.sdc" -delete; \
+	  folder=build/$$level$(if $(GRADE),_$(GRADE)); \
+	  mkdir -p $$folder/handoff/constraints; \
+	  cp $$folder/final.gds $$folder/handoff/$$level.gds; \
+	  cp $$folder/final.v $$folder/handoff/$$level.v; \
+	  cp $$folder/final.spef $$folder/handoff/$$level.spef; \
+	  find $$folder/handoff/constraints -type f ! -name "$$level.*.sdc" -delete; \
 	done
-	$(MAKE) --no-print-directory $(foreach level,sequencer_engine sequencer_cluster,$(call handoff_sdc_files,$(level),$(level)))
-	@for level in sequencer_engine sequencer_cluster; do ls -l build/$$level/handoff build/$$level/handoff/constraints; done
+	$(MAKE) --no-print-directory $(foreach level,sequencer_engine sequencer_cluster,$(call handoff_sdc_files,$(level)$(if $(GRADE),_$(GRADE)),$(level)))
+	@for level in $(ENGINE_LEVEL) $(CLUSTER_LEVEL); do ls -l build/$$level/handoff build/$$level/handoff/constraints; done
 
 # the respin's views: both levels' layout, netlist, parasitics, constraints, abstract and timing views
 .PHONY: handoff-eco
@@ -189,3 +217,25 @@ $(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_engine,sequencer_eng
 $(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_cluster,sequencer_cluster,$(CURDIR)/build/sequencer_engine/handoff))
 $(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_engine_eco,sequencer_engine,))
 $(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_cluster_eco,sequencer_cluster,$(CURDIR)/build/sequencer_engine_eco/handoff))
+ifneq ($(GRADE),)
+$(eval $(call handoff_constraints,$(CURDIR)/build/$(ENGINE_LEVEL),sequencer_engine,))
+$(eval $(call handoff_constraints,$(CURDIR)/build/$(CLUSTER_LEVEL),sequencer_cluster,$(CURDIR)/build/$(ENGINE_LEVEL)/handoff))
+endif
+
+# The 1 GHz grade: both levels to GDS, their whole sign-off, the project's own
+# checks on the routed levels, and the grade's footprint against the base's. The
+# cluster's configuration takes the engine's power from the engine's own run.
+GRADE_LEVEL = $(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz
+.PHONY: signoff-1ghz signoff-engine-power handoff-1ghz
+signoff-1ghz:
+	$(GRADE_LEVEL) signoff-build
+	$(GRADE_LEVEL) signoff-run-cluster
+	$(GRADE_LEVEL) signoff-own-checks dropin-check
+
+signoff-engine-power: signoff-run-engine
+	python3 scripts/engine_power.py build/signoff/$(ENGINE_LEVEL)/report.json signoff/$(CLUSTER_LEVEL).engine_power.toml \
+	  --check --run $(ENGINE_LEVEL)
+
+handoff-1ghz:
+	$(GRADE_LEVEL) handoff
+

@@ -126,6 +126,75 @@ foreach {check kind} {setup max hold min} {
     incr failures
   }
 }
+# Earliest arrival at each engine input after the engine's own registers are
+# clocked, against the minimum input delays that the engine's views assume.
+lassign $::env(FLAT_INPUT_BUDGETS) data_budget scan_budget
+set earliest {}
+if {!$::clock_tree_built} {
+  puts $file "into engines  not judged: the budgets count from a built tree, and these clocks are ideal"
+  set engines_judged {}
+} else {
+  set engines_judged $engines
+}
+foreach engine $engines_judged {
+  set name [get_full_name $engine]
+  set sum 0.0
+  set count 0
+  foreach clock_pin [get_pins $name/*/CLK] {
+    set arrival [get_property $clock_pin arrival_min]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts $file "into engines  no register clock arrives in $name"
+    incr failures
+    continue
+  }
+  set reference [expr {$sum / $count}]
+  foreach pin [get_pins -of_objects $engine -filter "direction == input"] {
+    set port [get_property $pin lib_pin_name]
+    if {$port eq "clk"} {
+      continue
+    }
+    set first {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {![string match $name/* [get_full_name $load]]} {
+        continue
+      }
+      set arrival [get_property $load arrival_min]
+      if {[string is double -strict $arrival] && ($first eq {} || $arrival < $first)} {
+        set first $arrival
+      }
+    }
+    if {$first eq {}} {
+      continue
+    }
+    set kind [expr {[string match scan_in* $port] ? "scan" : "data"}]
+    set after [expr {$first - $reference}]
+    if {![dict exists $earliest $kind] || $after < [lindex [dict get $earliest $kind] 0]} {
+      dict set earliest $kind [list $after $name/$port]
+    }
+  }
+}
+foreach kind {data scan} budget [list $data_budget $scan_budget] {
+  if {!$::clock_tree_built} {
+    break
+  }
+  if {![dict exists $earliest $kind]} {
+    puts $file [format "%-14s %-5s no path" "into engines" $kind]
+    incr failures
+    continue
+  }
+  lassign [dict get $earliest $kind] after pin
+  puts $file [format "%-14s %-5s %8.1f ps  earliest after the engine's mean register clock, budget %s ps, at %s" \
+    "into engines" $kind $after $budget $pin]
+  if {$after < $budget} {
+    incr failures
+  }
+}
+
 puts $file [expr {$failures ? "FAIL" : "PASS"}]
 close $file
 
