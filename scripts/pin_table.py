@@ -58,13 +58,13 @@ def main():
         status, x, y, orientation = pin["place"]
         if orientation != "N":
             sys.exit("pin %s is placed %s" % (pin["name"], orientation))
-        centre_x = (int(x) + (int(x1) + int(x2)) / 2) / units
-        centre_y = (int(y) + (int(y1) + int(y2)) / 2) / units
-        width = (int(x2) - int(x1)) / units
-        height = (int(y2) - int(y1)) / units
-        rows.append("%s %s %.4f %.4f %.4f %.4f" % (pin["name"], layer, centre_x, centre_y, width, height))
+        left = (int(x) + int(x1)) / units
+        bottom = (int(y) + int(y1)) / units
+        right = (int(x) + int(x2)) / units
+        top = (int(y) + int(y2)) / units
+        rows.append("%s %s %.3f %.3f %.3f %.3f %s" % (pin["name"], layer, left, bottom, right, top, status))
     with open(arguments.output, "w") as handle:
-        handle.write("# written by scripts/pin_table.py from %s: pin, layer, centre x and y, width and height in um\n"
+        handle.write("# written by scripts/pin_table.py from %s: pin, layer, lower left and upper right corners in um, placement status\n"
                      % arguments.source)
         handle.write("\n".join(rows) + "\n")
     print("%s: %d signal pins" % (arguments.output, len(rows)))

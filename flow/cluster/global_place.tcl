@@ -17,8 +17,19 @@ if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
     if {[string match #* $line] || [string trim $line] eq ""} {
       continue
     }
-    lassign $line name layer x y width height
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lassign $line name layer left bottom right top status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    # the database's name for a DEF pin that is FIXED
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
     incr placed
   }
   close $table
