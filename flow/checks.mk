@@ -197,6 +197,17 @@ check-flat-timing-cases:
 	@grep -q "^top to engine  setup *-.*u_engine_3/unload_grant" $(CHECKS_DIR)/flat_timing/slow_slowed.rpt
 	@echo "ok: the slowed grant into u_engine_3 fails setup across the boundary"
 
+# On a routed top, budgets above the arrival into the engines fail. Ideal clocks
+# leave that section unjudged, so this case runs with the routed checks.
+$(eval $(call flat_timing_corner,fast,_budgets,))
+.PHONY: check-engine-arrival-case
+check-engine-arrival-case:
+	@if $(CHECKS_MAKE) flat-timing-fast_budgets FLAT_INPUT_BUDGETS="500 500"; then \
+	  echo "budgets above the arrival into the engines were not caught"; exit 1; fi
+	@grep -q "^into engines   data .*budget 500 ps" $(CHECKS_DIR)/flat_timing/fast_budgets.rpt
+	@grep -q "^into engines   scan .*budget 500 ps" $(CHECKS_DIR)/flat_timing/fast_budgets.rpt
+	@echo "ok: budgets of 500 ps fail the arrival into the engines at FF"
+
 # a placed engine with one hold buffer added, good and damaged copies of it
 check-hold-buffers-cases:
 	@rm -rf $(CHECKS_DIR)/hold_buffers_cases

@@ -129,6 +129,10 @@ signoff-own-checks:
 	  ENGINE_DEF=$(CURDIR)/build/$(ENGINE_LEVEL)/final.def CLUSTER_DEF=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.def \
 	  ENGINE_SPEF=$(CURDIR)/build/$(ENGINE_LEVEL)/final.spef CLUSTER_SPEF=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.spef \
 	  FLAT_CLOCKS=propagated
+	$(MAKE) --no-print-directory check-engine-arrival-case \
+	  ENGINE_NETLIST=$(CURDIR)/build/$(ENGINE_LEVEL)/final.v CLUSTER_NETLIST=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.v \
+	  ENGINE_SPEF=$(CURDIR)/build/$(ENGINE_LEVEL)/final.spef CLUSTER_SPEF=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.spef \
+	  FLAT_CLOCKS=propagated
 	$(MAKE) --no-print-directory hold-buffers
 
 # the respin's layers compared with the base's below M1, and its netlists' own checks
