@@ -57,8 +57,12 @@ ci-grade-flow:
 	$(SIGNOFF) run signoff/sequencer_cluster_1ghz.toml --only lock,design --out $(CI_DIR)/files_cluster_1ghz
 	$(GRADE_CI) checks
 
+# sign-off reads a DEF, which the engine's global placement does not write
 ci-grade-early-engine: ci-grade-flow
-	$(SIGNOFF) run -j 4 signoff/sequencer_engine_1ghz.toml --early build/sequencer_engine_1ghz/global_place.def \
+	INPUT_DB=$(CURDIR)/build/sequencer_engine_1ghz/global_place.odb \
+	  OUTPUT_DEF=$(CI_DIR)/engine_1ghz_global_place.def $(call LAYOUT,$(CURDIR)/scripts/write_def.tcl) \
+	  > $(CI_DIR)/engine_1ghz_global_place.log 2>&1
+	$(SIGNOFF) run -j 4 signoff/sequencer_engine_1ghz.toml --early $(CI_DIR)/engine_1ghz_global_place.def \
 	  --out $(CI_DIR)/early_engine_1ghz
 
 ci-grade-early-cluster: ci-grade-flow
