@@ -43,9 +43,10 @@ ci-own-checks: ci-early-cluster
 	$(MAKE) --no-print-directory check-equivalence-cases ENGINE_VIEW_STAGE=place
 
 # The 1 GHz grade: its configurations and design files, the engine through
-# global placement with its flow checks, and early sign-off at both levels, the
-# top placed on views of the globally placed engine. The grade's whole flow and
-# sign-off run in make signoff-1ghz.
+# global placement with its flow checks, and early sign-off at both levels. The
+# top is placed on views of the placed engine, since the engine's chains are
+# stitched after its global placement. The grade's whole flow and sign-off run
+# in make signoff-1ghz.
 GRADE_CI = $(MAKE) --no-print-directory LEVEL=sequencer_engine_1ghz
 ci-grade: ci-grade-early-engine ci-grade-early-cluster
 
@@ -66,7 +67,7 @@ ci-grade-early-engine: ci-grade-flow
 	  --out $(CI_DIR)/early_engine_1ghz
 
 ci-grade-early-cluster: ci-grade-flow
-	$(GRADE_CI) place-cluster ENGINE_VIEW_STAGE=global_place
+	$(GRADE_CI) place-cluster ENGINE_VIEW_STAGE=place
 	$(SIGNOFF) run -j 4 signoff/sequencer_cluster_1ghz.toml --early build/sequencer_cluster_1ghz/place.def \
 	  --out $(CI_DIR)/early_cluster_1ghz
 
