@@ -14,6 +14,21 @@ sequencer_cluster,setup_slack_ns,0.042262
 sequencer_cluster,synth_cells,21029
 sequencer_cluster,timed_endpoints,49236
 sequencer_cluster,wire_length_um,586294
+sequencer_cluster_1ghz,bench_cycles,16797
+sequencer_cluster_1ghz,bench_worst_engine_actions_per_kcycle,1695
+sequencer_cluster_1ghz,cell_area_um2,6843.87
+sequencer_cluster_1ghz,core_area_um2,144621
+sequencer_cluster_1ghz,die_area_um2,144621
+sequencer_cluster_1ghz,excepted_endpoints,852
+sequencer_cluster_1ghz,exceptions,12
+sequencer_cluster_1ghz,hold_slack_ns,0.002662
+sequencer_cluster_1ghz,max_delays_ns,0.9
+sequencer_cluster_1ghz,period_ns,1
+sequencer_cluster_1ghz,power_mw,394.767
+sequencer_cluster_1ghz,setup_slack_ns,0.018902
+sequencer_cluster_1ghz,synth_cells,21041
+sequencer_cluster_1ghz,timed_endpoints,49236
+sequencer_cluster_1ghz,wire_length_um,588326
 sequencer_cluster_eco,bench_cycles,16461
 sequencer_cluster_eco,bench_worst_engine_actions_per_kcycle,1660
 sequencer_cluster_eco,cell_area_um2,6814.25
@@ -43,6 +58,20 @@ sequencer_engine,setup_slack_ns,0.068563
 sequencer_engine,synth_cells,16241
 sequencer_engine,timed_endpoints,28508
 sequencer_engine,wire_length_um,182673
+sequencer_engine_1ghz,bench_cycles,16797
+sequencer_engine_1ghz,bench_worst_engine_actions_per_kcycle,1695
+sequencer_engine_1ghz,cell_area_um2,3752.12
+sequencer_engine_1ghz,core_area_um2,13633.9
+sequencer_engine_1ghz,die_area_um2,14160.9
+sequencer_engine_1ghz,excepted_endpoints,0
+sequencer_engine_1ghz,exceptions,4
+sequencer_engine_1ghz,hold_slack_ns,0.00179
+sequencer_engine_1ghz,period_ns,1
+sequencer_engine_1ghz,power_mw,47.1348
+sequencer_engine_1ghz,setup_slack_ns,0.049332
+sequencer_engine_1ghz,synth_cells,16185
+sequencer_engine_1ghz,timed_endpoints,28508
+sequencer_engine_1ghz,wire_length_um,179194
 sequencer_engine_eco,bench_cycles,16461
 sequencer_engine_eco,bench_worst_engine_actions_per_kcycle,1660
 sequencer_engine_eco,cell_area_um2,3752.38

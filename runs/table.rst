@@ -344,3 +344,85 @@ something has its own record in this folder.
      - 0
      - 3,752 engine, 6,814 cluster
      - release-1.1.rst
+   * - grade-engine-01
+     - ``sequencer_engine_1ghz``
+     - routed at 1 GHz in release 1.1's core, stock flow of the base; sign-off slack check
+     - +49.3 (sign-off)
+     - 0
+     - -3.4 (sign-off)
+     - 0
+     - 0
+     - 3,752
+     - grade-engine-01.rst
+   * - grade-engine-02
+     - ``sequencer_engine_1ghz``
+     - routed, one delay cell before each routed hold end under 4 ps; whole sign-off run
+       (grade-engine-03, with ``--record``) SIGNOFF PASS
+     - +49.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 3,752
+     - grade-engine-02.rst
+   * - grade-cluster-01
+     - ``sequencer_cluster_1ghz``
+     - routed in release 1.1's die with pins placed by the edge rules; sign-off slack check
+     - -24.4 (``scan_in[5]``)
+     -
+     - +5.1
+     - 0
+     - 0
+     -
+     - grade-cluster-01-footprint.rst
+   * - grade-cluster-02
+     - ``sequencer_cluster_1ghz``
+     - release 1.1's pins from a table, each chain starting beside its pin; flow timing only
+     - -39.1 (flow, ``out_ready``)
+     -
+     -
+     - 0
+     - 0
+     -
+     - grade-cluster-02-scan-heads.rst
+   * - grade-cluster-03
+     - ``sequencer_cluster_1ghz``
+     - shallow branch behind the output register's clock gate; sign-off slack check
+     - -0.5
+     -
+     - +0.6
+     - 0
+     - 0
+     -
+     - grade-cluster-03-output-gate.rst
+   * - grade-cluster-05
+     - ``sequencer_cluster_1ghz``
+     - 25 ps flow margin on the unregistered inputs (grade-cluster-04, flow only), hops into the
+       engines off SLVT; sign-off slack check
+     - -5.5
+     - -11.3
+     - +6.9
+     - 0
+     - 0
+     -
+     - grade-cluster-05-engine-hops.rst
+   * - grade-cluster-06
+     - ``sequencer_cluster_1ghz``
+     - hold padding only at the ends that miss, output gate on SLVT; sign-off slack check, own checks
+     - +19.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 6,835
+     - grade-cluster-06-hold-padding.rst
+   * - grade-cluster-07
+     - ``sequencer_cluster_1ghz``
+     - pins to the nanometre from release 1.1; sign-off slack check, whole run with ``--record``
+     - +18.9
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 6,844
+     - grade-cluster-07-pin-shapes.rst
