@@ -90,6 +90,12 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_engine/final.gds --macro-lef $(MACRO_LEFS) \
 	  --cell-colour 4a7fbf --image $(CURDIR)/doc/images/engine_routed.png --width 1000
 
+# the 1 GHz grade's top, drawn as the base's
+.PHONY: picture-1ghz
+picture-1ghz:
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_cluster_1ghz/final.gds --macro-lef $(MACRO_LEFS) \
+	  --blockages $(CURDIR)/build/sequencer_cluster_1ghz/final.def --image $(CURDIR)/doc/images/cluster_1ghz_routed.png --width 1200
+
 # Every level to GDS, its whole sign-off run, and the project's own checks on
 # the routed layouts. The base and the respin build one after the other, and
 # their runs may then go side by side (SIGNOFF_PARALLEL=-j2): each top waits
