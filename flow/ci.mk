@@ -168,7 +168,7 @@ signoff-eco:
 handoff:
 	$(MAKE) --no-print-directory gds-engine engine-views gds-cluster cluster-views
 	@for level in sequencer_engine sequencer_cluster; do \
-	  folder=build/$$level$(if $(GRADE),_$(GRADE)); \
+	  folder=build/$${level}$(if $(GRADE),_$(GRADE)); \
 	  mkdir -p $$folder/handoff/constraints; \
 	  cp $$folder/final.gds $$folder/handoff/$$level.gds; \
 	  cp $$folder/final.v $$folder/handoff/$$level.v; \
