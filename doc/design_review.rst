@@ -10,7 +10,10 @@ from a second reading of the changed specification, which worked the same
 kind of cases through the late changes and the resets. Rows T1 to T7 come
 from a third reading, of the specification as changed for release 1.1 (the
 engine's input hold budgets, its outline, the top's clock trim and the chain
-order), which worked the boundary's hold and setup cases at FF and SS.
+order), which worked the boundary's hold and setup cases at FF and SS. Rows G1 to
+G5 come from the review of the plan for the 1 GHz grade, and rows V1 to V6
+from a reading of the plan as changed for it, by a reader given only the
+requirements and that plan, who worked its boundary cases at SS and FF.
 
 Every row names the testbench run (``+test=NAME``) or the layout check that
 covers it, and its latest result. Bench results are from sign-off's bench
@@ -280,3 +283,129 @@ results name their record in runs/.
        is left is hold that repair and sign-off see at every corner.
      - Sign-off's slack check at SS, TT and FF and flat timing in run
        release-1.1.
+   * - G1
+     - Nothing held the drop-in. The first grade limits kept the 900 MHz
+       area ceilings, which release 1.0's larger outlines also pass, and the
+       flow sized the engine core from synthesis area, so a grade netlist
+       some 7% larger would give a larger engine and die that still pass.
+     - serious
+     - The grade's floorplans take release 1.1's engine core, the top's die,
+       column pitch, north row and pin table as fixed numbers. The limits
+       hold both dies to release 1.1's width and height. A script of the
+       project compares the grade's engine abstract and the top's die, pins,
+       engine placement, keep-out and bumps with the base's.
+     - Sign-off's die goals at both grade levels and ``make dropin-check``
+       in run release-1.2 (no difference); the same check found 660 moved
+       pins on grade-cluster-01 and 1 nm pin shapes on grade-cluster-06.
+   * - G2
+     - The ``out_ready`` fix aimed at logic that the frozen RTL does not
+       have. ``out_ready`` drives the enable of the output register's clock
+       gate and about ten state flops, and the enable is checked against the
+       gate's own clock pin, which runs ahead of the registers' mean arrival,
+       so the path misses by about 29 ps at 1 GHz.
+     - serious
+     - The gate gets a shallow branch of its own and SLVT, and the input
+       buffer and the OR take SLVT. Its hold keeps the flow's extra 15 ps.
+     - Sign-off's slack check in runs grade-cluster-03 to -07 and
+       release-1.2: the enable at +62.7 ps at SS and +76.0 ps of hold at FF,
+       the egress state at +33.0 ps and +22.6 ps.
+   * - G3
+     - Power and drop could not be measured at 1 GHz: the bench took its
+       period from a design file that said 1.111 ns, and the top's
+       configuration fixed each engine at 42.6 mW.
+     - serious
+     - make writes the grade's design files with only ``clk``'s period and
+       target changed, so the locked bench runs at 1 GHz. The top's
+       configuration takes each engine's power from the engine's own grade
+       run, and make fails if it differs from that run's report.
+     - Sign-off's power and IR checks at both grade levels in runs
+       grade-engine-03 and release-1.2 (engine 47.13 mW, drop 0.41%).
+   * - G4
+     - The cluster's deficit was stated from the wrong path: release 1.1's
+       worst top path is ``scan_in`` in ``func`` (-2.1 ps at 1 GHz), and the
+       worst register path lands at -48.3 ps.
+     - moderate
+     - The plan lists the deficits path by path, and each chain of the top
+       starts on a flop beside its pin.
+     - Runs grade-engine-01 and grade-cluster-01 to -07, each class with its
+       slack before and after; flat timing in run release-1.2 (worst
+       register path at SS +41.3 ps, inside an engine).
+   * - G5
+     - SLVT at the column stages would break the engine's input hold budget:
+       an SLVT flop launches 9 to 12 ps sooner at FF and would bring
+       ``load_data`` under the engine's 45 ps minimum input delay.
+     - moderate
+     - The hops into the engines keep off SLVT: after the top's repairs
+       every SLVT cell in a cone that ends on an engine input takes LVT. The
+       engine's minimum input delays are measured again by flat timing at
+       FF on every build.
+     - Run grade-cluster-05 (no SLVT driver of an engine input) and flat
+       timing at FF in run release-1.2: earliest arrival 46.6 ps (data) and
+       46.1 ps (scan) after the engine's mean register clock, against 45 and
+       40 ps. The check fails on budgets above the arrival
+       (``make check-engine-arrival-case``).
+   * - V1
+     - The grade keeps the base's function, so it takes an all-ones compare
+       as a mismatch where revision B's base takes the branch, and its
+       status bit 3 always reads 0. If the grade were to carry revision B,
+       the flag path would miss the 0.9 ns crossing bound by about 43 to
+       54 ps.
+     - serious
+     - None in the design: the grade carries the base's function by
+       requirement, and revision B stays on the 900 MHz base. The
+       integration notes and the interface specification state the two
+       differences by grade.
+     - The integration notes, section The 1 GHz grade, and the interface
+       specification, section Sticky flag (revision B); the grade's bench
+       runs in sign-off (run release-1.2) are the base's.
+   * - V2
+     - The SLVT swap on the hops comes after hold repair, so any pad that
+       repair put on a hop while it was SLVT stays in, and a hop short by
+       more than about 14 ps at FF cannot be padded within its 28 ps of
+       setup.
+     - moderate
+     - The order stays in this release and is listed in the plan. The
+       routed top is judged by its count of hold buffers on hops and by
+       flat timing at FF.
+     - Run release-1.2: no hold buffer whose chain ends on an engine pin,
+       earliest arrival 46.6 ps (data) at FF against 45 ps, and
+       top-to-engine setup at SS +269.8 ps in flat timing.
+   * - V3
+     - The ``scan_in`` budget outside shrinks with the period (60%, 600 ps)
+       though the chip's scan drivers do not get faster. At 667 ps the
+       path would miss by about 69 ps.
+     - moderate
+     - None in the design: the 60% is the specification's limit and the
+       grade is timed to it. The integration notes give the chip 600 ps for
+       ``scan_in`` in ``func`` at the grade.
+     - Sign-off's slack check in run release-1.2: worst ``scan_in`` in
+       ``func`` at SS +18.9 ps.
+   * - V4
+     - The fixed footprint leaves no room for cell growth at 1 GHz: at
+       52.97% each 1% of cell growth costs 0.28 points of utilization.
+     - moderate
+     - Synthesis and repair at 1 GHz change threshold flavour, which keeps
+       the footprint, more than they upsize. The routed engine's cell area
+       is release 1.1's (3,752 um2) and the plan states that the drop-in
+       governs if a grade needs more.
+     - The floorplan check on the grade's routed engine in run release-1.2:
+       52.6% of the core, within 50 to 56%.
+   * - V5
+     - The plan's ``out_ready`` row subtracted a flop's setup and scan
+       multiplexer and left out the gate's clock lead, the largest term.
+     - minor
+     - The row now gives 380 ps less the gate's enable setup and the lead
+       of its clock on the reference register, and the plan gives the
+       measured figures in the release record.
+     - Run grade-cluster-07: lead 248 ps at SS with OCV, enable setup
+       34.7 ps, pin to enable 64.9 ps, slack +62.7 ps.
+   * - V6
+     - The macro power was given three ways (stated, from the views, and
+       the engine's whole power), and the plan did not say which check takes
+       which.
+     - minor
+     - The plan now says: the limits state the scaled figures, sign-off's
+       power analysis adds them to the views' figures (40.3 mW per engine),
+       and the top's drop check takes each engine at 47.2 mW.
+     - Sign-off's power and IR checks in runs grade-engine-03 and
+       release-1.2.

@@ -358,3 +358,93 @@ engine-09) and the whole cluster 357.3 mW (run cluster-12), of which
 supply on VSS and 0.98% on VDD.
 The macros' share rests on their stated power and typical-only views, so
 these figures are estimates.
+
+
+The 1 GHz grade
+===============
+
+Release 1.2 adds a second speed grade of the cluster for a faster part of
+the chip, with ``clk`` at 1.000 ns. It is built from the same frozen RTL as
+the 900 MHz base and drops into the same place in the chip floorplan. Its
+configurations are ``sequencer_engine_1ghz`` and ``sequencer_cluster_1ghz``,
+and ``make handoff-1ghz`` writes its views into
+``build/sequencer_engine_1ghz/handoff/`` and
+``build/sequencer_cluster_1ghz/handoff/``, with the same file names as the
+base's (section Hand-off views).
+
+.. image:: images/cluster_1ghz_routed.png
+   :width: 400
+   :alt: routed 1 GHz cluster, the same die, engines, channels and keep-out as the base
+
+``make picture-1ghz`` writes this picture of the grade's routed top from its
+layout, drawn as the base's in the README.
+
+What is equal
+-------------
+
+The footprint is release 1.1's: the cluster's die (402.732 x 359.100 um),
+every signal pin with its name, layer, shape and position, the engines'
+places and orientations, the channels, the monitor keep-out, the power grid
+with its M9 power pins, and the bump plan that the IR sign-off assumes. The
+engine's outline and pins are release 1.1's as well. ``make dropin-check``
+compares the grade's engine abstract and top layout with the base's from the
+same build and fails on any difference; the release run found none. The
+port names, directions, clocks, modes, port budgets in absolute terms (west
+450 ps, east 560 ps, AHB 1.5 ns), the register map and the hand-off file
+names are the base's.
+
+What differs
+------------
+
+- ``clk`` runs at 1.000 ns with 30 ps of setup and 8 ps of hold
+  uncertainty, and every ``clk``/``hclk`` crossing is bounded at 0.9 ns.
+- ``scan_in`` in ``func`` keeps the specification's 60% of the period,
+  which is 600 ps at the grade against 667 ps at 900 MHz. The chip's scan
+  drivers must meet it.
+- The timing views are new: every arc of both levels, and the clock
+  insertion of the table below.
+- Power at TT on the workload: 47.1 mW per engine (42.5 mW at 900 MHz) and
+  394.8 mW for the whole cluster (356.1 mW), of which the top's own cells
+  draw 17.2 mW (15.3 mW). The worst static drop is 1.44% of the supply on
+  VSS and 1.23% on VDD (1.30% and 1.11%), under the same bump plan.
+- Threshold mix by cell count: the engine has 3.4% SLVT (1.0% at
+  900 MHz) and the top 3.4% (3.6%). Leakage rises with it.
+- Function: the grade has the base's function, without revision B's
+  changes. A compare on an all-ones field falls through to the next action
+  as in release 1.1, and ``STATUS`` bit 3 always reads 0. A chip that mixes
+  grades must allow for that difference.
+
+Clock insertion of the grade's routed top, from ``make
+clock-corners-cluster LEVEL=sequencer_cluster_1ghz``, latest edge, min, mean
+and max over the registers, ps, as in section Clock balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, top registers
+     - ``clk``, engines' registers
+     - ``clk`` spread
+     - ``hclk`` registers
+     - ``hclk`` spread
+   * - SS
+     - 641.4, 656.6, 683.5
+     - 665.5, 667.0, 668.1
+     - 42.0
+     - 324.9, 330.6, 337.9
+     - 13.0
+   * - TT
+     - 459.8, 471.6, 493.2
+     - 480.7, 481.3, 481.9
+     - 33.5
+     - 228.2, 232.0, 238.8
+     - 10.6
+   * - FF
+     - 355.1, 364.7, 383.2
+     - 376.4, 377.0, 377.6
+     - 28.1
+     - 170.2, 174.9, 181.5
+     - 11.3
+
+Every input of both clock networks stays within 60 ps of slew at TT
+(56.1 ps at worst, a leaf driver of tap 3).

@@ -608,7 +608,9 @@ Sticky flag (revision B)
 
 In revision B, ``STATUS`` bit 3 is a sticky flag that records a program
 write made while a program could be running. In the base the bit reads zero
-and a write to it is ignored.
+and a write to it is ignored. The 1 GHz grade has the base's function, so
+there too the bit reads zero, and its compares follow the base's rule of the
+next section.
 
 * The flag is set by a program write (a write to ``PROGRAM_DATA_HIGH`` that
   ends with OKAY) carried out in a cycle in which the live count, as defined

@@ -681,8 +681,10 @@ cluster (run cluster-12) at TT, or 357.3 mW / (0.408 mm x 0.364 mm) =
 2.4 W/mm2, and the drop with several points per pad is at most 1.22% of the
 supply (VSS, run cluster-12). Release 1.1 has the smaller die of the next
 section and fewer cells. Its figures are in the release record.
-The macros' part (16 mW per engine) rests on typical-only views and stays an
-estimate.
+The macros' part, which sign-off adds from the stated figures and the
+macros' typical views, is 36.3 mW of the 42.6 mW per engine at 900 MHz
+(6.3 mW are standard cells), and 40.3 mW at 1 GHz (run grade-engine-03). It
+rests on typical-only views and stays an estimate.
 
 
 Timing budget
@@ -923,3 +925,265 @@ four-state and scan checks and the late-change rehearsal call for no further
 RTL change. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit, and coverage is part of
 continuous integration.
+
+
+The 1 GHz grade
+===============
+
+A second speed grade runs ``clk`` at 1.000 ns for a faster part of the same
+chip. Its configurations are ``sequencer_engine_1ghz`` and
+``sequencer_cluster_1ghz``. It is built from the frozen RTL, with the same
+testbench, the same flow scripts and the same constraint files as the
+900 MHz base, so it has the base's function. Revision B's two changes stay on
+the base. ``hclk``, the shift mode and every other limit are the base's; the
+grade's limits are ``clk`` at 1.000 ns with 30 ps of setup and 8 ps of hold
+uncertainty, every ``clk``/``hclk`` crossing bounded at 0.9 ns, and the
+macros' stated power scaled with the clock to 3.333 mW per
+``fakeram_256x64`` and 2.222 mW per ``fakeregfile_128x64``.
+
+Build
+-----
+
+A level's name with the suffix ``_1ghz`` selects the grade: ``make gds
+LEVEL=sequencer_engine_1ghz`` builds into a folder of its own from the same
+sources. The grade's settings give the period (``CORE_PERIOD_PS`` = 1000)
+and the crossing bound (``CROSSING_BOUND_PS`` = 900) to the constraints,
+which derive from them the engine's port budget (60% of the period, 600 ps),
+the scan enables' multicycle in the flow's view (10 ns / 1 ns = 10 cycles
+for setup, 9 for hold) and the four crossing bounds. No constraint file is
+copied. make writes the grade's design files from the locked ones, with
+only ``clk``'s period and target changed to 1.000 ns, so the locked bench
+runs as it is and its workload runs at 1 GHz for power. The grade's
+cluster places the grade's engine views, and its configuration takes each
+engine's power from the engine's own 1 GHz sign-off report, rounded up to
+0.1 mW.
+
+Footprint
+---------
+
+The grade is a drop-in for the chip floorplan. Its floorplans take release
+1.1's numbers as given and do not size anything from synthesis:
+
+* the engine's core, 89.532 x 152.280 um, with its 1.08 um margins a block
+  of 91.692 x 154.440 um, and its pins as the engine's pin rules place them
+  on that outline;
+* the cluster's die, 402.732 x 359.100 um, its column pitch of 103.680 um
+  and its north row at y = 204.660 um, from which the engines' places, the
+  channels, the keep-out, the grid and the bumps follow as released;
+* the cluster's 685 signal pins, from a table written from release 1.1's
+  routed cluster, with their layers and shapes.
+
+A first grade cluster whose pins the flow placed by its own rules moved 660
+of them (run grade-cluster-01). A script of the project compares the grade's
+engine abstract (outline, pin names, positions and layers) and the cluster's
+die, pins, engine placement, keep-out and bumps with the base's views from
+the same run, and fails on any difference.
+
+Stage budgets
+-------------
+
+At SS with 5% OCV a flop-to-flop stage has 1,000 ps less 30 ps of
+uncertainty, 90 ps of clock to output, 40 ps of setup, 18 ps of scan
+multiplexer and 30 ps of derate on the clock paths, which leaves about
+790 ps for logic and wire (900 ps at 900 MHz), less 5% derate on the data
+path. A stage launched from an SRAM starts with 240 ps of derated clock to
+output and leaves about 640 ps (750 ps). Every path loses the 111.1 ps of
+the period, or the share of it that its budget scales with. Release 1.1's
+reports at SS then give these deficits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at 900 MHz
+     - Expected at 1 GHz
+   * - engine, the slot's add (``extract_field`` to ``execute_result``)
+     - +68.6 ps
+     - -42.5 ps
+   * - top, worst register to register (flat timing)
+     - +62.8 ps
+     - -48.3 ps
+   * - ``out_ready`` to the enable of the egress output register's clock gate
+     - +82.6 ps
+     - -28.5 ps
+   * - ``scan_in`` in ``func``, held to 60% of the period, to the first
+       flop of its chain
+     - +42.3 ps
+     - -2.1 ps
+
+West ports (+105 and +215 ps), east outputs (+74 ps), the engine's ports at
+600 ps (+149 and +95 ps) and the AHB paths still meet.
+
+Port budgets
+------------
+
+The neighbours' delays do not shrink with the period: the parser's and the
+traffic manager's clock to output and wire stay 450 ps at the west edge and
+560 ps at the east edge, and AHB keeps 1.5 ns on ``hclk``. What is left
+inside the cluster shrinks by the whole 111 ps:
+
+.. list-table:: Cluster ports at 1 GHz
+   :header-rows: 1
+
+   * - Path
+     - Budget outside
+     - Left inside at 1 GHz (at 900 MHz)
+   * - ``in_*`` pin to edge register
+     - 450 ps
+     - 432 ps (543 ps)
+   * - ``in_ready`` register to pin
+     - 450 ps
+     - 400 ps (511 ps)
+   * - ``out_ready`` pin to the output register's clock-gate enable
+     - 560 ps
+     - 380 ps less the gate's enable setup and the lead of the gate's
+       clock on the reference register (491 ps less the same)
+   * - ``out_*`` register to pin
+     - 560 ps
+     - 290 ps (401 ps)
+   * - ``scan_in[0..15]`` in ``func`` to the first flop of the chain
+     - 600 ps (60% of the period)
+     - 282 ps (326 ps)
+   * - ``ahb_*`` pin to register and register to pin
+     - 1.5 ns
+     - 1,645 ps and 1,613 ps, as at 900 MHz
+
+Every budget counts from the register nearest the mean clock arrival, so
+each port path also pays the 5% derate on the unshared part of the tree
+between that register and the one at the far end: at the top's insertion
+of about 700 ps at SS this is some 70 ps on the port paths, as at 900 MHz,
+but now of a much smaller remainder.
+
+The ``scan_in`` budget is the specification's 60% of the period, so the
+chip's scan drivers get 600 ps in ``func`` at the grade against 667 ps at
+900 MHz, although their clock to output and wire do not shrink. The
+integration notes state this difference. In ``func`` the chains carry no
+data (``scan_en`` is 0), so the budget bounds only the timing of the
+multiplexer path.
+
+Engine partition
+----------------
+
+The engine keeps 60% of the period for the top, 600 ps, and 400 ps from each
+pin to its register inside (444 ps at 900 MHz). Every engine port is
+registered next to its pin, so both sides meet with room: release 1.1's
+ports, measured against 667 ps at 900 MHz (+193 ps inputs, +139 ps
+outputs), give +149 ps and +95 ps at 600 ps and 1 GHz. The engine's
+minimum input delays stay 45 ps for data and control inputs and 40 ps for
+the scan inputs. They hold only while the top's earliest arrival at the
+engine pins, counted from the engine's mean register clock, stays above
+them at FF, so flat timing measures that arrival again on the grade's
+layouts for every build. Release 1.1 left 5 ps (data) and 9 ps (scan) to
+spare. On the grade's layouts the arrival is 46.6 ps for data and 46.1 ps
+for scan (run release-1.2), so the data inputs keep 1.6 ps, and the engine's
+minimum input delays stay as they are.
+
+``out_ready``
+-------------
+
+``out_ready`` drives no data enable of the 272-bit output register. It
+drives the enable of that register's clock gate (``!out_valid |
+out_ready``) and about ten flops of the egress state, and the enable is
+checked against the gate's own clock pin. That pin runs ahead of the
+registers' mean arrival by the depth of the gated branch, which at 272
+registers was four buffers, 331 ps at SS (run grade-cluster-02). The cone is
+therefore treated at its cause:
+
+* the gated branch is kept shallow: a driver beside the gate and one leaf
+  buffer for each group of about 24 of its registers, so that the delay
+  buffers that bring the branch level with the others stand ahead of the
+  gate and give the enable their time;
+* the gate, the input buffer and the OR that forms the enable take SLVT;
+  the gate's enable setup at SS is 34 ps in SLVT against 57 ps in RVT;
+* the input buffer and the OR lie between the east pin and the gate, where
+  the timing-driven placement keeps them;
+* its hold keeps the flow's extra 15 ps.
+
+The enable therefore has 1,000 ps less 560 ps outside, 30 ps of
+uncertainty and 30 ps of clock derate, 380 ps, from which the gate's lead
+on the reference register and its enable setup are taken before the
+buffer, the OR and the wire. With the four-buffer branch the lead alone
+was 331 ps and the path missed. The measured lead, setup and hold of the
+path on the grade's layouts are in its release record.
+
+Threshold plan
+--------------
+
+The main lever is the threshold mix, under the specification's ceiling of
+28% SLVT cells at each level. Synthesis and repair choose between a larger
+drive and a faster flavour cell by cell, on the cones whose slack needs it,
+and no level is swapped wholesale. The candidates are the pick and its bank
+check, the pointer loop, the slots' add and compare, the paths out of the
+macros, the top's worst register paths and the ``out_ready`` cone. At 1 GHz
+the pick and the slot's add take LVT and SLVT along their worst paths,
+while the pointer loop (+227 ps) and the paths out of the macros (+295 ps)
+keep RVT (run grade-engine-01). In the top the ``out_ready`` cone, the scan
+input buffers and the cones that repair found short take SLVT, 3.4% of its
+cells. The spine hops into the engines stay
+off SLVT: after the top's repairs and before its detailed route, every SLVT
+cell in a cone that ends on an engine input is taken back to LVT. Those hops
+meet setup by about 28 ps at 1 GHz, and an SLVT launch there would bring the
+earliest arrival at the engine pins at FF below the engine's minimum input
+delays, after which hold repair would put delay cells back on the hop. The
+first grade top had 241 SLVT cells driving engine inputs, and the swap takes
+514 cells in those cones back to LVT (run grade-cluster-05).
+
+Leakage rises with the SLVT share and is reported at TT beside the total
+power.
+
+Clock tree against the shorter period
+-------------------------------------
+
+The tree's insertion does not shrink with the period: the top's trunk,
+spine and taps reach the registers at about 700 ps at SS, and every path
+between unshared branches pays 5% of that on each side. The groups stay
+trimmed to within 3 ps of the latest group that needs no delay, as at
+900 MHz. Useful skew is used only where both ends of a path are in one
+level and the path was read in the routed tree. Two things change at
+1 GHz: the output register's clock gate gets its shallow branch
+(``out_ready`` above), and each scan chain of the top starts on a flop of its
+own nearest its north pin, chosen among flops behind no clock gate and
+outside the synchronizers, so that ``scan_in`` in ``func`` is not lost to
+the wire from the pin to a flop 320 um away (run grade-cluster-01).
+
+Hold repair
+-----------
+
+Hold at FF on the scan inputs and on ``out_ready`` costs setup at SS on
+the same paths, since every delay cell that pads hold at FF is almost twice
+as slow at SS. The grade's hold repair on the global routes pads only the
+ends that miss, so that no end carries hold slack that its setup needs.
+The engine's memories' write inputs get their last few picoseconds of hold
+on the routed wires, one delay cell before each end that misses by less
+than the repair's 4 ps margin (run grade-engine-02).
+
+The spine hops are taken off SLVT after the top's hold repair, so a pad that
+repair put on a hop while it was still SLVT stays in. The routed grade top
+carries no hold buffer whose chain ends on an engine pin, and flat timing
+at FF on every build gives the earliest arrival at the engine pins against
+the engines' minimum input delays (46.6 ps for data against 45 ps, run
+release-1.2). Keeping SLVT off those cones from
+synthesis on would avoid the order, and is not done in this release.
+
+Power and drop
+--------------
+
+The workload is counted per cycle, so the limit stays 1,400 actions per
+1,000 cycles, 1.4 G actions per second per engine at 1 GHz. The drop shares
+stay 0.75% in the engine and 1.75% in the cluster, which at about 47 mW per
+engine is estimated at 0.41% and 1.44%.
+
+The grade's limits state the macros' power as 3.333 mW per
+``fakeram_256x64`` and 2.222 mW per ``fakeregfile_128x64`` (17.8 mW per
+engine), the 900 MHz figures scaled with the clock. Sign-off's power
+analysis of the engine adds these to what the macros' typical views give on
+the workload, and reports 40.3 mW of macro power per engine at 1 GHz (36.3 mW
+at 900 MHz). The top's drop check takes each engine at its whole power from
+the engine's own sign-off run, 47.2 mW.
+
+The engine's cells are the same RTL at a shorter period in the same core.
+Synthesis and repair at 1 GHz keep the cell area at release 1.1's (3,752
+um2 routed), because they change threshold flavour, which shares the
+footprint, more than they upsize, and the engine fills 52.6% of its core.
+The floorplan check holds it between 50% and 56%; a grade that needed more
+could not keep the footprint, and the drop-in would govern.

@@ -47,9 +47,10 @@ whose routed DEF is byte-identical to the released one.
 
 The add and the pick, which would have missed by 42.5 and 17.5 ps with
 release 1.1's cells, close in synthesis and repair at the grade's period.
-The add's carry chain and the pick's bank check take SLVT and larger drives,
-and the whole engine stays at 3.4% SLVT after routing (658 of 19,098 cells,
-by the project's cell check). The routed flow read +41.4 ps of setup at SS.
+Along the worst routed pick and add paths most cells are LVT or SLVT, while
+the worst pointer-loop and SRAM-output paths are RVT throughout, and the
+whole engine stays at 3.4% SLVT after routing (658 of 19,098 cells, by the
+project's cell check). The routed flow read +41.4 ps of setup at SS.
 
 Hold was the one miss. The routed flow read -1.8 ps at FF, and sign-off's
 slack check -3.4 ps, both on a write input of an action-store macro

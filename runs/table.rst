@@ -426,3 +426,15 @@ something has its own record in this folder.
      - 0
      - 6,844
      - grade-cluster-07-pin-shapes.rst
+   * - release-1.2
+     - the 1 GHz grade; the 900 MHz base and revision B rebuilt
+     - commit b4a4a63 from a clean clone with a plain build folder; base and revision B DEFs
+       byte-identical to release 1.1's; grade sign-off with the release bars, SIGNOFF PASS at both;
+       own checks, drop-in check and hand-off of the grade
+     - +49.3 engine, +18.9 cluster (grade)
+     - 0
+     - +1.8 engine, +2.7 cluster (grade)
+     - 0
+     - 0
+     - 3,752 engine, 6,844 cluster (grade)
+     - release-1.2.rst
