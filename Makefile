@@ -27,6 +27,7 @@ include $(LEVEL_DIR)/settings_$(GRADE).mk
 endif
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(level_files.$(DESIGN_LEVEL)))
+RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(patsubst $(file)=%,%,$(filter $(file)=%,$(grade_files.$(GRADE)))),$(file)))
 SDC_FILES := $(wildcard constraints/$(DESIGN_LEVEL)/*.sdc)
 FLOW_SDC := $(CURDIR)/constraints/$(DESIGN_LEVEL)/flow.sdc
 COMMON_FILES := $(wildcard $(FLOW_DIR)/common/*.tcl) tools/tools.mk
