@@ -29,10 +29,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # the sram views are typical only, so they take a wider derate at every corner
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+set sram_cells [get_lib_cells {*/fakeram* */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
 
 # port electrical
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

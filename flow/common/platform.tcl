@@ -25,6 +25,9 @@ proc corner_libraries {corner {flavours {}}} {
 
 # macros have a typical view only and go last
 set macro_masters {fakeram_256x64 fakeregfile_128x64}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} {
+  set macro_masters $::env(MACRO_MASTERS)
+}
 set macro_libraries {}
 set macro_lefs {}
 foreach master $macro_masters {

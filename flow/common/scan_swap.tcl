@@ -47,4 +47,19 @@ if {$kept > 0} {
   error "$kept flops have no scan twin"
 }
 
+# every clock gate's test enable on scan_en
+# The derivative's bank wrapper has no scan port, so its macro clock gates come
+# with the test enable tied low and join scan_en here.
+set joined 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {![string match ICG* [[$inst getMaster] getName]] || [$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+puts "scan swap: $joined clock gate test enables joined to scan_en"
+
 write_db $::env(OUTPUT_DB)

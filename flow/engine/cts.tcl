@@ -31,6 +31,26 @@ foreach iterm $macro_clocks {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the clock net"
 
+# Where a macro is clocked through a clock gate of its own, the gate leaves the
+# clock net instead, and joins the tree where a macro's buffer would.
+set macro_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend macro_gates [list $iterm $load]
+      break
+    }
+  }
+}
+foreach gate $macro_gates {
+  [lindex $gate 0] disconnect
+}
+puts "cts: [llength $macro_gates] macro clock gates taken off the clock net"
+
 # spare flops off the tree
 # Left on the clock net, the spares of a group get leaf buffers of their own.
 # They join the nearest leaf that clocks working registers once the tree stands.
@@ -130,6 +150,37 @@ foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s from %s, whose leaf %s stands %.1f um away" [$macro getName] \
     [$buffer getName] [$parent getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+}
+
+# macro clock gates beside their macros, on the parent of the nearest leaf
+foreach gate $macro_gates {
+  lassign $gate iterm load
+  set inst [$iterm getInst]
+  set macro [$load getInst]
+  lassign [$load getAvgXY] found x y
+  set nearest {}
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf leaf_inst parent lx ly
+    set length [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$length < $distance} {
+      set distance $length
+      set nearest $leaf
+    }
+  }
+  lassign $nearest leaf parent
+  $iterm connect $parent
+  if {$::env(CTS_MACRO_GATE) ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+  }
+  set box [$macro getBBox]
+  set left [expr {abs($x - [$box xMin]) < abs($x - [$box xMax])}]
+  set width [[$inst getMaster] getWidth]
+  set gx [expr {$left ? [$box xMin] - 2 * $dbu - $width : [$box xMax] + 2 * $dbu}]
+  $inst setLocation $gx $y
+  $inst setPlacementStatus PLACED
+  puts [format "cts: %s gated by %s from %s, whose leaf %s stands %.1f um away" [$macro getName] \
+    [$inst getName] [$parent getName] [$leaf getName] [expr {$distance / double($dbu)}]]
 }
 
 # spare flops onto the nearest leaf

@@ -77,14 +77,19 @@ proc macros_of {master} {
   }
   return [lsort -dictionary $found]
 }
-set action_banks [macros_of fakeram_256x64]
+set action_banks [macros_of $::env(ACTION_MACRO)]
 set header_banks [macros_of fakeregfile_128x64]
-if {[llength $action_banks] != 4 || [llength $header_banks] != 2} {
-  error "expected 4 action-store and 2 header-vector macros, found [llength $action_banks] and [llength $header_banks]"
+set expected $::env(ACTION_MACROS)
+if {[llength $action_banks] != $expected || [llength $header_banks] != 2} {
+  error "expected $expected action-store and 2 header-vector macros, found [llength $action_banks] and [llength $header_banks]"
 }
+
+# Banks 0 and 1 take the west column and banks 2 and 3 the east. Where a bank
+# is two macros, its lower half sits below its upper half.
+set half [expr {$expected / 2}]
 set columns [list \
-  west [list [lindex $header_banks 0] [lindex $action_banks 0] [lindex $action_banks 1]] \
-  east [list [lindex $header_banks 1] [lindex $action_banks 2] [lindex $action_banks 3]]]
+  west [list [lindex $header_banks 0] {*}[lrange $action_banks 0 [expr {$half - 1}]]] \
+  east [list [lindex $header_banks 1] {*}[lrange $action_banks $half end]]]
 
 # The router reaches a macro pin only on a track of its layer, so each macro goes
 # down row by row until its first pin lies on one.

@@ -22,30 +22,36 @@ report_corner_slack $reports/hold_eco.rpt "routed, extracted (ps)"
 # still. Each endpoint under the margin gets one delay cell in front of it, and
 # only those nets are routed again. Hold repair is not run here, because on
 # extracted wires it buffered hundreds of nets that it had just changed itself.
-global_route -start_incremental
 set margin $::env(ROUTED_HOLD_MARGIN)
 set delay_cell [lindex [get_lib_cells $::env(ROUTED_HOLD_CELL)] 0]
 set repaired 0
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $margin] {
-  set pin [get_property $path endpoint]
-  set slack [get_property $path slack]
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_$repaired -net_name hold_eco_$repaired
-  puts [format "hold eco: %s at %.1f ps" [get_full_name $pin] $slack]
-  incr repaired
-}
-puts "hold eco: $repaired delay cells under a margin of $margin ps"
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/hold_eco_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+for {set round 1} {$round <= $::env(ROUTED_HOLD_ROUNDS)} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_$repaired -net_name hold_eco_$repaired
+    puts [format "hold eco: %s at %.1f ps" [get_full_name $pin] $slack]
+    incr repaired
+  }
+  puts "hold eco: $repaired delay cells under a margin of $margin ps"
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/hold_eco_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
 }
 report_corner_slack $reports/hold_eco.rpt "hold repaired, routed again, extracted (ps)"
 
