@@ -1,14 +1,16 @@
 # continuous integration: function at both levels, the engine through placement
-# with equivalence, early sign-off at both levels, the project's own checks, and
-# the 1 GHz grade's files, engine flow and early sign-off
+# with equivalence, early sign-off at both levels, the project's own checks, the
+# 1 GHz grade's files, engine flow and early sign-off, and the 128-word
+# derivative's files, bank tests, bench, engine flow and early sign-off
 SIGNOFF ?= signoff
 CI_DIR := $(CURDIR)/build/ci
 
 .PHONY: ci ci-layout ci-function ci-function-engine ci-function-cluster ci-flow ci-early ci-early-engine ci-early-cluster ci-own-checks
 .PHONY: ci-grade ci-grade-flow ci-grade-early-engine ci-grade-early-cluster
+.PHONY: ci-ram128 ci-ram128-files ci-ram128-bench ci-ram128-bank ci-ram128-flow ci-ram128-early-engine ci-ram128-early-cluster
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function-engine ci-function-cluster ci-layout ci-grade
+	$(MAKE) --no-print-directory -j 4 ci-function-engine ci-function-cluster ci-layout ci-grade ci-ram128
 
 ci-layout: ci-flow ci-early ci-own-checks
 
@@ -71,6 +73,42 @@ ci-grade-early-cluster: ci-grade-flow
 	$(SIGNOFF) run -j 4 signoff/sequencer_cluster_1ghz.toml --early build/sequencer_cluster_1ghz/place.def \
 	  --out $(CI_DIR)/early_cluster_1ghz
 
+# The 128-word derivative: its configurations and design files, the bank
+# wrapper's lockstep test and the priming run with their failing cases,
+# sign-off's bench at its engine, the engine through placement with its flow
+# checks and the equivalence proof, and early sign-off at both levels. Coverage,
+# mutants and the rest of its sign-off run in make signoff-ram128.
+RAM128_CI = $(MAKE) --no-print-directory LEVEL=sequencer_engine_ram128
+ci-ram128: ci-ram128-bench ci-ram128-bank ci-ram128-early-engine ci-ram128-early-cluster
+
+ci-ram128-files:
+	$(RAM128_CI) grade-design-ram128
+	$(SIGNOFF) validate signoff/sequencer_engine_ram128.toml
+	$(SIGNOFF) validate signoff/sequencer_cluster_ram128.toml
+	$(SIGNOFF) run signoff/sequencer_engine_ram128.toml --only lock,design --out $(CI_DIR)/files_engine_ram128
+	$(SIGNOFF) run signoff/sequencer_cluster_ram128.toml --only lock,design --out $(CI_DIR)/files_cluster_ram128
+
+ci-ram128-bench: ci-ram128-files
+	$(SIGNOFF) run -j 4 signoff/sequencer_engine_ram128.toml --only lock,design,bench --out $(CI_DIR)/bench_engine_ram128
+
+ci-ram128-bank: ci-ram128-files
+	$(MAKE) --no-print-directory bank-lockstep check-bank-lockstep-case priming-ram128 check-priming-case
+
+ci-ram128-flow: ci-ram128-files
+	$(RAM128_CI) checks equivalence-placed
+
+ci-ram128-early-engine: ci-ram128-flow
+	INPUT_DB=$(CURDIR)/build/sequencer_engine_ram128/global_place.odb \
+	  OUTPUT_DEF=$(CI_DIR)/engine_ram128_global_place.def $(call LAYOUT,$(CURDIR)/scripts/write_def.tcl) \
+	  > $(CI_DIR)/engine_ram128_global_place.log 2>&1
+	$(SIGNOFF) run -j 4 signoff/sequencer_engine_ram128.toml --early $(CI_DIR)/engine_ram128_global_place.def \
+	  --out $(CI_DIR)/early_engine_ram128
+
+ci-ram128-early-cluster: ci-ram128-flow
+	$(RAM128_CI) place-cluster ENGINE_VIEW_STAGE=place
+	$(SIGNOFF) run -j 4 signoff/sequencer_cluster_ram128.toml --early build/sequencer_cluster_ram128/place.def \
+	  --out $(CI_DIR)/early_cluster_ram128
+
 # floorplan and scan targets of both placed levels
 ENGINE_CHAIN_LENGTH = $(shell awk '{ if ($$5 > longest) longest = $$5 } END { print longest }' build/sequencer_engine/reports/scan_chains.rpt)
 .PHONY: floorplan-checks
@@ -80,9 +118,10 @@ floorplan-checks:
 	  --lef build/sequencer_engine/handoff/sequencer_engine.lef --engine-chain $(ENGINE_CHAIN_LENGTH)
 
 include tests/cases/floorplan.mk
+include tests/cases/bank.mk
 
 # pictures of the routed top and engine, drawn from their streams
-MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef)
+MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
 .PHONY: picture
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_cluster/final.gds --macro-lef $(MACRO_LEFS) \
@@ -95,6 +134,14 @@ picture:
 picture-1ghz:
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_cluster_1ghz/final.gds --macro-lef $(MACRO_LEFS) \
 	  --blockages $(CURDIR)/build/sequencer_cluster_1ghz/final.def --image $(CURDIR)/doc/images/cluster_1ghz_routed.png --width 1200
+
+# the derivative's top and engine, drawn as the base's
+.PHONY: picture-ram128
+picture-ram128:
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_cluster_ram128/final.gds --macro-lef $(MACRO_LEFS) \
+	  --blockages $(CURDIR)/build/sequencer_cluster_ram128/final.def --image $(CURDIR)/doc/images/cluster_ram128_routed.png --width 1200
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_engine_ram128/final.gds --macro-lef $(MACRO_LEFS) \
+	  --cell-colour 4a7fbf --image $(CURDIR)/doc/images/engine_ram128_routed.png --width 1000
 
 # Every level to GDS, its whole sign-off run, and the project's own checks on
 # the routed layouts. The base and the respin build one after the other, and
@@ -237,20 +284,23 @@ $(eval $(call handoff_constraints,$(CURDIR)/build/$(ENGINE_LEVEL),sequencer_engi
 $(eval $(call handoff_constraints,$(CURDIR)/build/$(CLUSTER_LEVEL),sequencer_cluster,$(CURDIR)/build/$(ENGINE_LEVEL)/handoff))
 endif
 
-# The 1 GHz grade: both levels to GDS, their whole sign-off, the project's own
-# checks on the routed levels, and the grade's footprint against the base's. The
-# cluster's configuration takes the engine's power from the engine's own run.
-GRADE_LEVEL = $(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz
-.PHONY: signoff-1ghz signoff-engine-power handoff-1ghz
-signoff-1ghz:
-	$(GRADE_LEVEL) signoff-build
-	$(GRADE_LEVEL) signoff-run-cluster
-	$(GRADE_LEVEL) signoff-own-checks dropin-check
+# A grade or the derivative: both levels to GDS, their whole sign-off and the
+# project's own checks on the routed levels. The cluster's configuration takes
+# the engine's power from the engine's own run. The 1 GHz grade's footprint is
+# also compared with the base's.
+.PHONY: signoff-engine-power $(addprefix signoff-,$(GRADES)) $(addprefix handoff-,$(GRADES))
+define grade_release
+signoff-$(1):
+	$$(MAKE) --no-print-directory LEVEL=sequencer_cluster_$(1) signoff-build
+	$$(MAKE) --no-print-directory LEVEL=sequencer_cluster_$(1) signoff-run-cluster
+	$$(MAKE) --no-print-directory LEVEL=sequencer_cluster_$(1) signoff-own-checks $(2)
+
+handoff-$(1):
+	$$(MAKE) --no-print-directory LEVEL=sequencer_cluster_$(1) handoff
+endef
+$(eval $(call grade_release,1ghz,dropin-check))
+$(eval $(call grade_release,ram128,))
 
 signoff-engine-power: signoff-run-engine
 	python3 scripts/engine_power.py build/signoff/$(ENGINE_LEVEL)/report.json signoff/$(CLUSTER_LEVEL).engine_power.toml \
 	  --check --run $(ENGINE_LEVEL)
-
-handoff-1ghz:
-	$(GRADE_LEVEL) handoff
-

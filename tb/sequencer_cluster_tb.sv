@@ -1495,6 +1495,53 @@ module sequencer_cluster_tb;
       if (actions_after[e] == actions_before[e])
         fail($sformatf("engine %0d ran nothing from the upper half", e));
     check_counters(1'b0);
+
+    // A second image goes into the lower half only, after the upper half has run.
+    // A lower write that also lands in the upper macro of its bank then shows in
+    // the next upper run, which the ascending load above overwrites unseen.
+    words.delete();
+    for (int address = 0; address < 512; address++) begin
+      logic [1:0] operation;
+      int hash;
+      int offset;
+      int width;
+      int next_pointer;
+      hash = (address * 52711) ^ (address >> 2) ^ 32'h1e35;
+      offset = (address * 53 + hash) % 1024;
+      width = 1 + (hash >> 5) % 32;
+      next_pointer = address + 1;
+      operation = 2'((hash >> 7) % 4);
+      if (operation == OP_COMPARE && address < 508 && (hash & 2)) begin
+        width = 1;
+        next_pointer = address + 2;
+      end
+      words.push_back(action_word(operation, next_pointer, address == 511, offset, width,
+                                  {~address[9:0], 22'(hash * 2246822519)}));
+    end
+    load_program(0, words);
+
+    // the upper half still runs the first image
+    configure(10'd512, 10'd0, 1'b1);
+    actions_before = actions_after;
+    for (int i = 0; i < 32; i++)
+      send(random_vector());
+    drain(20000);
+    read_engine_actions(actions_after, sample_time);
+    for (int e = 0; e < 8; e++)
+      if (actions_after[e] == actions_before[e])
+        fail($sformatf("engine %0d ran nothing from the upper half after the lower half was rewritten", e));
+
+    // the lower half runs the second
+    configure(10'd0, 10'd0, 1'b1);
+    actions_before = actions_after;
+    for (int i = 0; i < 32; i++)
+      send(random_vector());
+    drain(20000);
+    read_engine_actions(actions_after, sample_time);
+    for (int e = 0; e < 8; e++)
+      if (actions_after[e] == actions_before[e])
+        fail($sformatf("engine %0d ran nothing from the rewritten lower half", e));
+    check_counters(1'b0);
   endtask
 
   // grants in round-robin order once every request is counted
