@@ -57,22 +57,25 @@ scan-shift-cluster:
 	  $(CHECKS_DIR)/scan_cluster/files.f $(CHECKS_DIR)/scan_cluster/scan_defines.f
 
 # four-state runs: rtl of each level, then the netlists
-RTL_MODELS := model/ICGx1_ASAP7_75t_R.v model/fakeram_256x64.v model/fakeregfile_128x64.v
+RTL_MODELS := model/ICGx1_ASAP7_75t_R.v model/fakeram_256x64.v model/fakeram7_128x64.v model/fakeregfile_128x64.v
+# a grade's or derivative's own design files, whose wrapper may lie outside rtl/
+ENGINE_DESIGN_FILE := $(if $(GRADE),build/grade_$(GRADE)/designs/sequencer_engine.json,designs/sequencer_engine.json)
+CLUSTER_DESIGN_FILE := $(if $(GRADE),build/grade_$(GRADE)/design.json,design.json)
 rtl_list = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1) | \
-  sed 's|^rtl/|$(2)/|'; for file in $(RTL_MODELS) $(3); do echo $(CURDIR)/$$file; done
+  sed -e 's|^rtl/|$(2)/|' -e 's|^rtl_|$(CURDIR)/rtl_|'; for file in $(RTL_MODELS) $(3); do echo $(CURDIR)/$$file; done
 
 four-state: four-state-engine four-state-cluster four-state-netlists
 
 four-state-engine:
 	@mkdir -p $(CHECKS_DIR)/four_state_engine
-	@{ $(call rtl_list,designs/sequencer_engine.json,$(CURDIR)/rtl,scripts/four_state_engine_tb.sv); } \
+	@{ $(call rtl_list,$(ENGINE_DESIGN_FILE),$(CURDIR)/rtl,scripts/four_state_engine_tb.sv); } \
 	  > $(CHECKS_DIR)/four_state_engine/files.f
 	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_engine_tb $(CHECKS_DIR)/four_state_engine/sim.log \
 	  $(CHECKS_DIR)/four_state_engine/files.f
 
 four-state-cluster:
 	@mkdir -p $(CHECKS_DIR)/four_state_cluster
-	@{ $(call rtl_list,design.json,$(CURDIR)/rtl,scripts/four_state_cluster_tb.sv); } \
+	@{ $(call rtl_list,$(CLUSTER_DESIGN_FILE),$(CURDIR)/rtl,scripts/four_state_cluster_tb.sv); } \
 	  > $(CHECKS_DIR)/four_state_cluster/files.f
 	SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) four_state_cluster_tb $(CHECKS_DIR)/four_state_cluster/sim.log \
 	  $(CHECKS_DIR)/four_state_cluster/files.f
@@ -110,7 +113,7 @@ flat-timing:
 	if [ -n "$$failed" ]; then echo "flat timing fails at:$$failed"; exit 1; fi
 
 # the assertion on the AHB crossing registers, bound into the front end, in the AHB reset run
-bench_list = python3 -c 'import json, sys; d = json.load(open("design.json")); \
+bench_list = python3 -c 'import json, sys; d = json.load(open("$(CLUSTER_DESIGN_FILE)")); \
   print("\n".join(f.replace("rtl", sys.argv[1], 1) if f.startswith("rtl/") else sys.argv[2] + "/" + f \
   for f in d["files"] + d["bench"]["files"]))' $(1) $(CURDIR); \
   for file in $(RTL_MODELS); do echo $(CURDIR)/$$file; done; echo +define+CROSSING_CHECK; echo +test=ahb_reset
@@ -250,25 +253,32 @@ CLUSTER_DEF_GRADE ?= $(CURDIR)/build/sequencer_cluster_$(DROPIN_GRADE)/final.def
 BUMPS_BASE ?= $(CURDIR)/signoff/sequencer_cluster.bumps.toml
 BUMPS_GRADE ?= $(BUMPS_BASE)
 DROPIN_DIR := $(CURDIR)/build/checks/dropin_$(DROPIN_GRADE)
+DROPIN_COMPARE = openroad -python -exit -no_splash scripts/dropin_compare.py
+DROPIN_LINES := '^(base|grade|PASS|FAIL|note)|passed, |ERROR|Error'
 
 .PHONY: dropin-check check-dropin-cases
 dropin-check:
 	@mkdir -p $(DROPIN_DIR)
 	@status=0; \
-	python3 scripts/dropin_compare.py engine $(ENGINE_LEF_BASE) $(ENGINE_LEF_GRADE) \
-	  > $(DROPIN_DIR)/engine.txt 2>&1 || status=1; \
-	python3 scripts/dropin_compare.py cluster $(CLUSTER_DEF_BASE) $(CLUSTER_DEF_GRADE) \
-	  --bumps-base $(BUMPS_BASE) --bumps-grade $(BUMPS_GRADE) > $(DROPIN_DIR)/cluster.txt 2>&1 || status=1; \
-	cat $(DROPIN_DIR)/engine.txt $(DROPIN_DIR)/cluster.txt; exit $$status
+	$(DROPIN_COMPARE) engine $(ENGINE_LEF_BASE) $(ENGINE_LEF_GRADE) > $(DROPIN_DIR)/engine.txt 2>&1 || status=1; \
+	$(DROPIN_COMPARE) cluster $(CLUSTER_DEF_BASE) $(CLUSTER_DEF_GRADE) --lef-base $(ENGINE_LEF_BASE) \
+	  --lef-grade $(ENGINE_LEF_GRADE) --bumps-base $(BUMPS_BASE) --bumps-grade $(BUMPS_GRADE) \
+	  > $(DROPIN_DIR)/cluster.txt 2>&1 || status=1; \
+	grep -Eh $(DROPIN_LINES) $(DROPIN_DIR)/engine.txt $(DROPIN_DIR)/cluster.txt; exit $$status
 
-# a pin moved by one track in each view fails, and untouched copies pass
+# a pin moved by one track in each view fails, an untouched copy passes, and a copy cut short is unreadable
 DROPIN_CASES_DIR := $(CURDIR)/build/checks/dropin_cases
 DROPIN_ENGINE_PIN := unload_valid
 DROPIN_CLUSTER_PIN := in_valid
-dropin_engine_case = python3 scripts/dropin_compare.py engine $(ENGINE_LEF_BASE) $(DROPIN_CASES_DIR)/$(1).lef \
+dropin_engine_case = $(DROPIN_COMPARE) engine $(ENGINE_LEF_BASE) $(DROPIN_CASES_DIR)/$(1).lef \
   > $(DROPIN_CASES_DIR)/$(1)_engine.log 2>&1
-dropin_cluster_case = python3 scripts/dropin_compare.py cluster $(CLUSTER_DEF_BASE) $(DROPIN_CASES_DIR)/$(1).def \
-  --bumps-base $(BUMPS_BASE) --bumps-grade $(BUMPS_BASE) > $(DROPIN_CASES_DIR)/$(1)_cluster.log 2>&1
+dropin_cluster_case = $(DROPIN_COMPARE) cluster $(CLUSTER_DEF_BASE) $(DROPIN_CASES_DIR)/$(1).def \
+  --lef-base $(ENGINE_LEF_BASE) --lef-grade $(ENGINE_LEF_BASE) --bumps-base $(BUMPS_BASE) --bumps-grade $(BUMPS_BASE) \
+  > $(DROPIN_CASES_DIR)/$(1)_cluster.log 2>&1
+# view, case, exit status and a line that its log must hold
+dropin_expect = status=0; $(call dropin_$(1)_case,$(2)) || status=$$?; \
+  if [ $$status != $(3) ] || ! grep -Eq $(4) $(DROPIN_CASES_DIR)/$(2)_$(1).log; then \
+  tail -3 $(DROPIN_CASES_DIR)/$(2)_$(1).log; echo "the $(1) case $(2) exits $$status, not $(3)"; exit 1; fi
 
 check-dropin-cases:
 	@rm -rf $(DROPIN_CASES_DIR) && mkdir -p $(DROPIN_CASES_DIR)
@@ -278,19 +288,17 @@ check-dropin-cases:
 	  --pin $(DROPIN_CLUSTER_PIN)
 	@cp $(ENGINE_LEF_BASE) $(DROPIN_CASES_DIR)/untouched.lef
 	@cp $(CLUSTER_DEF_BASE) $(DROPIN_CASES_DIR)/untouched.def
-	@$(call dropin_engine_case,untouched) || { tail -3 $(DROPIN_CASES_DIR)/untouched_engine.log; \
-	  echo "the untouched LEF failed the comparison"; exit 1; }
-	@status=0; $(call dropin_engine_case,moved_pin) || status=$$?; \
-	  if [ $$status != 1 ]; then tail -3 $(DROPIN_CASES_DIR)/moved_pin_engine.log; \
-	  echo "the moved LEF pin was not caught (exit $$status)"; exit 1; fi
-	@grep -q "^FAIL pin shapes: pin $(DROPIN_ENGINE_PIN): base M3 RECT " $(DROPIN_CASES_DIR)/moved_pin_engine.log
+	@sed '/^END sequencer_engine/,$$d' $(ENGINE_LEF_BASE) > $(DROPIN_CASES_DIR)/cut_short.lef
+	@sed '/^END DESIGN/d' $(CLUSTER_DEF_BASE) > $(DROPIN_CASES_DIR)/cut_short.def
+	@$(call dropin_expect,engine,untouched,0,'^engine drop-in: .* 0 failed')
+	@$(call dropin_expect,engine,moved_pin,1,'^FAIL pin shapes: pin $(DROPIN_ENGINE_PIN): base M3 RECT ')
 	@grep -q ", 1 failed, 1 difference$$" $(DROPIN_CASES_DIR)/moved_pin_engine.log
-	@echo "ok: $(DROPIN_ENGINE_PIN) moved by one track fails the engine comparison, an untouched copy passes"
-	@$(call dropin_cluster_case,untouched) || { tail -3 $(DROPIN_CASES_DIR)/untouched_cluster.log; \
-	  echo "the untouched DEF failed the comparison"; exit 1; }
-	@status=0; $(call dropin_cluster_case,moved_pin) || status=$$?; \
-	  if [ $$status != 1 ]; then tail -3 $(DROPIN_CASES_DIR)/moved_pin_cluster.log; \
-	  echo "the moved DEF pin was not caught (exit $$status)"; exit 1; fi
-	@grep -q "^FAIL pin placement: pin $(DROPIN_CLUSTER_PIN): base PLACED " $(DROPIN_CASES_DIR)/moved_pin_cluster.log
+	@$(call dropin_expect,engine,cut_short,2,'^FAIL cannot compare: ')
+	@echo "ok: $(DROPIN_ENGINE_PIN) moved by one track fails the engine comparison, an untouched copy passes," \
+	  "a copy without its END is unreadable"
+	@$(call dropin_expect,cluster,untouched,0,'^cluster drop-in: .* 0 failed')
+	@$(call dropin_expect,cluster,moved_pin,1,'^FAIL pin placement: pin $(DROPIN_CLUSTER_PIN): base PLACED ')
 	@grep -q ", 1 failed, 1 difference$$" $(DROPIN_CASES_DIR)/moved_pin_cluster.log
-	@echo "ok: $(DROPIN_CLUSTER_PIN) moved by one track fails the cluster comparison, an untouched copy passes"
+	@$(call dropin_expect,cluster,cut_short,2,'^FAIL cannot compare: ')
+	@echo "ok: $(DROPIN_CLUSTER_PIN) moved by one track fails the cluster comparison, an untouched copy passes," \
+	  "a copy without END DESIGN is unreadable"

@@ -33,7 +33,7 @@ def kit_lefs():
     folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     names = ["asap7_tech_1x_201209.lef"]
     names += ["asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")]
-    names += ["fakeram_256x64.lef", "fakeregfile_128x64.lef"]
+    names += ["fakeram_256x64.lef", "fakeram7_128x64.lef", "fakeregfile_128x64.lef"]
     return [os.path.join(folder, name) for name in names]
 
 

@@ -12,7 +12,7 @@ import netlist  # noqa: E402
 KIT_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
-MACRO_MODELS = ("model/fakeram_256x64.v", "model/fakeregfile_128x64.v")
+MACRO_MODELS = ("model/fakeram_256x64.v", "model/fakeram7_128x64.v", "model/fakeregfile_128x64.v")
 
 
 def kit_ports(model_folder):
