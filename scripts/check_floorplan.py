@@ -316,6 +316,37 @@ def check_chains(block, expected):
     return chains
 
 
+def test_enable_source(net):
+    """The port that drives a clock gate's test enable through buffers and pairs of inverters."""
+    seen = set()
+    inverted = False
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return None if inverted else bterm.getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        master = driver.getInst().getMaster().getName() if driver is not None else ""
+        if not master.startswith(("BUF", "HB", "INV")):
+            return None
+        inverted ^= master.startswith("INV")
+        net = next((iterm.getNet() for iterm in driver.getInst().getITerms() if iterm.isInputSignal()), None)
+    return None
+
+
+def check_clock_gates(block):
+    gates = [instance for instance in block.getInsts() if instance.getMaster().getName().startswith("ICG")]
+    wrong = []
+    for gate in gates:
+        enable = gate.findITerm("SE")
+        if enable is None or test_enable_source(enable.getNet()) != "scan_en":
+            wrong.append(gate.getName())
+    report("clock_gate_test_enables", not wrong,
+           "%d clock gates, each test enable driven from scan_en" % len(gates) if not wrong
+           else "%d of %d clock gates with the test enable off scan_en: %s" % (len(wrong), len(gates),
+                                                                             ", ".join(wrong[:5])))
+
+
 def check_lengths(name, lengths):
     if not lengths:
         return
@@ -367,6 +398,7 @@ def check_engine(block, wires, settings):
         report("clock_pin", False, "no placed clk pin")
 
     check_macro_orientation(block, centre)
+    check_clock_gates(block)
     chains = check_chains(block, ENGINE["chains"])
     check_lengths("chain_lengths", [len(flops) for flops, _ in chains])
     check_layers(block, wires, settings, ENGINE["top_layer"])
@@ -436,6 +468,7 @@ def check_cluster(block, wires, settings, engine_chain):
            else "%d pins misplaced: %s" % (len(wrong), ", ".join(wrong[:5])))
 
     check_macro_orientation(block, centre)
+    check_clock_gates(block)
 
     chains = check_chains(block, CLUSTER["chains"])
     rows = {name: "north" if (o[1] + o[3]) / 2 > centre[1] else "south" for name, o in outlines.items()}

@@ -75,7 +75,7 @@ class Def:
             handle.write("\n".join(lines) + "\n")
 
 
-def engine(north_pin=False, outward_macro=False, high_wire=False, short_chains=False):
+def engine(north_pin=False, outward_macro=False, high_wire=False, short_chains=False, tied_gate=False):
     layout = Def("sequencer_engine", ENGINE_SIZE)
     width, height = ENGINE_SIZE
 
@@ -112,6 +112,18 @@ def engine(north_pin=False, outward_macro=False, high_wire=False, short_chains=F
     layout.net("clk", [("PIN", "clk")], ("M7" if high_wire else "M6", (width / 2, 0.5), (width / 2, 20.0)))
     layout.pin("load_valid", "INPUT", "north" if north_pin else "south", 30.0, "M3")
     layout.net("load_valid", [("PIN", "load_valid")])
+
+    # a clock gate whose test enable comes from scan_en through a buffer, or from a tie cell
+    layout.pin("scan_en", "INPUT", "south", 60.0, "M3")
+    layout.place("scan_en_buffer", "BUFx2_ASAP7_75t_R", 40.0, 30 * ROW_HEIGHT)
+    layout.place("u_gate", "ICGx1_ASAP7_75t_R", 44.0, 30 * ROW_HEIGHT)
+    layout.place("u_tie", "TIELOx1_ASAP7_75t_R", 48.0, 30 * ROW_HEIGHT)
+    layout.net("scan_en", [("PIN", "scan_en"), ("scan_en_buffer", "A")])
+    if tied_gate:
+        layout.net("scan_en_buffered", [("scan_en_buffer", "Y")])
+        layout.net("tie_low", [("u_tie", "L"), ("u_gate", "SE")])
+    else:
+        layout.net("scan_en_buffered", [("scan_en_buffer", "Y"), ("u_gate", "SE")])
     return layout
 
 
@@ -197,6 +209,7 @@ CASES = {
     "engine_macro_outward": ("sequencer_engine", engine, {"outward_macro": True}, "macro_orientation"),
     "engine_wire_m7": ("sequencer_engine", engine, {"high_wire": True}, "routing_layers"),
     "engine_short_chain": ("sequencer_engine", engine, {"short_chains": True}, "chain_lengths"),
+    "engine_tied_gate": ("sequencer_engine", engine, {"tied_gate": True}, "clock_gate_test_enables"),
     "cluster_good": ("sequencer_cluster", cluster, {}, "none"),
     "cluster_cell_in_keepout": ("sequencer_cluster", cluster, {"cell_in_keepout": True}, "keepout_cells"),
     "cluster_engine_unflipped": ("sequencer_cluster", cluster, {"unflipped": True}, "macro_orientation"),
