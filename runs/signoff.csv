@@ -44,6 +44,21 @@ sequencer_cluster_eco,setup_slack_ns,0.040058
 sequencer_cluster_eco,synth_cells,21031
 sequencer_cluster_eco,timed_endpoints,49240
 sequencer_cluster_eco,wire_length_um,586517
+sequencer_cluster_ram128,bench_cycles,16463
+sequencer_cluster_ram128,bench_worst_engine_actions_per_kcycle,1693
+sequencer_cluster_ram128,cell_area_um2,6820.63
+sequencer_cluster_ram128,core_area_um2,146232
+sequencer_cluster_ram128,die_area_um2,146232
+sequencer_cluster_ram128,excepted_endpoints,852
+sequencer_cluster_ram128,exceptions,12
+sequencer_cluster_ram128,hold_slack_ns,0.004028
+sequencer_cluster_ram128,max_delays_ns,1
+sequencer_cluster_ram128,period_ns,1.111
+sequencer_cluster_ram128,power_mw,332.106
+sequencer_cluster_ram128,setup_slack_ns,0.021748
+sequencer_cluster_ram128,synth_cells,21019
+sequencer_cluster_ram128,timed_endpoints,49236
+sequencer_cluster_ram128,wire_length_um,586812
 sequencer_engine,bench_cycles,16463
 sequencer_engine,bench_worst_engine_actions_per_kcycle,1693
 sequencer_engine,cell_area_um2,3752.38
@@ -86,3 +101,17 @@ sequencer_engine_eco,setup_slack_ns,0.051247
 sequencer_engine_eco,synth_cells,16256
 sequencer_engine_eco,timed_endpoints,28508
 sequencer_engine_eco,wire_length_um,183807
+sequencer_engine_ram128,bench_cycles,16463
+sequencer_engine_ram128,bench_worst_engine_actions_per_kcycle,1693
+sequencer_engine_ram128,cell_area_um2,3790.3
+sequencer_engine_ram128,core_area_um2,13846.6
+sequencer_engine_ram128,die_area_um2,14377.5
+sequencer_engine_ram128,excepted_endpoints,0
+sequencer_engine_ram128,exceptions,4
+sequencer_engine_ram128,hold_slack_ns,0.004901
+sequencer_engine_ram128,period_ns,1.111
+sequencer_engine_ram128,power_mw,39.5267
+sequencer_engine_ram128,setup_slack_ns,0.053264
+sequencer_engine_ram128,synth_cells,16539
+sequencer_engine_ram128,timed_endpoints,29116
+sequencer_engine_ram128,wire_length_um,187983

@@ -438,3 +438,93 @@ something has its own record in this folder.
      - 0
      - 3,752 engine, 6,844 cluster (grade)
      - release-1.2.rst
+   * - r128-engine-01
+     - ``sequencer_engine_ram128``
+     - routed; macros abutted, 3 um pin band, ICGx1 macro gates
+     - +52.1
+     - 0
+     - +7.7
+     - 0
+     - 6
+     - not kept
+     - r128-engine-01-first-builds.rst
+   * - r128-engine-02
+     - ``sequencer_engine_ram128``
+     - routed; 2.16 um channels, ICGx5 gates, routed hold stage
+     - +65.9
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - not kept
+     - r128-engine-01-first-builds.rst
+   * - r128-engine-03
+     - ``sequencer_engine_ram128``
+     - whole sign-off of r128-engine-02; ir 0.88% and sdc derate fail
+     - +65.9
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - not kept
+     - r128-engine-01-first-builds.rst
+   * - r128-engine-04
+     - ``sequencer_engine_ram128``
+     - routed; 2 um pin band, hold stage in rounds
+     - +44.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 3,790
+     - r128-engine-01-first-builds.rst
+   * - r128-engine-05, -06
+     - ``sequencer_engine_ram128``
+     - whole sign-off of r128-engine-04, without and with the record; SIGNOFF PASS at -06
+     - +53.3
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 3,790
+     - r128-signoff.rst
+   * - r128-cluster-01
+     - ``sequencer_cluster_ram128``
+     - routed
+     - -108.8
+     - -198.2
+     - +6.6
+     - 0
+     - 0
+     - not kept
+     - r128-cluster-01-first-builds.rst
+   * - r128-cluster-02
+     - ``sequencer_cluster_ram128``
+     - routed; chain heads beside their pins
+     - -1.5
+     - -1.5
+     - +5.8
+     - 0
+     - 0
+     - not kept
+     - r128-cluster-01-first-builds.rst
+   * - r128-cluster-03
+     - ``sequencer_cluster_ram128``
+     - routed; hold padding to need, 25 ps flow margin, routed hold stage
+     - +6.1
+     - 0
+     - -0.5 (flow margin 15 ps)
+     - 0
+     - 0
+     - 6,821
+     - r128-cluster-01-first-builds.rst
+   * - r128-signoff
+     - ``sequencer_cluster_ram128``
+     - whole sign-off of r128-cluster-03 with the record; SIGNOFF PASS
+     - +21.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 6,821
+     - r128-signoff.rst
