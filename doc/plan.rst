@@ -1187,3 +1187,146 @@ um2 routed), because they change threshold flavour, which shares the
 footprint, more than they upsize, and the engine fills 52.6% of its core.
 The floorplan check holds it between 50% and 56%; a grade that needed more
 could not keep the footprint, and the drop-in would govern.
+
+
+The 128-word action-store derivative
+====================================
+
+A derivative of the cluster for another chip of the family builds every
+action-store bank from two ``fakeram7_128x64`` macros (16.72 x 21.60 um, 128
+words of 64 bits, one read-write port, 138 signal pins on M4 along its 21.6 um
+edge) in place of one ``fakeram_256x64``. Its configurations are
+``sequencer_engine_ram128`` and ``sequencer_cluster_ram128``. The function,
+ports, clocks, modes, budgets and every target are the 900 MHz base's, so
+revision B's changes are not carried. The derivative's limits differ from the
+base's in the stated macro power (2.0 mW for each ``fakeram7_128x64``) and in
+the die-area ceilings (15,000 um2 for the engine and 152,500 um2 for the
+cluster). Its outline follows from the new macros. The base, revision B and
+the 1 GHz grade build the same layouts as before.
+
+Banks
+-----
+
+Only the bank wrapper ``action_store_bank`` changes. The derivative's wrapper
+keeps the base wrapper's module name and ports, so every module above it is
+the frozen RTL. It lies in a folder of its own that only the derivative's
+design files name, because the base's file lists are rebuilt from every file
+under ``rtl/``. make writes the derivative's design files from the locked
+ones, with that file and the macro list substituted (``make
+grade-design-ram128``), and a level's name with the suffix ``_ram128``
+selects the derivative in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row address bits
+     - Use
+   * - 7 (pointer bit 9; program address bit 9 for a broadcast write)
+     - selects the macro: 0 the lower, 1 the upper
+   * - 6:0
+     - address within the macro
+
+Only the selected macro has its chip enable asserted. Row bit 7 is registered
+on every edge and steers a 2:1 multiplexer on the two macros' outputs, so the
+bank keeps the base's one-cycle read and the pointer loop keeps its 7 cycles.
+A bank's read data is defined only in the cycle after a read of that bank. The
+slots take it only then (``fetched_bank``), and in every other cycle it may
+show either macro's last read. The simulation model of ``fakeram7_128x64``
+(``model/fakeram7_128x64.v``) has the read and write behaviour of the model of
+``fakeram_256x64``.
+
+Macro clock gating
+------------------
+
+The macros' timing views charge clock power on every edge, whether or not the
+macro is enabled. Each action macro's clock therefore comes through the
+project's clock-gate wrapper, opened by that macro's enable, and in the shift
+mode by ``scan_en``. The wrapper has no scan port, so the RTL ties the gate's
+test enable low and the scan-swap stage joins it to ``scan_en``, as it does
+for every clock gate whose test enable is not on ``scan_en``. Equivalence and
+the RTL check compare with ``scan_en`` at 0, where the two agree.
+
+The gate's enable is the fetch stage's bank enable and half select. It is
+checked at the gate's clock pin, which runs ahead of the macro's by the gate's
+delay. At SS the path has 327.0 ps of slack in the routed engine's flow
+view (run r128-engine-05). The clock-tree stage takes each gate off the
+clock net before the tree is built, connects it to the parent of the nearest
+leaf buffer, as a header-vector bank's clock buffer is, places it beside the
+macro's clock pin and sizes it to ``ICGx5``: the wrapper's ``ICGx1`` gave the
+macro's 25 fF clock pin 385 ps of slew at SS (run r128-engine-01).
+
+Power and drop
+--------------
+
+The stated macro power is 8 x 2.0 + 2 x 2.0 = 20 mW per engine, against 16 mW
+in the base. Sign-off adds the views' own power, which in release 1.1 was about
+19.4 mW per engine from 8 macro clock pins at 1.345 pJ an edge. Ungated, the
+12 macro clock pins of a derivative engine would add about 29 mW, for about
+57 mW per engine, 471 mW for the cluster and a cluster drop of about 1.72%
+against its 1.75% share (the drop has followed power, 1.30% at 356 mW). Each
+half of a bank is accessed on less than a fifth of the cycles, so with the
+gates the estimate was 41 mW per engine and 345 mW for the cluster.
+
+Sign-off measured 39.53 mW per engine on the workload at TT (run
+r128-engine-06): 33.29 mW in the macros (20 mW stated and 13.29 mW from the
+views), 6.23 mW in the standard cells (3.54 mW sequential, 1.26 mW
+combinational, 1.43 mW clock) and 1.30 mW of leakage, against 42.55 mW in
+release 1.1. The cluster draws 332.1 mW (run r128-signoff), of which the
+top's own cells take 15.3 mW, against 356.1 mW. The drop shares stay 0.75% in
+the engine and 1.75% in the cluster. The engine's drop is 0.38% and the
+cluster's 0.91% on VDD and 1.18% on VSS, against 1.30% in release 1.1, so the
+cluster's M8 and M9 straps keep the base's widths. The flow's own estimate on
+the first routed top, with each engine at 37.1 mW, was 1.04% (run
+r128-cluster-01).
+
+Outline and floorplan
+---------------------
+
+The outline is derived from synthesis as for the base, at 53% routed
+utilization and 1.7:1. The derivative's engine synthesizes to 2,956.6 um2 of
+cells, 3,443.1 um2 after the scan swap, and its macros take 8 x 361.2 + 2 x
+280.9 = 3,451.0 um2. With the base's growth of 1.13 from scan netlist to
+routing, (3,443.1 x 1.13 + 3,451.0) / 0.53 = 13,852 um2 gives a core of
+90.288 x 153.360 um on the placement grid and a die of 92.448 x 155.520 um
+(14,378 um2). The cluster's die follows from the base's rules at 404.784 x
+361.260 um (146,232 um2).
+
+The two macro columns stay on the west and east edges with their pin edges
+facing the centre. From the pin edge north each column holds the header-vector
+bank and then the two action-store banks, each bank's lower macro below its
+upper, so that a bank's multiplexer sits in front of the joint between its two
+pin edges. Banks 0 and 1 take the west column and banks 2 and 3 the east. Each
+macro is placed on the first row, counting down from the one above it, that
+puts its first pin on an M4 track, so that a change of outline does not move
+pins against the tracks. The row pitch (0.270 um) and the M4 pitch (0.048 um)
+meet every 2.160 um, so macros that do not abut stand 2.16 um apart. Abutted
+macros left the first pin of the upper macro 0.048 um from the M4 obstruction
+of the lower one, and the router could not clear the spacing faults there
+(run r128-engine-01), so the channels between the macros of a column are
+2.16 um. No signal crosses a column, since every pin is on the centre-facing
+edge.
+
+The band in front of the pin edges stays 2 um free of cells, as in the base.
+Between the two macros of a bank about 136 nets run north-south in front of
+the pin edges (the shared write data, address and write enable, and the read
+data into the multiplexer). They route on M3 and M5 over the logic as well as
+over the band, and the routed engine has no router violation. A 3 um band was
+tried first: it moved the rows away from the core grid's M5 strap next to the
+header-vector bank, and the engine's drop rose to 0.88% at that bank's clock
+buffer (run r128-engine-03).
+
+The column is 33.6 + 0.96 + 4 x 21.6 + 3 x 2.16 = 127.44 um of macros and
+channels under the core's 153.36 um, which leaves 24.84 um at the pin edge for
+the gearboxes, against 31.32 um in the base.
+
+Budgets
+-------
+
+No timing budget changes. The read multiplexer adds a cell to the bank read,
+which kept 452.1 ps of slack at SS in the routed engine (run r128-engine-05),
+and the macros'
+clocks stand one gate deeper than in the base, behind which their write
+inputs need 50 ps of hold. The routed hold stage repairs those at FF after the
+detailed route, in up to three rounds, because both macros of a bank share
+each write data net and a delay cell in front of one of them speeds up the
+other (run r128-engine-04).
