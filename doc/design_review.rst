@@ -13,7 +13,10 @@ engine's input hold budgets, its outline, the top's clock trim and the chain
 order), which worked the boundary's hold and setup cases at FF and SS. Rows G1 to
 G5 come from the review of the plan for the 1 GHz grade, and rows V1 to V6
 from a reading of the plan as changed for it, by a reader given only the
-requirements and that plan, who worked its boundary cases at SS and FF.
+requirements and that plan, who worked its boundary cases at SS and FF. Rows
+D1 to D4 come from the review of the plan for the 128-word action-store
+derivative, which looked for faults between its parts (budgets, limits and
+mode changes).
 
 Every row names the testbench run (``+test=NAME``) or the layout check that
 covers it, and its latest result. Bench results are from sign-off's bench
@@ -409,3 +412,52 @@ results name their record in runs/.
        and the top's drop check takes each engine at 47.2 mW.
      - Sign-off's power and IR checks in runs grade-engine-03 and
        release-1.2.
+   * - D1
+     - The testbench cannot see a lower-half write that also lands in the
+       upper macro. With the upper macro's enable missing its row-bit term,
+       a broadcast write to pointer 5 also writes pointer 517. Priming
+       writes all 1,024 words in ascending order, so the right upper word
+       overwrites the stray copy before either half runs, and every run
+       passes.
+     - serious
+     - Priming writes a second image into the lower half after the upper
+       half has run, and runs the upper half again and then the lower. A
+       lockstep test holds the derivative's wrapper against the 256-word
+       model over all 256 rows with both halves interleaved. The base,
+       revision B and the 1 GHz grade run the same testbench.
+     - ``make check-priming-case`` and ``make check-bank-lockstep-case``
+       fail on a wrapper whose upper macro takes every write; the committed
+       priming test passed it. Sign-off's bench and mutants at both
+       derivative levels in run r128-signoff.
+   * - D2
+     - Power and drop were stated from the stated macro power alone. The
+       views charge clock power on every edge, and with 12 macro clock pins
+       ungated the engine would draw about 57 mW and the cluster about
+       471 mW, and the cluster's drop would reach about 1.72% against its
+       1.75% share.
+     - moderate
+     - Each action macro's clock comes through the clock-gate wrapper,
+       opened by its enable. The drop was read on the first routed top and
+       the straps were left as the base's; the gate's enable path was read
+       at SS.
+     - Run r128-signoff: 39.53 mW per engine, 332.1 mW for the cluster,
+       drop 0.38% in the engine and 1.18% in the cluster. Enable path at SS
+       +327.0 ps in the routed engine (run r128-engine-05).
+   * - D3
+     - A select register that loads on reads only cannot be verified, since
+       the slots take bank data only in the cycle after a read, so a mutant
+       of its load condition survives every run.
+     - moderate
+     - Row bit 7 is registered on every edge. The plan says that a bank's
+       read data is defined only in the cycle after a read.
+     - Sign-off's mutants at the derivative's engine in run r128-engine-06:
+       both mutants drawn in the wrapper caught, no survivor there.
+   * - D4
+     - A second file defining ``action_store_bank`` under ``rtl/`` breaks
+       the base, whose file lists are rebuilt from every file there.
+     - moderate
+     - The derivative's wrapper lies in a folder of its own that only the
+       derivative's design files name, made from the locked ones by
+       substitution.
+     - Release run release-1.3: the routed DEFs of the base, revision B and
+       the 1 GHz grade against release 1.2's.

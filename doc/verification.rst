@@ -125,7 +125,10 @@ Run                                 What it checks                              
                                     address, 144 distinct vectors loaded with CONTROL enable clear
                                     so that every thread of every engine holds one (every row of
                                     every header-vector bank), then run through 512-action walks of
-                                    both halves of the store.
+                                    both halves of the store. A second image is then written into
+                                    the lower half alone, and both halves run again.
+                                    The upper half must still show the first image, so a lower
+                                    write that also lands in an upper macro shows (finding D1).
 ``+test=egress_order``              Vectors dealt with CONTROL enable clear, one to each engine in        R2
                                     turn, and the thread counts read back to confirm the dispatcher's
                                     round robin. The programs then run with ``out_ready`` held low,
@@ -311,7 +314,7 @@ Surviving mutant                                       Test, and the first failu
 =====================================================  ==================================================
 scheduler: a slot's pick not marked valid, so its      ``limits``, pick pass 0: a short program on a
 bank round robin never moves (engine)                  higher bank left after 2,853 cycles
-scheduler: bank 3 left out of the loser's choice      ``limits``, pick order: thread 1 of slot 0 left
+scheduler: bank 3 left out of the loser's choice       ``limits``, pick order: thread 1 of slot 0 left
 after the round-robin point (engine)                   every engine 64 cycles ahead of thread 0, in
                                                        cycle 2,492 (see below)
 scheduler: the thread round robin of one slot and      ``limits``, pick pass 0: a short program on the
@@ -352,6 +355,41 @@ word that was in flight, which the specification allows (Ports, links and regist
 Resets at the AHB port). Inverting bit 2 of the 3-bit wait count maps the count 0, 1, 2, ... 7
 onto 4, 1, 6, 3, 0, 5, 2, 7, so the skip still comes after exactly eight cycles of waiting, and
 that mutant is equivalent.
+
+The 128-word derivative
+-----------------------
+
+The derivative runs the same testbench on its own design files. The bank
+wrapper is also held by a lockstep test (``make bank-lockstep``) against the
+model of ``fakeram_256x64``. Every row is first written once in a shuffled
+order, and then 20,000 random cycles follow with both halves interleaved and
+rows often the other half's partner of the last write. Read data is compared
+late in the cycle after each read, when the next access is already on the
+inputs, so a select taken straight from the address fails. Each macro's clock
+edges must equal its own half's accesses, and the test fails unless each kind
+of read (either half, a row whose partner was written, after a read of the
+other half, followed by an access to the other half) occurs at least 500
+times. It runs in under a second.
+
+A wrapper whose upper macro takes every write fails the lockstep test with
+upper-half read mismatches (``make check-bank-lockstep-case``) and the
+priming run on the derivative with 33 errors (``make check-priming-case``).
+With the priming test as it stood in release 1.2 that wrapper passed, which is
+finding D1.
+
+Sign-off's mutants at the derivative's engine drew two mutants in the
+wrapper, ``~address[7]`` inverted and stuck at 1, and both were caught (by
+``backpressure`` seed 2 and by ``priming``). The engine's survivors are the
+three above. Twenty-three mutations of the wrapper applied by hand were run
+through the lockstep test, which caught 20. The other three cannot show at
+the bank's outputs by design: a macro's chip enable tied high (its clock gate
+already stops the macro while it is idle), and the select loaded only on
+reads or only on enabled cycles (read data is defined only in the cycle after
+a read).
+
+One further draw at the derivative's engine (``--seed 2``) caught 28 of 30
+and 19 of 20 and left three survivors in the frozen RTL, which were not
+followed up in release 1.3 and stand under Open items.
 
 Revision B bench
 ----------------
@@ -516,6 +554,13 @@ is 99.4% of lines and 98.7% of branches.
 
 Open items
 ----------
+
+A draw of mutants at the derivative's engine with another seed left three survivors that no
+test answers yet: bit 1 of the constant in ``wait_count == 3'd7`` inverted in the load buffer,
+the header-vector bank's read enable held high at the macro, and ``return_valid`` held high in
+``return_valid && return_word == 4'(w)`` in the unload buffer. Sign-off's own draw does not pick
+them, and none was applied by hand or judged equivalent.
+
 
 Building the bench in Verilator takes about seven minutes, most of it in one generated C++
 function that holds the inlined test tasks. Mutant and gate-level runs rebuild the bench, so the
