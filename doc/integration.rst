@@ -352,10 +352,10 @@ this needs a new IR run of the cluster.
 The static drop limit of 2.5% per rail, measured from the bumps, is divided
 into 0.75% inside each engine and 1.75% in the cluster's own grid, because the
 two drops add. Drop in the package and the bumps themselves is outside
-this budget. On the workload run at TT, each engine draws 42.6 mW (run
-engine-09) and the whole cluster 357.3 mW (run cluster-12), of which
-340.8 mW is the eight engines', and the worst static drop is 1.22% of the
-supply on VSS and 0.98% on VDD.
+this budget. On the workload run at TT, each engine draws 42.5 mW and the
+whole cluster 356.1 mW, of which the top's own cells draw 15.3 mW, and the
+worst static drop is 1.30% of the supply on VSS and 1.11% on VDD (run
+release-1.1).
 The macros' share rests on their stated power and typical-only views, so
 these figures are estimates.
 
@@ -448,3 +448,91 @@ and max over the registers, ps, as in section Clock balancing:
 
 Every input of both clock networks stays within 60 ps of slew at TT
 (56.1 ps at worst, a leaf driver of tap 3).
+
+
+The 128-word action-store derivative
+====================================
+
+Release 1.3 adds a derivative of the cluster for another chip of the family,
+in which every action-store bank is built from two ``fakeram7_128x64``
+macros in place of one ``fakeram_256x64``. Its configurations are
+``sequencer_engine_ram128`` and ``sequencer_cluster_ram128``, and ``make
+handoff-ram128`` writes its views into ``build/sequencer_engine_ram128/handoff/``
+and ``build/sequencer_cluster_ram128/handoff/``, with the same file names as
+the base's (section Hand-off views).
+
+.. image:: images/cluster_ram128_routed.png
+   :width: 400
+   :alt: routed derivative cluster, eight engines with ten macros each along the spine
+
+What is equal
+-------------
+
+The function, ports, clocks, modes and register map are the 900 MHz base's,
+and so are the port budgets (west 450 ps, east 560 ps, AHB 1.5 ns, the
+engines' 60% of the period), the clock periods and uncertainties, the
+floorplan rules (two rows of four engines along the spine, channels of at
+most 12 um, the keep-out below the channel between columns 0 and 1), the pin
+sides and layers, the power grid and the bump pitch. Every signal pin of both levels
+keeps its name, layer, side and order.
+
+The derivative does not carry revision B's changes. A compare on an
+all-ones field falls through to the next action as in release 1.1, and
+``STATUS`` bit 3 always reads 0.
+
+What differs
+------------
+
+- The outline. The engine is 92.448 x 155.520 um (release 1.1: 91.692 x
+  154.440 um) and the cluster's die 404.784 x 361.260 um (402.732 x
+  359.100 um), both derived from the derivative's own synthesis at 53%
+  routed utilization and 1.7:1. The engines' column pitch on the placement
+  grid leaves channels of 11.7 um (12.0 um).
+- Pin positions. The same pin rules spread the pins over the longer edges,
+  so every pin moves. On the engine's south edge ``clk`` stands at x =
+  46.224 um (45.828 um), and the cluster's pins follow its larger die.
+- Macros. Each engine holds 8 ``fakeram7_128x64`` and 2
+  ``fakeregfile_128x64``, the cluster 80 macros (48). Each action macro is
+  clocked through a clock gate of its own.
+- Power at TT on the workload: 39.5 mW per engine (42.5 mW) and 332.1 mW
+  for the whole cluster (356.1 mW), of which the top's own cells draw 15.3
+  mW. The worst static drop is 1.18% on VSS and 0.91% on VDD (1.30% and
+  1.11%), under the same bump pitch. These rest on the macros' stated power
+  and typical-only views and are estimates.
+- The timing views are new: every arc of both levels, and the clock
+  insertion below.
+
+Clock insertion of the derivative's routed top, from ``make
+clock-corners-cluster LEVEL=sequencer_cluster_ram128``, latest edge, min,
+mean and max over the registers, ps, as in section Clock balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, top registers
+     - ``clk``, engines' registers
+     - ``clk`` spread
+     - ``hclk`` registers
+     - ``hclk`` spread
+   * - SS
+     - 648.1, 660.6, 674.0
+     - 668.1, 669.3, 671.6
+     - 25.9
+     - 336.3, 342.2, 346.7
+     - 10.4
+   * - TT
+     - 463.0, 473.8, 484.5
+     - 482.0, 483.5, 485.8
+     - 22.8
+     - 233.9, 238.8, 244.3
+     - 10.4
+   * - FF
+     - 354.2, 366.3, 375.8
+     - 375.8, 377.4, 379.5
+     - 25.3
+     - 175.2, 179.7, 185.5
+     - 10.3
+
+Every input of both clock networks stays within 60 ps of slew at TT
+(59.8 ps at worst, a driver of tap 1).
