@@ -16,7 +16,9 @@ from a reading of the plan as changed for it, by a reader given only the
 requirements and that plan, who worked its boundary cases at SS and FF. Rows
 D1 to D4 come from the review of the plan for the 128-word action-store
 derivative, which looked for faults between its parts (budgets, limits and
-mode changes).
+mode changes), and rows W1 to W6 from a reading of the plan's section on the
+derivative as written for release 1.3, by a reader given only the
+requirements and the plan.
 
 Every row names the testbench run (``+test=NAME``) or the layout check that
 covers it, and its latest result. Bench results are from sign-off's bench
@@ -461,3 +463,57 @@ results name their record in runs/.
        substitution.
      - Release run release-1.3: the routed DEFs of the base, revision B and
        the 1 GHz grade against release 1.2's.
+   * - W1
+     - The placement rule as written ("the first row, counting down from the
+       one above it, that puts its first pin on an M4 track") takes
+       abutment, since a 21.6 um macro is 80 rows and 450 M4 tracks, and
+       brings back the spacing faults of run r128-engine-01.
+     - moderate
+     - The plan states the rule as the flow runs it: at least one M4 pitch
+       below the macro above, then down to the first row on the tracks.
+     - Run r128-engine-04: macros 2.16 um apart, no router violation.
+   * - W2
+     - The column sum (127.44 um) and the band at the pin edge (24.84 um)
+       do not add up to the core's 153.36 um.
+     - minor
+     - The plan adds the 1.08 um that the track rule leaves above the top
+       macro.
+     - Floorplan log of run r128-engine-04: top macro at y = 131.76 to
+       153.36 um in a core ending at 154.44 um.
+   * - W3
+     - The engine's power parts (33.29 + 6.23 + 1.30 mW) add to 40.82 mW,
+       not the 39.53 mW stated.
+     - minor
+     - Leakage is part of the macro and cell figures. The plan and the run
+       record now say so.
+     - Sign-off's power check in run r128-engine-06: 15.99 mW internal,
+       2.24 mW switching and 1.30 mW leakage in the cells and views, plus
+       the 20 mW stated, 39.53 mW.
+   * - W4
+     - The rule for the macro gates named the parent of the nearest leaf
+       without saying that the leaf is ungated. Hung behind a gearbox
+       gate, a macro's clock would also take that gate's enable and lose
+       fetches.
+     - moderate
+     - None in the flow: the leaves it takes are those whose path from the
+       clock port holds buffers alone. The plan now says so.
+     - The clock-tree stage's log names each macro gate's parent, a net of
+       the ungated tree; sign-off's equivalence and bench at both
+       derivative levels in runs r128-engine-06 and r128-signoff.
+   * - W5
+     - The track rule aligns rows only. The east column's pin edge moves
+       against the vertical M3 and M5 tracks as the core's width changes,
+       which in release 1.1 left 242 router violations.
+     - minor
+     - None in the flow. The plan states the offsets (M3 0.011 um as in
+       release 1.1, M5 0.044 um against 0.008 um) and that the route's own
+       count is the check. Listed as open.
+     - Run r128-engine-04: no router violation.
+   * - W6
+     - The plan did not say whether the new macro's view is derated or that
+       the figures on it are estimates.
+     - minor
+     - The plan now states its typical-only view, the 10% derate at every
+       corner and that its timing, power and drop figures are estimates.
+     - Sign-off's sdc check in run r128-engine-06: every macro derated at
+       least 10% each way.

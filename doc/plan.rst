@@ -1251,7 +1251,9 @@ checked at the gate's clock pin, which runs ahead of the macro's by the gate's
 delay. At SS the path has 327.0 ps of slack in the routed engine's flow
 view (run r128-engine-05). The clock-tree stage takes each gate off the
 clock net before the tree is built, connects it to the parent of the nearest
-leaf buffer, as a header-vector bank's clock buffer is, places it beside the
+leaf buffer whose path from the clock port holds buffers alone, as a
+header-vector bank's clock buffer is, so that no other gate lies ahead of a
+macro's, places it beside the
 macro's clock pin and sizes it to ``ICGx5``: the wrapper's ``ICGx1`` gave the
 macro's 25 fF clock pin 385 ps of slew at SS (run r128-engine-01).
 
@@ -1269,9 +1271,9 @@ gates the estimate was 41 mW per engine and 345 mW for the cluster.
 
 Sign-off measured 39.53 mW per engine on the workload at TT (run
 r128-engine-06): 33.29 mW in the macros (20 mW stated and 13.29 mW from the
-views), 6.23 mW in the standard cells (3.54 mW sequential, 1.26 mW
-combinational, 1.43 mW clock) and 1.30 mW of leakage, against 42.55 mW in
-release 1.1. The cluster draws 332.1 mW (run r128-signoff), of which the
+views) and 6.23 mW in the standard cells (3.54 mW sequential, 1.26 mW
+combinational, 1.43 mW clock), against 42.55 mW in release 1.1. Leakage,
+1.30 mW, is part of these figures, not added to them. The cluster draws 332.1 mW (run r128-signoff), of which the
 top's own cells take 15.3 mW, against 356.1 mW. The drop shares stay 0.75% in
 the engine and 1.75% in the cluster. The engine's drop is 0.38% and the
 cluster's 0.91% on VDD and 1.18% on VSS, against 1.30% in release 1.1, so the
@@ -1296,15 +1298,23 @@ facing the centre. From the pin edge north each column holds the header-vector
 bank and then the two action-store banks, each bank's lower macro below its
 upper, so that a bank's multiplexer sits in front of the joint between its two
 pin edges. Banks 0 and 1 take the west column and banks 2 and 3 the east. Each
-macro is placed on the first row, counting down from the one above it, that
-puts its first pin on an M4 track, so that a change of outline does not move
-pins against the tracks. The row pitch (0.270 um) and the M4 pitch (0.048 um)
-meet every 2.160 um, so macros that do not abut stand 2.16 um apart. Abutted
-macros left the first pin of the upper macro 0.048 um from the M4 obstruction
-of the lower one, and the router could not clear the spacing faults there
-(run r128-engine-01), so the channels between the macros of a column are
-2.16 um. No signal crosses a column, since every pin is on the centre-facing
-edge.
+macro is placed at least 0.048 um (one M4 pitch) below the one above it, and
+then on the first row down that puts its first pin on an M4 track, found by
+query of the macro's pin and the track grid, so that a change of outline
+does not move the pins off the M4 tracks. The row pitch (0.270 um) and the M4
+pitch (0.048 um) meet every 2.160 um, and a 128-word macro is 21.6 um tall,
+so two such macros stand 2.16 um apart. Abutted macros left the first pin of
+the upper macro 0.048 um from the M4 obstruction of the lower one, and the
+router could not clear the spacing faults there (run r128-engine-01). No
+signal crosses a column, since every pin is on the centre-facing edge.
+
+Across the width, the west column's pin edge stands at a fixed place, while
+the east column's follows the core's right edge, so its offset from the
+vertical M3 and M5 tracks changes with the core's width, as in the base. The
+flow does not move that column onto a chosen offset. The derivative's core is
+0.756 um wider than release 1.1's, which keeps the M3 offset (0.011 um) and
+changes the M5 offset from 0.008 to 0.044 um. Its engine routed with no
+violation, and the route's own count is the check, as for the base.
 
 The band in front of the pin edges stays 2 um free of cells, as in the base.
 Between the two macros of a bank about 136 nets run north-south in front of
@@ -1316,16 +1326,21 @@ header-vector bank, and the engine's drop rose to 0.88% at that bank's clock
 buffer (run r128-engine-03).
 
 The column is 33.6 + 0.96 + 4 x 21.6 + 3 x 2.16 = 127.44 um of macros and
-channels under the core's 153.36 um, which leaves 24.84 um at the pin edge for
-the gearboxes, against 31.32 um in the base.
+channels, and the track rule leaves 1.08 um above the top macro, so under the
+core's 153.36 um it leaves 24.84 um at the pin edge for the gearboxes,
+against 31.32 um in the base.
 
 Budgets
 -------
 
-No timing budget changes. The read multiplexer adds a cell to the bank read,
-which kept 452.1 ps of slack at SS in the routed engine (run r128-engine-05),
-and the macros'
-clocks stand one gate deeper than in the base, behind which their write
+No timing budget changes. The Liberty view of ``fakeram7_128x64`` is typical
+only, like the others, with a clock to output of 218 ps, setup and hold of
+50 ps and a clock pin of 25 fF, as for ``fakeram_256x64``. The constraints
+derate it by 10% at every corner, and every timing, power and drop figure
+that rests on it is an estimate. The read multiplexer adds a cell to the bank
+read, which kept 452.1 ps of slack at SS in the routed engine (run
+r128-engine-05), and the macros' clocks stand one gate deeper than in the
+base, behind which their write
 inputs need 50 ps of hold. The routed hold stage repairs those at FF after the
 detailed route, in up to three rounds, because both macros of a bank share
 each write data net and a delay cell in front of one of them speeds up the

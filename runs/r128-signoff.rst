@@ -61,8 +61,8 @@ The top's worst setup is ``scan_in[10]`` in ``func`` into
 ``u_column_1.east_collect_data[234]``, and its worst hold the ``hclk`` shift
 path ``request_write_data[16]`` to ``[14]`` at FF, on the routed hold stage's
 margin. The engine's power breaks down into 33.29 mW in the macros (20 mW
-stated, 13.29 mW from the views), 6.23 mW in the standard cells and 1.30 mW of
-leakage. The top's own cells draw 15.3 mW; the rest is the engines at 39.6 mW
+stated, 13.29 mW from the views) and 6.23 mW in the standard cells, with
+1.30 mW of leakage inside those two figures. The top's own cells draw 15.3 mW; the rest is the engines at 39.6 mW
 each. The worst drop is 0.91% on VDD at ``u_engine_4`` and 1.18% on VSS at
 ``u_engine_1``, in the top's 1.75% share, and 0.38% inside the engine, in its
 0.75%.
