@@ -74,3 +74,14 @@ of the verification notes). Of the wrapper, the mutants drawn were
 
 Release 1.1's figures are from its record (run release-1.1) and
 runs/signoff.csv.
+
+The project's own checks ran on the same routed levels (``make
+signoff-own-checks LEVEL=sequencer_cluster_ram128``) and passed: scan shift
+through the engine's 8 chains (6,674 flops) and the top's 17 (64,007 flops),
+four-state runs of RTL and netlists, flat timing at SS, TT and FF (earliest
+arrival into the engines at FF 55.3 ps for data and 49.3 ps for scan, against
+45 and 40 ps), cell targets (SLVT 0.9% and 3.6%, spares 2.62% and 2.60% with
+every flop within 12.3 and 18.0 um of a group), floorplan targets (routed
+utilization 52.7%, aspect 1.699, channels 11.7 um, 10 and 8 macros with their
+pin edges facing the centre), the crossing assertion and the hold buffers by
+class (142 in the engine, 1,775 in the top, against 1,000 and 3,300).

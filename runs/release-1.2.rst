@@ -230,6 +230,15 @@ rebuilt layouts, whose DEFs are those of the table above.
      - 1,693
      - 1,695
 
+The grade's limits are the base's at the shorter period. At 1 GHz the
+engine's port budget is 60% of the period (600 ps), with inputs changing no
+earlier than 45 ps (scan 40 ps) after its registers' clock, and the cluster's
+are 450 ps west, 560 ps east, 1.5 ns on AHB and 60% (600 ps) on scan. The
+``clk``/``hclk`` crossings are bounded at 0.9 ns instead of 1.0 ns, and the
+floorplan check holds the engine's routed core utilization to 50 to 56%. The
+top's worst rail is VSS in both releases, and VDD drops 1.23% at the grade
+(release 1.1: 1.11%).
+
 The whole cluster at 1 GHz places 8 x 19,098 + 42,313 = 195,097 cells and 48
 SRAM macros. Its total leakage at TT is 8 x 0.793 + 0.034 = 6.38 mW against
 6.30 mW in release 1.1 (+1.3%), with SLVT at 3.4% of the cells at both
@@ -384,3 +393,77 @@ Not run
 - Flat timing of revision B, which this release does not change.
 - A grade with revision B's changes, which the requirements keep off the
   grade.
+
+Open items
+----------
+
+These stand at every configuration of this release, the 900 MHz base and
+revision B as released in release 1.1 and the grade alike:
+
+- Sign-off's drc check runs the kit's deck on a draw of each die's windows
+  at every run, 36 of the engine's 160 and 296 of the top's 1,476, and
+  further seeds add fewer and fewer new windows (drc-01). The rest of each
+  die is not checked by the deck. The own window check of release 1.0 was
+  removed, since it repeated a check that sign-off makes.
+- The top keeps 2,034 hold buffers at 900 MHz (151.8 um2, 2.2% of its cell
+  area) and 1,836 at the grade. Their causes stay: the west inputs
+  (``in_data``, ``in_tag``) under the specification's minimum input delay of
+  0 at the mean clock arrival, with 5% derate on about 390 ps of insertion
+  that the reference register and the capture register do not share (545
+  buffers in release 1.1), the AHB inputs under 100 ps of hold uncertainty
+  (124), and links between the top's clock groups, which stand up to 10 ps
+  from their aim after the trim, and between clock gates on the scan chains
+  (523 on scan links). Each engine keeps 197 at 900 MHz, most of them on
+  the SRAMs' pins, which need about 50 ps of hold (run hold-01), and 125 at
+  the grade.
+- The engine's east macros follow the core's east edge, and their pin edges
+  move against the vertical tracks with the core's width. A core 0.22 um
+  narrower than release 1.1's left 242 router violations at the
+  header-vector bank (run hold-01), so a change of the engine outline must be
+  routed before it is taken.
+- Three of 20 control mutants survive in the engine (30 of 30 and 17 of 20
+  caught), none at the top (function-03, and again in the release runs).
+  They change only an order that the specification leaves free (the unload
+  head when both unload buffers fill in one cycle), a write that it allows
+  in the first cycle of a core reset, and nothing at all (an equivalent wait
+  count). The verification plan, section Mutants, gives each with its
+  reason.
+- The hand-off constraints name one reference register for each mode's port
+  budgets, the one nearest the mean clock arrival over all three corners,
+  where sign-off takes the register nearest each corner's own mean. Port-path
+  slack under the hand-off files can differ from sign-off's by a few ps (the
+  integration notes, section Constraints).
+- In the layout tool, the sign-off installation's helper for the mean clock
+  arrival, which the constraints source, can take an SRAM's clock pin as a
+  register, so the flow's port budgets may count from a macro pin in a
+  session of one corner. Sign-off's own timing is not affected.
+- Power, IR drop and SRAM-path timing remain estimates, since the SRAMs have
+  typical-only views and the power that the specification states.
+
+Revision B's static drop passed sign-off's ir check in release 1.1's run,
+but no figure of it is recorded in that run or in ``runs/signoff.csv``.
+
+At the 1 GHz grade, beside the items above:
+
+- The spine hops into the engines are taken off SLVT after the top's hold
+  repair, so a delay cell that repair put on a hop while it was SLVT stays
+  in. The routed top has no hold buffer whose chain ends on an engine pin,
+  and flat timing at FF keeps the arrival into the engines above the
+  engines' minimum input delays, by 1.6 ps for data (46.6 ps against 45 ps).
+  Keeping SLVT off those cones from synthesis on is not done.
+- The output register's clock gate has a branch of its own, but the tree
+  builder puts two levels under each of its leaf buffers, so the branch is
+  four buffers deep like the others. The gate's SLVT flavour closed the
+  enable path (+62.7 ps at SS). A branch without those levels was not tried.
+- The flow's timing takes the port reference register about 20 ps earlier at
+  SS than sign-off, so its port slacks differ from sign-off's. The grade's
+  flow keeps 25 ps more setup on ``scan_in`` and ``out_ready``. Sign-off's
+  figures are the ones reported.
+- The engine's hold at FF is +1.8 ps, after one delay cell before each of
+  eight memory inputs on the routed wires. Sign-off's extraction reads hold
+  on those inputs a few ps below the flow's, which the routed stage's 4 ps
+  margin covers.
+- The grade keeps the base's function. Revision B's all-ones compare and
+  sticky flag are not carried, by requirement, and the integration notes say
+  so. ``scan_in`` in ``func`` keeps the specification's 60% of the period,
+  600 ps at the grade, which the chip's scan drivers must meet.
