@@ -462,7 +462,8 @@ results name their record in runs/.
        derivative's design files name, made from the locked ones by
        substitution.
      - Release run release-1.3: the routed DEFs of the base, revision B and
-       the 1 GHz grade against release 1.2's.
+       the 1 GHz grade, built from a clean clone, are byte-identical to
+       release 1.2's, and their bench, coverage and mutant checks passed.
    * - W1
      - The placement rule as written ("the first row, counting down from the
        one above it, that puts its first pin on an M4 track") takes

@@ -528,3 +528,15 @@ something has its own record in this folder.
      - 0
      - 6,821
      - r128-signoff.rst
+   * - release-1.3
+     - the 128-word derivative; the base, revision B and the grade rebuilt
+     - commit 77d2318 from a clean clone with a plain build folder; six released DEFs byte-identical
+       to release 1.2's, their bench, coverage and mutants passed; derivative sign-off with the
+       release bars, SIGNOFF PASS at both; own checks and hand-off of the derivative
+     - +53.3 engine, +21.7 cluster (derivative)
+     - 0
+     - +4.9 engine, +4.0 cluster (derivative)
+     - 0
+     - 0
+     - 3,790 engine, 6,821 cluster (derivative)
+     - release-1.3.rst
