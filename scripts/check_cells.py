@@ -69,18 +69,45 @@ def check_threshold_mix(cells):
            "%d of %d cells SLVT, %.1f%% (at most %.0f%%)" % (len(slvt), len(cells), share, SLVT_LIMIT_PCT))
 
 
+def is_flop(instance):
+    return bool(FLOP_MASTERS.match(instance.getMaster().getName()))
+
+
+def output_read(instance):
+    """The flop's Q or QN drives a net with a load."""
+    for iterm in instance.getITerms():
+        net = iterm.getNet()
+        if iterm.getMTerm().getName() not in ("Q", "QN") or net is None:
+            continue
+        if any(other.isInputSignal() for other in net.getITerms()) \
+                or any(port.getIoType() == "OUTPUT" for port in net.getBTerms()):
+            return True
+    return False
+
+
 def spare_groups(block, cells):
+    """Spare cells by group, less the spare flops that a change has put to use."""
     groups = {}
+    used = []
     for instance in cells:
         match = SPARE_NAME.match(instance.getName())
-        if match:
+        if not match:
+            continue
+        if is_flop(instance) and output_read(instance):
+            used.append(instance)
+        else:
             groups.setdefault(match.group(1), []).append(instance)
-    return groups
+    return groups, used
+
+
+def member_ids(groups):
+    return set(instance.getId() for members in groups.values() for instance in members)
 
 
 def check_spare_area(block, cells, groups):
-    spare = sum(area(block, instance) for members in groups.values() for instance in members)
-    logic = sum(area(block, instance) for instance in cells if not instance.getName().startswith("spare_"))
+    spares = member_ids(groups)
+    spare = sum(area(block, instance) for instance in cells if instance.getId() in spares)
+    logic = sum(area(block, instance) for instance in cells if instance.getId() not in spares)
     share = 100.0 * spare / max(logic, 1e-9)
     report("spare_area", share >= SPARE_SHARE_PCT,
            "%d groups, %.1f um2 of spares over %.1f um2 of other cells, %.2f%% (at least %.0f%%)"
@@ -92,8 +119,8 @@ def check_spare_reach(block, cells, groups):
     for members in groups.values():
         points = [centre(block, instance) for instance in members]
         centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
-    flops = [instance for instance in cells
-             if FLOP_MASTERS.match(instance.getMaster().getName()) and not instance.getName().startswith("spare_")]
+    spares = member_ids(groups)
+    flops = [instance for instance in cells if is_flop(instance) and instance.getId() not in spares]
     farthest = 0.0
     worst = None
     outside = 0
@@ -127,8 +154,8 @@ def is_clock_pin(iterm):
 
 
 def check_spare_flops(block, groups):
-    flops = [instance for members in groups.values() for instance in members
-             if FLOP_MASTERS.match(instance.getMaster().getName())]
+    spares = member_ids(groups)
+    flops = [instance for members in groups.values() for instance in members if is_flop(instance)]
     off_clock = []
     loose = []
     for flop in flops:
@@ -139,9 +166,7 @@ def check_spare_flops(block, groups):
                 net = iterm.getNet()
                 # a leaf clocks at least one working flop beside the spares
                 leaf = net is not None and any(
-                    other.getInst().getId() != flop.getId() and not other.getInst().getName().startswith("spare_")
-                    and FLOP_MASTERS.match(other.getInst().getMaster().getName())
-                    and is_clock_pin(other)
+                    other.getInst().getId() not in spares and is_flop(other.getInst()) and is_clock_pin(other)
                     for other in net.getITerms())
                 if not leaf:
                     off_clock.append("%s/%s" % (flop.getName(), iterm.getMTerm().getName()))
@@ -173,8 +198,9 @@ def main():
     block = design.getBlock()
 
     cells = standard_cells(block)
-    groups = spare_groups(block, cells)
-    print("%s: %d standard cells, %d spare groups" % (block.getName(), len(cells), len(groups)))
+    groups, used = spare_groups(block, cells)
+    print("%s: %d standard cells, %d spare groups, used spare flops: %s"
+          % (block.getName(), len(cells), len(groups), ", ".join(instance.getName() for instance in used) or "none"))
     check_threshold_mix(cells)
     check_spare_area(block, cells, groups)
     check_spare_reach(block, cells, groups)

@@ -18,10 +18,12 @@ def on_row(y):
     return round(y / ROW_HEIGHT) * ROW_HEIGHT
 
 
-def layout(slvt=False, small_groups=False, far_flop=False, spare_off_clock=False, spare_untied=False):
+def layout(slvt=False, small_groups=False, far_flop=False, spare_off_clock=False, spare_untied=False,
+           spare_used=False):
     cells = Def("cells_case", SIZE)
     clock = [("PIN", "clk")]
     cells.pin("clk", "INPUT", "south", SIZE[0] / 2)
+    used = "spare_grid_0_sdfhx1_0"
 
     # working flops, each with an inverter from QN back to D
     positions = [(2.0 + column * PITCH, 2.0 + row * PITCH) for row in range(GRID) for column in range(GRID)]
@@ -34,13 +36,19 @@ def layout(slvt=False, small_groups=False, far_flop=False, spare_off_clock=False
         cells.place(flop, FLOP, x, on_row(y))
         cells.place(gate, inverter, x + 1.4, on_row(y))
         clock.append((flop, "CLK"))
-        cells.net("state_%d" % index, [(flop, "QN"), (gate, "A")])
-        if not (spare_untied and index == 0):
+        state = [(flop, "QN"), (gate, "A")]
+        if spare_used and index == 1:
+            state.append((used, "SI"))
+        cells.net("state_%d" % index, state)
+        if spare_used and index == 0:
+            cells.net("next_0", [(gate, "Y"), (used, "D")])
+            cells.net("flag", [(used, "QN"), (flop, "D")])
+        elif not (spare_untied and index == 0):
             cells.net("next_%d" % index, [(gate, "Y"), (flop, "D")])
 
     # spare groups, inputs on a tie cell
     recipe = [("INVx1_ASAP7_75t_R", "inv")] if small_groups else \
-        [(FLOP, "sdfhx1"), (FLOP, "sdfhx1"), ("NAND2x1_ASAP7_75t_R", "nand2x1"), ("INVx1_ASAP7_75t_R", "invx1")]
+        [(FLOP, "sdfhx1")] * 3 + [("NAND2x1_ASAP7_75t_R", "nand2x1"), ("INVx1_ASAP7_75t_R", "invx1")]
     orphan_clock = []
     for number, (x, y) in enumerate(GROUP_SITES):
         label = "spare_grid_%d" % number
@@ -58,6 +66,10 @@ def layout(slvt=False, small_groups=False, far_flop=False, spare_off_clock=False
                 else:
                     clock.append((name, "CLK"))
                 data = (name, "D")
+                if spare_used and name == used:
+                    cells.pin("scan_enable", "INPUT", "south", 10.0)
+                    cells.net("scan_enable", [("PIN", "scan_enable"), (name, "SE")])
+                    continue
                 if spare_untied and number == 0 and index == 0:
                     cells.net("next_0", [("gate_0", "Y"), data])
                 else:
@@ -82,6 +94,7 @@ CASES = {
     "cells_far_flop": ({"far_flop": True}, "spare_reach"),
     "cells_spare_off_clock": ({"spare_off_clock": True}, "spare_clock"),
     "cells_spare_untied": ({"spare_untied": True}, "spare_inputs"),
+    "cells_spare_used": ({"spare_used": True}, "none"),
 }
 
 
