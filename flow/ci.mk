@@ -164,8 +164,9 @@ signoff-build: $(if $(GRADE),grade-design-$(GRADE))
 	$(MAKE) --no-print-directory route-cluster gds-cluster equivalence-final-cluster clock-corners-cluster
 
 signoff-build-eco:
-	$(MAKE) --no-print-directory eco-sources gds-engine-eco engine-eco-views synth-engine-eco equivalence-engine-eco
-	$(MAKE) --no-print-directory gds-cluster-eco synth-cluster-eco
+	$(MAKE) --no-print-directory eco-sources$(if $(GRADE),-$(GRADE)) gds-engine-eco engine-eco-views synth-engine-eco \
+	  equivalence-engine-eco
+	$(MAKE) --no-print-directory gds-cluster-eco synth-cluster-eco equivalence-cluster-eco
 
 signoff-runs: signoff-run-cluster signoff-run-cluster-eco
 
@@ -176,10 +177,10 @@ signoff-run-cluster: signoff-run-engine $(if $(GRADE),signoff-engine-power)
 	$(SIGNOFF_RUN) signoff/$(CLUSTER_LEVEL).toml --out build/signoff/$(CLUSTER_LEVEL)
 
 signoff-run-engine-eco:
-	$(SIGNOFF_RUN) signoff/sequencer_engine_eco.toml --out build/signoff/sequencer_engine_eco
+	$(SIGNOFF_RUN) signoff/$(ENGINE_LEVEL)_eco.toml --out build/signoff/$(ENGINE_LEVEL)_eco
 
-signoff-run-cluster-eco: signoff-run-engine-eco
-	$(SIGNOFF_RUN) signoff/sequencer_cluster_eco.toml --out build/signoff/sequencer_cluster_eco
+signoff-run-cluster-eco: signoff-run-engine-eco $(if $(GRADE),signoff-engine-power-eco)
+	$(SIGNOFF_RUN) signoff/$(CLUSTER_LEVEL)_eco.toml --out build/signoff/$(CLUSTER_LEVEL)_eco
 
 signoff-own-checks:
 	$(MAKE) --no-print-directory scripted-checks \
@@ -193,16 +194,20 @@ signoff-own-checks:
 	  FLAT_CLOCKS=propagated
 	$(MAKE) --no-print-directory hold-buffers
 
-# the respin's layers compared with the base's below M1, and its netlists' own checks
+# The respin's layers compared with its base's below M1, and its netlists' and
+# layouts' own checks. A grade's respin is also held to release 1.1's footprint.
+ECO_CHECKS_DIR := $(CURDIR)/build/checks/$(if $(GRADE),$(GRADE)_)eco
 signoff-own-checks-eco:
-	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_engine \
-	  REVISED_GDS=$(CURDIR)/build/sequencer_engine_eco/final.gds
-	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_cluster \
-	  REVISED_GDS=$(CURDIR)/build/sequencer_cluster_eco/final.gds
-	$(MAKE) --no-print-directory scan-shift four-state-netlists flat-timing CHECKS_DIR=$(CURDIR)/build/checks/eco \
-	  ENGINE_NETLIST=$(CURDIR)/build/sequencer_engine_eco/final.v CLUSTER_NETLIST=$(CURDIR)/build/sequencer_cluster_eco/final.v \
-	  ENGINE_SPEF=$(CURDIR)/build/sequencer_engine_eco/final.spef CLUSTER_SPEF=$(CURDIR)/build/sequencer_cluster_eco/final.spef \
-	  FLAT_CLOCKS=propagated
+	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_engine BASE_GDS=$(CURDIR)/build/$(ENGINE_LEVEL)/final.gds \
+	  REVISED_GDS=$(CURDIR)/build/$(ENGINE_LEVEL)_eco/final.gds LAYER_COMPARE_DIR=$(ECO_CHECKS_DIR)/layer_compare
+	$(MAKE) --no-print-directory layer-compare TOP_CELL=sequencer_cluster BASE_GDS=$(CURDIR)/build/$(CLUSTER_LEVEL)/final.gds \
+	  REVISED_GDS=$(CURDIR)/build/$(CLUSTER_LEVEL)_eco/final.gds LAYER_COMPARE_DIR=$(ECO_CHECKS_DIR)/layer_compare
+	$(MAKE) --no-print-directory scan-shift four-state-netlists flat-timing cell-targets CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  ENGINE_NETLIST=$(CURDIR)/build/$(ENGINE_LEVEL)_eco/final.v CLUSTER_NETLIST=$(CURDIR)/build/$(CLUSTER_LEVEL)_eco/final.v \
+	  ENGINE_SPEF=$(CURDIR)/build/$(ENGINE_LEVEL)_eco/final.spef CLUSTER_SPEF=$(CURDIR)/build/$(CLUSTER_LEVEL)_eco/final.spef \
+	  ENGINE_DEF=$(CURDIR)/build/$(ENGINE_LEVEL)_eco/final.def CLUSTER_DEF=$(CURDIR)/build/$(CLUSTER_LEVEL)_eco/final.def \
+	  ENGINE_LEF=$(CURDIR)/build/$(ENGINE_LEVEL)_eco/handoff/sequencer_engine.lef FLAT_CLOCKS=propagated
+	$(if $(GRADE),$(MAKE) --no-print-directory dropin-check DROPIN_GRADE=$(GRADE)_eco)
 
 # the respin alone, on signed-off bases
 signoff-eco:
@@ -230,15 +235,17 @@ handoff:
 handoff-eco:
 	$(MAKE) --no-print-directory gds-engine-eco engine-eco-views gds-cluster-eco cluster-eco-views
 	@for level in sequencer_engine sequencer_cluster; do \
-	  mkdir -p build/$${level}_eco/handoff/constraints; \
-	  cp build/$${level}_eco/final.gds build/$${level}_eco/handoff/$$level.gds; \
-	  cp build/$${level}_eco/final.v build/$${level}_eco/handoff/$$level.v; \
-	  cp build/$${level}_eco/final.spef build/$${level}_eco/handoff/$$level.spef; \
-	  find build/$${level}_eco/handoff/constraints -type f ! -name "$$level.*.sdc" -delete; \
+	  folder=build/$${level}$(if $(GRADE),_$(GRADE))_eco; \
+	  mkdir -p $$folder/handoff/constraints; \
+	  cp $$folder/final.gds $$folder/handoff/$$level.gds; \
+	  cp $$folder/final.v $$folder/handoff/$$level.v; \
+	  cp $$folder/final.spef $$folder/handoff/$$level.spef; \
+	  find $$folder/handoff/constraints -type f ! -name "$$level.*.sdc" -delete; \
 	done
-	$(MAKE) --no-print-directory $(foreach level,sequencer_engine sequencer_cluster,$(call handoff_sdc_files,$(level)_eco,$(level)))
-	@for level in sequencer_engine sequencer_cluster; do \
-	  ls -l build/$${level}_eco/handoff build/$${level}_eco/handoff/constraints; \
+	$(MAKE) --no-print-directory $(foreach level,sequencer_engine sequencer_cluster,\
+	  $(call handoff_sdc_files,$(level)$(if $(GRADE),_$(GRADE))_eco,$(level)))
+	@for level in $(ENGINE_LEVEL)_eco $(CLUSTER_LEVEL)_eco; do \
+	  ls -l build/$$level/handoff build/$$level/handoff/constraints; \
 	done
 
 # Each mode's constraints for the chip are written by the timer from the routed
@@ -282,6 +289,8 @@ $(eval $(call handoff_constraints,$(CURDIR)/build/sequencer_cluster_eco,sequence
 ifneq ($(GRADE),)
 $(eval $(call handoff_constraints,$(CURDIR)/build/$(ENGINE_LEVEL),sequencer_engine,))
 $(eval $(call handoff_constraints,$(CURDIR)/build/$(CLUSTER_LEVEL),sequencer_cluster,$(CURDIR)/build/$(ENGINE_LEVEL)/handoff))
+$(eval $(call handoff_constraints,$(CURDIR)/build/$(ENGINE_LEVEL)_eco,sequencer_engine,))
+$(eval $(call handoff_constraints,$(CURDIR)/build/$(CLUSTER_LEVEL)_eco,sequencer_cluster,$(CURDIR)/build/$(ENGINE_LEVEL)_eco/handoff))
 endif
 
 # A grade or the derivative: both levels to GDS, their whole sign-off and the
@@ -304,3 +313,18 @@ $(eval $(call grade_release,ram128,))
 signoff-engine-power: signoff-run-engine
 	python3 scripts/engine_power.py build/signoff/$(ENGINE_LEVEL)/report.json signoff/$(CLUSTER_LEVEL).engine_power.toml \
 	  --check --run $(ENGINE_LEVEL)
+
+.PHONY: signoff-engine-power-eco
+signoff-engine-power-eco: signoff-run-engine-eco
+	python3 scripts/engine_power.py build/signoff/$(ENGINE_LEVEL)_eco/report.json signoff/$(CLUSTER_LEVEL)_eco.engine_power.toml \
+	  --check --run $(ENGINE_LEVEL)_eco
+
+# Revision B at the 1 GHz grade: the grade to GDS, both respun levels, their
+# whole sign-off and the project's own checks, and their hand-off views
+.PHONY: signoff-1ghz-eco handoff-1ghz-eco
+signoff-1ghz-eco:
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz signoff-build
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz signoff-eco
+
+handoff-1ghz-eco:
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz handoff-eco

@@ -46,6 +46,18 @@ $(ECO_SOURCES_DIR)/design.json: $(ECO_SOURCES_DIR)/inputs
 
 eco-sources: $(ECO_SOURCES_DIR)/design.json
 
+# revision B at a speed grade: the same patched copy, with the grade's period in
+# the design files, as the grade's files are made from the base's
+.PHONY: $(addprefix eco-sources-,$(GRADES))
+define eco_grade_design
+eco-sources-$(1): eco-sources
+	@mkdir -p build/eco_$(1)/designs
+	@python3 -c "$$$$GRADE_DESIGN_SCRIPT" $(ECO_SOURCES_DIR)/design.json build/eco_$(1)/design.json $(call grade_edits,$(1))
+	@python3 -c "$$$$GRADE_DESIGN_SCRIPT" $(ECO_SOURCES_DIR)/designs/sequencer_engine.json \
+	  build/eco_$(1)/designs/sequencer_engine.json $(call grade_edits,$(1))
+endef
+$(eval $(call eco_grade_design,1ghz))
+
 # one run of the revision B bench in the simulator, in four states: make eco-simulate ECO_RUN="+test=respin"
 ECO_RUN ?= +test=respin
 ECO_SIMULATION_DIR := $(CURDIR)/build/eco/simulate

@@ -1,17 +1,17 @@
-# top respin: the sticky flag on the signed-off top
+# top respin: the sticky flag on the signed-off top, or on a speed grade's top
 # The engines' layout of revision B is a plain input here, built by its own
-# rules under LEVEL=sequencer_engine.
-ECO_CLUSTER_BASE := $(CURDIR)/build/sequencer_cluster
-ECO_CLUSTER_DIR := $(CURDIR)/build/sequencer_cluster_eco
-ECO_DESIGN ?= $(ECO_SOURCES_DIR)/design.json
-ENGINE_GDS_ECO ?= $(CURDIR)/build/sequencer_engine_eco/final.gds
-ECO_CLUSTER_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=sequencer_cluster
+# rules under the engine's LEVEL.
+ECO_CLUSTER_BASE := $(CURDIR)/build/$(CLUSTER_LEVEL)
+ECO_CLUSTER_DIR := $(CURDIR)/build/$(CLUSTER_LEVEL)_eco
+ECO_DESIGN ?= $(if $(GRADE),build/eco_$(GRADE),$(ECO_SOURCES_DIR))/design.json
+ENGINE_GDS_ECO ?= $(ENGINE_ECO_DIR)/final.gds
+ECO_CLUSTER_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) LEVEL=$(CLUSTER_LEVEL)
 
-.PHONY: eco-cluster gds-cluster-eco synth-cluster-eco cluster-eco-views
-eco-cluster:
+.PHONY: eco-cluster gds-cluster-eco synth-cluster-eco cluster-eco-views equivalence-cluster-eco
+eco-cluster: $(if $(GRADE),engine-eco-views)
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/final.odb
 
-gds-cluster-eco:
+gds-cluster-eco: $(if $(GRADE),engine-eco-views)
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/final.gds
 
 cluster-eco-views: engine-eco-views
@@ -20,7 +20,10 @@ cluster-eco-views: engine-eco-views
 synth-cluster-eco:
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/1_synth.v
 
-ifeq ($(LEVEL),sequencer_cluster)
+equivalence-cluster-eco:
+	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/equivalence/passed
+
+ifeq ($(LEVEL),$(CLUSTER_LEVEL))
 
 # each step is redone when the content of its inputs changes
 $(ECO_CLUSTER_DIR)/%: STAMPS := $(ECO_CLUSTER_DIR)/stamps
@@ -31,11 +34,27 @@ VARIABLES.eco_cluster := TIMING_CORNERS ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS 
 # spare cells and metal on the routed base
 ECO_CLUSTER_INPUTS = $(ECO_CLUSTER_BASE)/final.odb $(ECO_CLUSTER_BASE)/final.spef flow/eco/cluster.tcl flow/cluster/corners.tcl $(SDC_FILES) $(COMMON_FILES)
 
-$(ECO_CLUSTER_DIR)/stamps/eco.inputs: $(ECO_CLUSTER_INPUTS) FORCE
-	$(call record_inputs,$@,FLOW_SDC $(VARIABLES.eco_cluster),$(ECO_CLUSTER_INPUTS))
+# A grade's respin is timed on the respun engine's views, which the engine's
+# rules write first.
+ifneq ($(GRADE),)
+ECO_ENGINE_VIEWS := $(ENGINE_ECO_HANDOFF)
+ECO_ENGINE_VIEW_HASH := $(firstword $(shell cat $(sort $(wildcard $(ECO_ENGINE_VIEWS)/$(ENGINE_MASTER)*.l*)) /dev/null | sha256sum))
+VARIABLES.eco_cluster += ECO_ENGINE_VIEWS ECO_ENGINE_VIEW_HASH
+endif
 
-$(ECO_CLUSTER_DIR)/final.odb: $(ECO_CLUSTER_DIR)/stamps/eco.inputs
-	$(call timed,INPUT_DB=$(ECO_CLUSTER_BASE)/final.odb OUTPUT_DB=$@.new OUTPUT_DEF=$(@D)/final.def \
+$(ECO_CLUSTER_DIR)/stamps/eco.inputs: $(ECO_CLUSTER_INPUTS) FORCE
+	$(call record_inputs,$@,FLOW_SDC $(GRADE_VARIABLES) $(VARIABLES.eco_cluster),$(ECO_CLUSTER_INPUTS))
+
+# the planning run: the read of the flag in mission mode, before any routing
+$(ECO_CLUSTER_DIR)/plan/read_path.rpt: $(ECO_CLUSTER_DIR)/stamps/eco.inputs
+	@mkdir -p $(@D)
+	$(call timed,$(if $(ECO_ENGINE_VIEWS),ENGINE_VIEWS=$(ECO_ENGINE_VIEWS)) ECO_PLAN=1 FLOW_SDC=$(CURDIR)/constraints/sequencer_cluster/func.sdc REPORT_DIR=$(@D) \
+	  INPUT_DB=$(ECO_CLUSTER_BASE)/final.odb TIMING_CORNERS="$(TIMING_CORNERS)" ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" \
+	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_GATE_LIMIT=$(ECO_GATE_LIMIT) $(call LAYOUT,flow/eco/cluster.tcl),eco_plan)
+	@head -1 $@
+
+$(ECO_CLUSTER_DIR)/final.odb: $(ECO_CLUSTER_DIR)/stamps/eco.inputs $(ECO_CLUSTER_DIR)/plan/read_path.rpt
+	$(call timed,$(if $(ECO_ENGINE_VIEWS),ENGINE_VIEWS=$(ECO_ENGINE_VIEWS)) INPUT_DB=$(ECO_CLUSTER_BASE)/final.odb OUTPUT_DB=$@.new OUTPUT_DEF=$(@D)/final.def \
 	  OUTPUT_NETLIST=$(@D)/final.v TIMING_CORNERS="$(TIMING_CORNERS)" ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" \
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_GATE_LIMIT=$(ECO_GATE_LIMIT) $(call LAYOUT,flow/eco/cluster.tcl),eco)
 	@mv $@.new $@
@@ -60,7 +79,7 @@ ECO_CLUSTER_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load
   $(ECO_DESIGN) 2> /dev/null)
 
 $(ECO_CLUSTER_DIR)/stamps/synth.inputs: $(ECO_DESIGN) $(ECO_CLUSTER_RTL) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES) FORCE
-	$(call record_inputs,$@,LEVEL FLOW_SDC $(VARIABLES.synth),$(ECO_CLUSTER_RTL) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES))
+	$(call record_inputs,$@,LEVEL FLOW_SDC $(GRADE_VARIABLES) $(VARIABLES.synth),$(ECO_CLUSTER_RTL) $(SDC_FILES) tools/synthesize.tcl $(COMMON_FILES))
 
 $(ECO_CLUSTER_DIR)/synth/netlist.v: BUILD_DIR := $(ECO_CLUSTER_DIR)
 $(ECO_CLUSTER_DIR)/synth/netlist.v: $(ECO_CLUSTER_DIR)/stamps/synth.inputs
@@ -72,6 +91,18 @@ $(ECO_CLUSTER_DIR)/synth/netlist.v: $(ECO_CLUSTER_DIR)/stamps/synth.inputs
 $(ECO_CLUSTER_DIR)/1_synth.v: $(ECO_CLUSTER_DIR)/synth/netlist.v
 	cp $< $@
 
+# equivalence of the routed top with the patched rtl, the engines as boxes
+$(ECO_CLUSTER_DIR)/stamps/equivalence.inputs: $(ECO_CLUSTER_DIR)/final.v $(ECO_CLUSTER_RTL) $(EQUIVALENCE_FILES) FORCE
+	$(call record_inputs,$@,LEVEL SCAN_OUTPUTS SYNTH_BLACKBOXES TIED_BOX_INPUTS CLOCK_PORTS,$(ECO_CLUSTER_DIR)/final.v \
+	  $(ECO_CLUSTER_RTL) $(EQUIVALENCE_FILES))
+
+$(ECO_CLUSTER_DIR)/equivalence/passed: $(ECO_CLUSTER_DIR)/stamps/equivalence.inputs
+	@mkdir -p $(@D)
+	$(call timed,RTL_FILES="$(abspath $(ECO_CLUSTER_RTL))" CHECKED_NETLIST=$(ECO_CLUSTER_DIR)/final.v \
+	  REMOVED_PORTS="$(SCAN_OUTPUTS)" BLACKBOXES="$(SYNTH_BLACKBOXES)" TIED_BOX_INPUTS="$(TIED_BOX_INPUTS)" \
+	  CLOCK_PORTS="$(CLOCK_PORTS)" WORK_DIR=$(@D) $(EQUIVALENCE),equivalence)
+	@touch $@
+
 # the top's views for the chip on the engine views of revision B, written as
 # the base's, with the abstract compared to the base's
 ECO_CLUSTER_HANDOFF := $(ECO_CLUSTER_DIR)/handoff
@@ -80,7 +111,7 @@ ECO_CLUSTER_VIEW_INPUTS = $(ECO_CLUSTER_DIR)/final.odb $(ECO_CLUSTER_BASE)/hando
   flow/cluster/abstract.tcl flow/cluster/open.tcl $(SDC_FILES) $(COMMON_FILES)
 
 $(ECO_CLUSTER_DIR)/stamps/views.inputs: $(ECO_CLUSTER_DIR)/final.odb FORCE
-	$(call record_inputs,$@,CLUSTER_VIEW_CORNERS ENGINE_ECO_VIEW_HASH,$(ECO_CLUSTER_VIEW_INPUTS))
+	$(call record_inputs,$@,CLUSTER_VIEW_CORNERS ENGINE_ECO_VIEW_HASH $(GRADE_VARIABLES),$(ECO_CLUSTER_VIEW_INPUTS))
 
 $(ECO_CLUSTER_HANDOFF)/sequencer_cluster.lef: $(ECO_CLUSTER_DIR)/stamps/views.inputs
 	@mkdir -p $(ECO_CLUSTER_HANDOFF) $(ECO_CLUSTER_DIR)/view_constraints

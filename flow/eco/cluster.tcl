@@ -444,6 +444,22 @@ foreach corner $timing_corners {
 }
 endpoint_slacks base [list [$next getName]/SI [$read_register getName]/D]
 
+# A planning run, in mission mode's constraints, judges the read of the flag
+# before routing: the change in its slack on placement estimates, with the
+# chosen spares, is taken from the extracted base. It stops ahead of routing,
+# since the estimates would steer the incremental global route.
+set planning [expr {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN)}]
+proc setup_slack {pin} {
+  set path [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow]
+  return [get_property [lindex $path 0] slack]
+}
+set read_pin [$read_register getName]/D
+if {$planning} {
+  set read_extracted [setup_slack $read_pin]
+  estimate_parasitics -placement
+  set read_placed [setup_slack $read_pin]
+}
+
 # the edits, inside an incremental global route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
@@ -481,6 +497,23 @@ set read_term_far [gate $read_place INVx2_ASAP7_75t_R read_term_far [list $read_
 set read_bit [gate $read_place AO22x1_ASAP7_75t_R read_bit [list $read_value $read_value $read_term_far $read_term_far]]
 connect $read_register D $read_bit
 
+if {$planning} {
+  estimate_parasitics -placement
+  set read_estimate [setup_slack $read_pin]
+  set read_expected [expr {$read_extracted - $read_placed + $read_estimate}]
+  set file [open $reports/read_path.rpt w]
+  puts $file [format "%s setup at slow: base %.1f ps extracted, %.1f ps placed; with the spares %.1f ps placed,\
+    so %.1f ps expected after routing" [string map {\\ {}} $read_pin] $read_extracted $read_placed $read_estimate \
+    $read_expected]
+  close $file
+  report_checks -path_delay max -corner slow -to [get_pins $read_pin] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $reports/read_path.rpt
+  puts [exec head -2 $reports/read_path.rpt]
+  if {$read_expected < 0} {
+    error [format "the read of the flag is expected %.1f ps short" [expr {-$read_expected}]]
+  }
+}
+
 set chain_after [lindex [chain_walk [[$block findBTerm $chain_start] getNet]] 1]
 puts "eco: chain $chain_start to $chain_end, $chain_before top flops before and $chain_after after"
 puts "eco: $gates gates and 1 flop from spare cells, [dict size $changed] nets changed"
@@ -492,6 +525,10 @@ foreach inst [dict keys $used] {
     {*}[centre [$block findInst $inst]]]
 }
 
+if {$planning} {
+  exit
+}
+
 # route the changed nets alone
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -499,6 +536,7 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
