@@ -47,6 +47,16 @@ def tie(instance):
 for box in boxes:
     text, count = re.subn(r"^\s*" + box + r"\s+\S+\s*\(.*?\);", tie, text, flags=re.S | re.M)
     print("boxes of %s: %d, inputs tied low: %s" % (box, count, " ".join(tied) or "none"))
+
+# A spare flop that a respin put to use takes its rtl register's name under the
+# synthesizer's naming, so that the registers pair by name.
+for pair in os.environ.get("RENAMED_INSTANCES", "").split():
+    old, new = pair.split("=")
+    text, count = re.subn(r"^(\s*\S+\s+)" + re.escape(old) + r"(\s*\()", lambda match: match.group(1) + "\\" + new
+                          + "$_DFF_P_ " + match.group(2), text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("no instance " + old + " to rename")
+    print("instance %s named %s" % (old, new))
 header = re.search(r"^module\s+" + os.environ["DESIGN"] + r"\s*\((.*?)\);", text, re.S | re.M)
 names = [name.strip() for name in header.group(1).split(",")]
 kept = ",\n    ".join(name for name in names if name not in ports)
