@@ -94,12 +94,13 @@ $(ECO_CLUSTER_DIR)/1_synth.v: $(ECO_CLUSTER_DIR)/synth/netlist.v
 # equivalence of the routed top with the patched rtl, the engines as boxes
 $(ECO_CLUSTER_DIR)/stamps/equivalence.inputs: $(ECO_CLUSTER_DIR)/final.v $(ECO_CLUSTER_RTL) $(EQUIVALENCE_FILES) FORCE
 	$(call record_inputs,$@,LEVEL SCAN_OUTPUTS SYNTH_BLACKBOXES TIED_BOX_INPUTS CLOCK_PORTS,$(ECO_CLUSTER_DIR)/final.v \
-	  $(ECO_CLUSTER_RTL) $(EQUIVALENCE_FILES))
+	  $(ECO_CLUSTER_DIR)/reports/register_names.txt $(ECO_CLUSTER_RTL) $(EQUIVALENCE_FILES))
 
 $(ECO_CLUSTER_DIR)/equivalence/passed: $(ECO_CLUSTER_DIR)/stamps/equivalence.inputs
 	@mkdir -p $(@D)
 	$(call timed,RTL_FILES="$(abspath $(ECO_CLUSTER_RTL))" CHECKED_NETLIST=$(ECO_CLUSTER_DIR)/final.v \
 	  REMOVED_PORTS="$(SCAN_OUTPUTS)" BLACKBOXES="$(SYNTH_BLACKBOXES)" TIED_BOX_INPUTS="$(TIED_BOX_INPUTS)" \
+	  RENAMED_INSTANCES="$$(cat $(ECO_CLUSTER_DIR)/reports/register_names.txt)" \
 	  CLOCK_PORTS="$(CLOCK_PORTS)" WORK_DIR=$(@D) $(EQUIVALENCE),equivalence)
 	@touch $@
 

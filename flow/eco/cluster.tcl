@@ -364,6 +364,11 @@ if {$next eq {}} {
   error "no scan link on [$leaf getName]"
 }
 set previous [[[[$next findITerm SI] getNet] getFirstOutput] getInst]
+
+# the flag's register in the rtl, for the equivalence proof
+set file [open $reports/register_names.txt w]
+puts $file "[$flop getName]=u_registers.sticky"
+close $file
 puts [format "eco: flag flop %s on %s, into the link %s -> %s (%.1f um)" [$flop getName] [$leaf getName] \
   [$previous getName] [$next getName] $best_gap]
 

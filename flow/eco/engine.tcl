@@ -262,7 +262,7 @@ proc report_taps {slot inverted true} {
       [expr {[quiet $net] ? "quiet" : "critical"}] $cost]
     foreach end [get_fanout -from [get_pins [pin_name [driver_of $net]]] -endpoints_only -flat] {
       set name [get_full_name $end]
-      if {[string first "$slot.execute_result" $name] == 0} {
+      if {[string first "$slot.execute_result" $name] == 0 && [string match */D $name]} {
         dict set reached $name $bit $cost
       }
     }
