@@ -1,7 +1,8 @@
 # continuous integration: function at both levels, the engine through placement
 # with equivalence, early sign-off at both levels, the project's own checks, the
-# 1 GHz grade's files, engine flow and early sign-off, and the 128-word
-# derivative's files, bank tests, bench, engine flow and early sign-off
+# 1 GHz grade's files, engine flow and early sign-off, revision B's files at the
+# grade, and the 128-word derivative's files, bank tests, bench, engine flow and
+# early sign-off
 SIGNOFF ?= signoff
 CI_DIR := $(CURDIR)/build/ci
 
@@ -10,7 +11,7 @@ CI_DIR := $(CURDIR)/build/ci
 .PHONY: ci-ram128 ci-ram128-files ci-ram128-bench ci-ram128-bank ci-ram128-flow ci-ram128-early-engine ci-ram128-early-cluster
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function-engine ci-function-cluster ci-layout ci-grade ci-ram128
+	$(MAKE) --no-print-directory -j 4 ci-function-engine ci-function-cluster ci-layout ci-grade ci-grade-eco ci-ram128
 
 ci-layout: ci-flow ci-early ci-own-checks
 
@@ -72,6 +73,17 @@ ci-grade-early-cluster: ci-grade-flow
 	$(GRADE_CI) place-cluster ENGINE_VIEW_STAGE=place
 	$(SIGNOFF) run -j 4 signoff/sequencer_cluster_1ghz.toml --early build/sequencer_cluster_1ghz/place.def \
 	  --out $(CI_DIR)/early_cluster_1ghz
+
+# Revision B at the 1 GHz grade: the patched sources with the grade's design
+# files, and sign-off's lock and design checks of both respun levels. The
+# respin itself starts from the routed grade and runs in make signoff-1ghz-eco.
+.PHONY: ci-grade-eco
+ci-grade-eco:
+	$(GRADE_CI) eco-sources-1ghz
+	$(SIGNOFF) validate signoff/sequencer_engine_1ghz_eco.toml
+	$(SIGNOFF) validate signoff/sequencer_cluster_1ghz_eco.toml
+	$(SIGNOFF) run signoff/sequencer_engine_1ghz_eco.toml --only lock,design --out $(CI_DIR)/files_engine_1ghz_eco
+	$(SIGNOFF) run signoff/sequencer_cluster_1ghz_eco.toml --only lock,design --out $(CI_DIR)/files_cluster_1ghz_eco
 
 # The 128-word derivative: its configurations and design files, the bank
 # wrapper's lockstep test and the priming run with their failing cases,
