@@ -87,6 +87,20 @@ sequencer_engine_1ghz,setup_slack_ns,0.049332
 sequencer_engine_1ghz,synth_cells,16185
 sequencer_engine_1ghz,timed_endpoints,28508
 sequencer_engine_1ghz,wire_length_um,179194
+sequencer_engine_1ghz_eco,bench_cycles,16787
+sequencer_engine_1ghz_eco,bench_worst_engine_actions_per_kcycle,1661
+sequencer_engine_1ghz_eco,cell_area_um2,3752.12
+sequencer_engine_1ghz_eco,core_area_um2,13633.9
+sequencer_engine_1ghz_eco,die_area_um2,14160.9
+sequencer_engine_1ghz_eco,excepted_endpoints,0
+sequencer_engine_1ghz_eco,exceptions,4
+sequencer_engine_1ghz_eco,hold_slack_ns,0.001784
+sequencer_engine_1ghz_eco,period_ns,1
+sequencer_engine_1ghz_eco,power_mw,47.1039
+sequencer_engine_1ghz_eco,setup_slack_ns,0.049385
+sequencer_engine_1ghz_eco,synth_cells,16239
+sequencer_engine_1ghz_eco,timed_endpoints,28508
+sequencer_engine_1ghz_eco,wire_length_um,180190
 sequencer_engine_eco,bench_cycles,16461
 sequencer_engine_eco,bench_worst_engine_actions_per_kcycle,1660
 sequencer_engine_eco,cell_area_um2,3752.38
