@@ -438,3 +438,102 @@ At the derivative, beside the items that stand at every configuration
 - A second mutant draw with another seed left three survivors in the frozen
   RTL (verification notes, section Open items).
 - Revision B's changes are not carried, by requirement.
+- The engine's clock trunk runs from a root at the ``clk`` pin to a first
+  branch point far from the centre of the clock sinks, which puts the
+  registers 44 to 46 ps later at SS than in release 1.1 (section Analysis
+  after the release).
+
+Analysis after the release
+--------------------------
+
+Two questions of the release's review were answered without a change to any
+layout, at commit 1bcbd7d (commits f393f65 and 884f899, which landed during
+the analysis, change only the respin flow, CI and the cell check).
+``make route-engine gds-engine engine-views`` and
+``make LEVEL=sequencer_engine_ram128 route-engine gds-engine`` rebuilt both
+engines, whose routed DEFs came out as in the release (e8aaa438… and
+14dcd526…). The clock tree was read by a script outside the repository, in a
+layout session of its own on each ``final.odb`` with its ``final.spef``,
+clocks propagated, at SS alone, with late arrivals and derates included.
+Leakage came from ``signoff run signoff/NAME.toml --only power --out DIR``
+on each engine (after ``make grade-design-ram128``), split by the power
+check's per-instance table. Both runs gave the release's totals (42.55 and
+39.53 mW).
+
+The registers sit later because the derivative's tree has a longer trunk and
+one more level, not because of the macros. Its root buffer stands beside the
+``clk`` pin and drives a single buffer 93 um away, 26 um east and 23 um north
+of the centre of the clock sinks. That buffer is the first branch point, and
+the south band is fed back down from it. The base's root stands 12 um east of
+the centre and branches at once. Nothing in the derivative asks for that
+trunk. The clock tree settings are the same, the centre of the sinks before
+the tree is the same ((46.3, 46.8) and (46.0, 48.0) um, with 2,610 and 2,512
+sinks below y = 30 um), and the die is 1.08 um taller. The eight macro gates
+and the four register file clock pins were off the clock net while the tree
+was built, and joined the parent of their nearest leaf afterwards. The tree
+stage's own estimate, taken before they joined, already put the registers at
+327 to 335 ps against 279 to 297 ps (``logs/cts.log``). The gates' clock pins
+arrive at 269 to 273 ps and the action macros' pins at 346 to 363 ps, after
+the registers, so no register waits for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS
+     - Engine, 1.1
+     - Engine, derivative
+   * - ``clk`` arrival at the registers, min / mean / max
+     - 265.0 / 284.1 / 296.0 ps
+     - 307.0 / 328.5 / 343.2 ps
+   * - arrival at the first branch point's output
+     - 91.9 ps (the root)
+     - 111.5 ps (the root's only load)
+   * - cells from ``clk`` to a register, range and mean
+     - 4 to 6, 4.73
+     - 6 to 7, 6.46
+   * - tree buffers, clock gates
+     - 550, 41
+     - 569, 49 (8 at macros)
+
+::
+
+  sequencer_engine        1 clkbuf_0_clk BUFx12_ASAP7_75t_R at (58.54, 43.60), 4 pins on its net
+  sequencer_engine_ram128 1 clkbuf_0_clk BUFx12_ASAP7_75t_R at (44.06, 5.80), 1 pins on its net
+  sequencer_engine_ram128 2 clkbuf_1_0__f_clk BUFx12_ASAP7_75t_R at (72.09, 70.61), 4 pins on its net
+
+The mean moves by 44.4 ps, of which 19.6 ps is spent up to the first branch
+point and 24.8 ps below it. Sign-off's figures above give 45.7 ps, from
+arrivals about 25 ps lower, which were not reconciled with these. This is a
+fault of the tree, a trunk built badly for these sinks, and it stands as an
+open item. The engine signs off with it, and flat timing holds.
+
+The leakage rise is the four added macros (+0.516 mW, four times 128.9 uW),
+while the standard cells' leakage falls by 0.001 mW. Each of the three macro
+views states 128.9 uW for the cell whatever its size, so ``fakeram7_128x64``
+leaks as much as ``fakeram_256x64`` with half the bits. These figures are
+estimates, since the views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leakage at TT, workload
+     - Engine, 1.1
+     - Engine, derivative
+   * - macros
+     - 0.773 mW (4 ``fakeram_256x64``, 2 ``fakeregfile_128x64``)
+     - 1.289 mW (8 ``fakeram7_128x64``, 2 ``fakeregfile_128x64``)
+   * - standard cells
+     - 0.010 mW
+     - 0.009 mW
+   * - total
+     - 0.783 mW
+     - 1.298 mW
+
+Not checked:
+
+- a tree with its root inside the sinks on the derivative, and the latency
+  that it would reach;
+- how much of the fall in setup at SS (+68.6 to +53.3 ps) comes from the
+  later tree;
+- the top's tree;
+- leakage at SS and FF, for which the macros have no views.
