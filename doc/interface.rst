@@ -9,6 +9,44 @@ programmed over an AHB-Lite slave port. Inside, each engine
 its column stages. The engine's pin timing is fixed, so that the top can be
 timed and built against it without the engine's netlist.
 
+The function differs by grade and revision only in the two changes of
+revision B. Ports, registers, links and pin budgets are the same in every
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration (engine, cluster)
+     - ``clk``
+     - Compare of an all-ones field
+     - ``STATUS`` bit 3
+     - Action-store bank
+   * - ``sequencer_engine``, ``sequencer_cluster``
+     - 1.111 ns
+     - falls through unless equal
+     - reads zero
+     - one 256-word macro
+   * - ``sequencer_engine_eco``, ``sequencer_cluster_eco`` (revision B)
+     - 1.111 ns
+     - taken
+     - sticky flag
+     - one 256-word macro
+   * - ``sequencer_engine_1ghz``, ``sequencer_cluster_1ghz``
+     - 1.000 ns
+     - falls through unless equal
+     - reads zero
+     - one 256-word macro
+   * - ``sequencer_engine_1ghz_eco``, ``sequencer_cluster_1ghz_eco`` (revision B at 1 GHz)
+     - 1.000 ns
+     - taken
+     - sticky flag
+     - one 256-word macro
+   * - ``sequencer_engine_ram128``, ``sequencer_cluster_ram128``
+     - 1.111 ns
+     - falls through unless equal
+     - reads zero
+     - two 128-word macros
+
 
 Cluster ports
 =============
@@ -606,11 +644,11 @@ be 0. A core reset clears both counts.
 Sticky flag (revision B)
 ------------------------
 
-In revision B, ``STATUS`` bit 3 is a sticky flag that records a program
-write made while a program could be running. In the base the bit reads zero
-and a write to it is ignored. The 1 GHz grade has the base's function, so
-there too the bit reads zero, and its compares follow the base's rule of the
-next section.
+In revision B, at either clock, ``STATUS`` bit 3 is a sticky flag that
+records a program write made while a program could be running. In the base,
+the 1 GHz grade without revision B and the 128-word derivative the bit reads
+zero and a write to it is ignored, and compares follow the base's rule of
+the next section.
 
 * The flag is set by a program write (a write to ``PROGRAM_DATA_HIGH`` that
   ends with OKAY) carried out in a cycle in which the live count, as defined
@@ -642,8 +680,8 @@ section Action word. A compare is taken when its extracted field equals its
 immediate, both as 32-bit values with the bits at and above the width set
 to one, and otherwise falls through to the pointer plus one.
 
-In revision B, a compare is also taken when the extracted 32-bit field
-reads all ones, whatever the immediate. The parser marks an absent field
+In revision B, at either clock, a compare is also taken when the extracted
+32-bit field reads all ones, whatever the immediate. The parser marks an absent field
 with all ones. Because the extract fills the bits at and above the width
 and the bits from above bit 63 of the word with ones, the rule covers:
 

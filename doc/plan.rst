@@ -1345,3 +1345,69 @@ inputs need 50 ps of hold. The routed hold stage repairs those at FF after the
 detailed route, in up to three rounds, because both macros of a bank share
 each write data net and a delay cell in front of one of them speeds up the
 other (run r128-engine-04).
+
+Revision B at the 1 GHz grade
+=============================
+
+The 1 GHz grade takes revision B's two changes as a metal-only respin of its
+own routed engine and top, built as revision B was on the 900 MHz base. Its
+configurations are ``sequencer_engine_1ghz_eco`` and
+``sequencer_cluster_1ghz_eco``. They start from the grade's routed DEFs (SHA-256
+``ca615eb1…`` and ``9b7e351c…``), include the grade's locked limits, and hold
+the metal-only goals: no cell is added, removed, moved or resized. The
+patched RTL and the testbench are revision B's, and the design files differ
+from revision B's only in the ``clk`` period (``make eco-sources-1ghz``). The
+top's respin is timed on the respun engine's views, and the top's sign-off
+takes each engine's power from the respun engine's own run.
+
+Each change is at most 30 gates at its level, counted before routing, and
+hold repairs count toward it. The spare groups hold no buffer or delay cell,
+so a hold repair in metal is a longer route or a spare gate wired as a
+buffer.
+
+All-ones compare
+----------------
+
+A field bit is tapped on its QN where every cell that the QN drives keeps
+150 ps of setup slack at its outputs (``ECO_TAP_SLACK``), and otherwise on an
+existing inverter of it, a true copy. At most 16 true copies are taken in a
+slot (``ECO_TRUE_COPIES``), because a seventeenth adds a NAND4 and its
+collecting gate and 17 copies in a slot already give 29 gates. A bit that has
+no true copy is tapped on its QN.
+
+Tap costs add up along the adder's carry chain, so a rule that judges each
+tap alone is not enough. Before routing, the script reports every tap with
+its net's slack, the summed cost of the taps that reach each adder endpoint
+and that endpoint's predicted slack. The costs are those measured on revision
+B at 900 MHz (``ECO_TAP_COST``): bit 0 alone 28.7 ps, bit 1 alone 17 ps, and
+the rest of bits 0 to 7, 8 to 15 and 16 to 31 their groups' 55, 1 and 37 ps
+shared evenly. These group figures come from a first attempt whose taps each
+took about 4 fF, so the sum is a bound.
+
+Each slot's compare path kept the base's 150 ps reserve before the change
+(``LATE_CHANGE_SLACK``). The reserve is spent by the change, so after it the
+path keeps the flow's own setup margin. The expected slack of each slot is the
+base's less what the same tree cost at 900 MHz (``ECO_COMPARE_COST``, 32.6 and
+81.2 ps), stated before routing. Hold at FF is read after every routed
+attempt, in the flow's constraints, which leave ``scan_en`` free and so time
+both modes.
+
+Sticky flag
+-----------
+
+The flag is a spare flop of the status group, on the clock leaf of the
+nearest working flop that another flop of the same leaf feeds, and joins that
+chain between them. Its set, clear and read take about eight gates of the
+status and read groups, as at 900 MHz. The read of ``STATUS`` bit 3
+(``read_data[3]``) is a crossing from ``hclk`` bounded to 0.9 ns at the grade.
+A planning run makes the edits with the chosen spares in mission mode's
+constraints, reads that path on placement estimates, and takes the change in
+slack from the extracted base. It stops before routing, because estimated
+parasitics in the routing session steer the incremental global route, and the
+routed run follows only when the path is expected to keep its bound. The OR
+into ``read_data[3]`` comes from the spare group beside the read multiplexer
+and the register. The flag's other paths are read at SS after routing.
+
+A used spare flop is a working flop from then on: it is on a scan chain, and
+its data and scan inputs are driven. The cell check counts it so, and still
+fails on an unused spare flop left untied.
