@@ -18,7 +18,9 @@ D1 to D4 come from the review of the plan for the 128-word action-store
 derivative, which looked for faults between its parts (budgets, limits and
 mode changes), and rows W1 to W6 from a reading of the plan's section on the
 derivative as written for release 1.3, by a reader given only the
-requirements and the plan.
+requirements and the plan. Rows H1 to H6 come from the review of the plan
+for revision B at the 1 GHz grade, against the grade's limits and the
+released respin scripts and records.
 
 Every row names the testbench run (``+test=NAME``) or the layout check that
 covers it, and its latest result. Bench results are from sign-off's bench
@@ -356,13 +358,17 @@ results name their record in runs/.
        the flag path would miss the 0.9 ns crossing bound by about 43 to
        54 ps.
      - serious
-     - None in the design: the grade carries the base's function by
-       requirement, and revision B stays on the 900 MHz base. The
-       integration notes and the interface specification state the two
-       differences by grade.
-     - The integration notes, section The 1 GHz grade, and the interface
-       specification, section Sticky flag (revision B); the grade's bench
-       runs in sign-off (run release-1.2) are the base's.
+     - The grade carries the base's function, as released in 1.2. Release
+       1.4 adds revision B at the grade as a metal-only respin of its routed
+       levels (``sequencer_engine_1ghz_eco``, ``sequencer_cluster_1ghz_eco``).
+       The flag's read path was read before routing there (row H6), and
+       the interface specification states the function of each grade and
+       revision.
+     - Run grade-eco-cluster-01: the read of ``read_data[3]`` keeps
+       +88.7 ps at SS against the 0.9 ns bound after the change, since the
+       grade's own read logic is about 100 ps faster than the 900 MHz top's
+       from which the miss was estimated. Sign-off's crossing and slack
+       checks at the respun top in run release-1.4.
    * - V2
      - The SLVT swap on the hops comes after hold repair, so any pad that
        repair put on a hop while it was SLVT stays in, and a hop short by
@@ -518,3 +524,68 @@ results name their record in runs/.
        corner and that its timing, power and drop figures are estimates.
      - Sign-off's sdc check in run r128-engine-06: every macro derated at
        least 10% each way.
+   * - H1
+     - The planned 1 GHz tap rule judged each tap alone, but tap costs add
+       up along the adder's carry chain. At 900 MHz bit 1 alone cost 17 ps
+       and all taps 86.4 ps, so a threshold of the single-tap cost plus a
+       margin admits every bit and the adder ends near -35 ps. The grade's
+       worst engine path is also the pick, not the adder.
+     - serious
+     - The 150 ps tap rule stands. Before routing, the respin's script
+       reports each tap's net slack, the summed cost of the taps that reach
+       each adder endpoint, from the costs measured at 900 MHz, and each
+       endpoint's predicted slack.
+     - The tap report in run grade-eco-engine-01: worst endpoint +68.6 ps
+       before, +11.6 ps predicted, +64.5 ps after routing. Setup at SS in
+       sign-off at run release-1.4.
+   * - H2
+     - More than 16 true copies in a slot break the 30-gate budget, and the
+       spare groups hold no buffer or delay cell for a hold repair.
+     - serious
+     - At most 16 true copies a slot (``ECO_TRUE_COPIES``), the rest on
+       their QN. A hold repair is a longer route or a spare gate wired as a
+       buffer, and counts toward the 30 gates of the whole engine change.
+       The count is reported before routing.
+     - Run grade-eco-engine-01: 16 copies in each slot, 25 gates (13 and
+       12), no hold repair. Sign-off's frozen check and the layer comparison
+       (no cell added) at run release-1.4.
+   * - H3
+     - A spare inverter as the fallback for a bit without a true copy adds
+       the same load to the same net, plus a gate.
+     - moderate
+     - Such a bit is tapped on its QN and counted in H1's sum. The tap
+       report lists the bits without a true copy from the grade's netlist.
+     - Run grade-eco-engine-01: bits 28 and 31 in slot 0 and bits 12, 22,
+       28 and 31 in slot 1, each on its QN.
+   * - H4
+     - The cell check required every input of a spare flop to be tied, so it
+       failed on the sticky flag's flop, whose inputs are driven. It had
+       not been run on revision B.
+     - moderate
+     - A spare flop whose output is read counts as a working flop. A case
+       with a used spare flop must pass, and one with an unused spare flop
+       left untied must fail.
+     - ``make check-cell-cases`` (7 cases). The cell check passes on both
+       levels of revision B at 900 MHz and at 1 GHz, where the previous
+       check failed on ``spare_status_sdfhx1_1`` (run release-1.4).
+   * - H5
+     - The engine respin stopped when a compare path kept less than 150 ps
+       after the change, though 150 ps is the base's reserve for the change
+       and not a floor after it.
+     - moderate
+     - After the change a compare path keeps the flow's own setup margin.
+       The expected slack of each slot is stated before routing.
+     - Run grade-eco-engine-01: slot 0 +245.1 ps before, +212.5 ps
+       expected, +175.1 ps after; slot 1 +234.9, +153.7 and +194.8 ps.
+   * - H6
+     - The flag's read path had two estimates: about +50 ps from the
+       900 MHz record at a 0.9 ns bound, and a miss of 43 to 54 ps in row
+       V1.
+     - moderate
+     - The path is read on the grade's routed top with the chosen spares
+       before routing, in a planning run, and the script stops if it is
+       expected short. The OR comes from the spare group beside the read
+       multiplexer and the register.
+     - Run grade-eco-cluster-01: +158.9 ps before, +95.8 ps expected,
+       +88.7 ps after routing at SS; the crossing check and setup at SS in
+       sign-off at run release-1.4.

@@ -450,6 +450,42 @@ Every input of both clock networks stays within 60 ps of slew at TT
 (56.1 ps at worst, a leaf driver of tap 3).
 
 
+Revision B at the 1 GHz grade
+=============================
+
+Release 1.4 adds revision B's two changes to the 1 GHz grade, as a
+metal-only respin of the grade's routed engine and top. Its configurations
+are ``sequencer_engine_1ghz_eco`` and ``sequencer_cluster_1ghz_eco``, and
+``make handoff-1ghz-eco`` writes its views into
+``build/sequencer_engine_1ghz_eco/handoff/`` and
+``build/sequencer_cluster_1ghz_eco/handoff/``, with the same file names as
+the base's. Everything below M1 is the grade's, in every engine too, so the
+footprint, pins, power grid and bump plan are release 1.1's and the drop-in
+comparison holds.
+
+What differs from the grade:
+
+- Function: a compare whose extracted field reads all ones is taken, and
+  ``STATUS`` bit 3 is the sticky flag, as in revision B at 900 MHz.
+- Nets: in each engine, the 64 tapped field nets (QN or an existing
+  inverter of it), the two compare decode nets at the pointer select, the
+  tie nets of the spare groups used and 25 new nets; in the top, the
+  write decode, live count, program word write, reset and read data nets
+  that the flag taps, the link of chain 13 that it joins, and 8 new nets.
+  Run grade-eco-engine-01 and run grade-eco-cluster-01 list them.
+- Spare cells: 25 gates in each engine (13 in slot 0, 12 in slot 1), from
+  the slot and grid groups; in the top, one spare flop and 7 gates of the
+  status group and 2 gates of the read group.
+- Scan: chain 13 of the top is one flop longer (the flag). The chain order
+  and lengths of the other chains, and the engines' chains, are the
+  grade's.
+- Views: the engine's abstract is the grade's byte for byte. The timing
+  views of both levels are written anew from the respun layouts, each corner
+  in a session of its own, as the grade's. The change lies inside the
+  engine's pointer loop and inside the top, and its arcs were not compared
+  with the grade's one by one.
+
+
 The 128-word action-store derivative
 ====================================
 
