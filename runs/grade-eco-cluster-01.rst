@@ -184,6 +184,15 @@ run, and its figures written to ``runs/signoff.csv`` under
      - 1,695
      - 1,661
 
+The worst setup path is the grade's (``scan_in[10]`` to
+``u_column_1.east_collect_data[236]`` SI), 3.7 ps shorter of slack. A
+``--only slack`` run of the grade's configuration on the grade's routed top
+in the same session gave +18.9 ps on that path, as released. Sign-off's port
+reference register moved from ``u_column_3.program_data[1]`` (695.0 ps at SS)
+to ``u_egress.g_entry[4].stored_data[41]`` (697.8 ps) once the flag's flop
+joined the clocked registers, which starts ``scan_in`` 2.8 ps later. The
+other 0.8 ps lie along the path from the pin, and were not traced.
+
 Sign-off reads the flag's read path 17 ps better than the flow (+105.9 against
 +88.7 ps), and in ``shift`` the same crossing is the worst setup path, since
 the crossing bound does not follow the shift clock. Mutants were all caught
