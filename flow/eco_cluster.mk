@@ -14,7 +14,7 @@ eco-cluster: $(if $(GRADE),engine-eco-views)
 gds-cluster-eco: $(if $(GRADE),engine-eco-views)
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/final.gds
 
-cluster-eco-views: engine-eco-views
+cluster-eco-views: engine-eco-views cluster-views
 	$(ECO_CLUSTER_MAKE) $(ECO_CLUSTER_DIR)/handoff/sequencer_cluster.lef
 
 synth-cluster-eco:
