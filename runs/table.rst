@@ -540,3 +540,37 @@ something has its own record in this folder.
      - 0
      - 3,790 engine, 6,821 cluster (derivative)
      - release-1.3.rst
+   * - grade-eco-engine-01
+     - ``sequencer_engine_1ghz_eco``
+     - all-ones compare on the grade's routed engine, 25 gates from spares, tap report before routing;
+       whole sign-off with the record, SIGNOFF PASS
+     - +49.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 3,752
+     - grade-eco-engine-01.rst
+   * - grade-eco-cluster-01
+     - ``sequencer_cluster_1ghz_eco``
+     - sticky flag on the grade's routed top, 8 gates and 1 flop, read path planned before routing;
+       whole sign-off with the record, SIGNOFF PASS
+     - +15.2
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 6,844
+     - grade-eco-cluster-01.rst
+   * - release-1.4
+     - revision B at the 1 GHz grade; the base, revision B, the grade and the derivative rebuilt
+     - commit b94f278 from a clean clone with a plain build folder, hand-off at a39ffe5; eight released
+       DEFs byte-identical to release 1.3's; respin sign-off with the release bars, SIGNOFF PASS at
+       both; own checks and hand-off of the respin
+     - +49.4 engine, +15.2 cluster (respin)
+     - 0
+     - +1.8 engine, +2.7 cluster (respin)
+     - 0
+     - 0
+     - 3,752 engine, 6,844 cluster (respin)
+     - release-1.4.rst
