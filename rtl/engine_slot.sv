@@ -109,6 +109,14 @@ module engine_slot
   assign unused_reserved = steered_word[IMMEDIATE_HIGH+4:IMMEDIATE_HIGH+1];
   assign fetched_count_next = fetched_count + 1'b1;
 
+  // the action that brings the count to the limit or past it ends the program;
+  // a limit of 0 stands for 1,024, and the count taken one bit wider cannot wrap
+  logic [COUNT_BITS:0] fetched_count_wide;
+  logic [COUNT_BITS:0] limit_wide;
+
+  assign fetched_count_wide = {1'b0, fetched_count} + 1'b1;
+  assign limit_wide = {(config_action_limit == '0), config_action_limit};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       action_valid <= 1'b0;
@@ -127,7 +135,7 @@ module engine_slot
     action_index <= fetched_index;
     action_pointer_next <= fetched_pointer + 1'b1;
     action_count_next <= fetched_count_next;
-    action_limit <= (fetched_count_next == config_action_limit);
+    action_limit <= (fetched_count_wide >= limit_wide);
   end
 
   // decode
