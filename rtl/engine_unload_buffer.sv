@@ -38,16 +38,51 @@ module engine_unload_buffer
   logic [TAG_BITS-1:0]                    take_tag;
   logic [VECTOR_WORDS-1:0][WORD_BITS-1:0] storage;
   logic [BEATS-1:0][BEAT_BITS-1:0]        storage_beats;
+  logic [2:0]                             last_thread;
+  logic [7:0]                             finished_after_last;
+  logic [7:0]                             first_after_last;
+  logic [7:0]                             first_any;
+  logic [7:0]                             chosen_thread;
+  logic [2:0]                             chosen_index;
 
-  // lowest finished thread of the half
+  // finished threads of the half in round-robin order, from the thread after the
+  // one unloaded last; after a reset thread 7 counts as unloaded last
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    take_tag = '0;
     for (int i = 0; i < 8; i++) begin
-      take_thread[i] = (state == UNLOAD_FREE) & thread_finished[i] & ~seen;
-      seen = seen | thread_finished[i];
+      finished_after_last[i] = thread_finished[i] & (3'(i) > last_thread);
+    end
+  end
+
+  always_comb begin
+    logic seen_after_last;
+    logic seen_any;
+    seen_after_last = 1'b0;
+    seen_any = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      first_after_last[i] = finished_after_last[i] & ~seen_after_last;
+      first_any[i] = thread_finished[i] & ~seen_any;
+      seen_after_last = seen_after_last | finished_after_last[i];
+      seen_any = seen_any | thread_finished[i];
+    end
+  end
+
+  assign chosen_thread = (finished_after_last != '0) ? first_after_last : first_any;
+
+  always_comb begin
+    take_tag = '0;
+    chosen_index = '0;
+    for (int i = 0; i < 8; i++) begin
+      take_thread[i] = (state == UNLOAD_FREE) & chosen_thread[i];
       take_tag = take_tag | ({TAG_BITS{take_thread[i]}} & thread_tag[i]);
+      chosen_index = chosen_index | ({3{chosen_thread[i]}} & 3'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_thread <= 3'd7;
+    end else if (take_thread != '0) begin
+      last_thread <= chosen_index;
     end
   end
 
