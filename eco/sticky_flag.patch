@@ -2,21 +2,22 @@ Add the sticky flag in STATUS bit 3, set by a program write while a thread is li
 
 --- a/rtl/cluster_registers.sv
 +++ b/rtl/cluster_registers.sv
-@@ -52,11 +52,13 @@
-   localparam logic [INDEX_BITS-1:0] INDEX_ACTIONS_ENGINE = REG_ACTIONS_ENGINE[INDEX_BITS+1:2];
+@@ -53,12 +53,14 @@
    localparam logic [INDEX_BITS-1:0] INDEX_THREADS_ENGINE = REG_THREADS_ENGINE[INDEX_BITS+1:2];
    localparam int ENGINE_INDEX_BITS = $clog2(ENGINES);
+   localparam int WAIT_BITS = $clog2(PROGRAM_WRITE_CYCLES);
 +  localparam int STATUS_STICKY = 3;
  
    logic                          access;
    logic                          access_done;
    logic                          write_now;
+   logic [WAIT_BITS-1:0]          program_wait;
    logic                          limit_seen;
 +  logic                          sticky;
    logic [POINTER_BITS-1:0]       program_address;
    logic [31:0]                   program_data_low;
    logic [31:0]                   program_data_high;
-@@ -166,6 +168,7 @@
+@@ -176,6 +178,7 @@
        config_start_pointer <= '0;
        config_action_limit <= '0;
        limit_seen <= 1'b0;
@@ -24,7 +25,7 @@ Add the sticky flag in STATUS bit 3, set by a program write while a thread is li
        program_address <= '0;
        program_write <= 1'b0;
      end else begin
-@@ -181,6 +184,11 @@
+@@ -191,6 +194,11 @@
          limit_seen <= 1'b1;
        else if (write_now && request_index == INDEX_STATUS && request_write_data[STATUS_LIMIT_SEEN])
          limit_seen <= 1'b0;
@@ -36,7 +37,7 @@ Add the sticky flag in STATUS bit 3, set by a program write while a thread is li
        if (write_now && request_index == INDEX_PROGRAM_ADDRESS)
          program_address <= request_write_data[POINTER_BITS-1:0];
        else if (write_now && request_index == INDEX_PROGRAM_DATA_HIGH)
-@@ -241,6 +249,7 @@
+@@ -251,6 +259,7 @@
      status_word[STATUS_BUSY] = busy;
      status_word[STATUS_LIMIT_SEEN] = limit_seen;
      status_word[STATUS_LIVE] = (live_count != '0);

@@ -52,10 +52,12 @@ module cluster_registers
   localparam logic [INDEX_BITS-1:0] INDEX_ACTIONS_ENGINE = REG_ACTIONS_ENGINE[INDEX_BITS+1:2];
   localparam logic [INDEX_BITS-1:0] INDEX_THREADS_ENGINE = REG_THREADS_ENGINE[INDEX_BITS+1:2];
   localparam int ENGINE_INDEX_BITS = $clog2(ENGINES);
+  localparam int WAIT_BITS = $clog2(PROGRAM_WRITE_CYCLES);
 
   logic                          access;
   logic                          access_done;
   logic                          write_now;
+  logic [WAIT_BITS-1:0]          program_wait;
   logic                          limit_seen;
   logic [POINTER_BITS-1:0]       program_address;
   logic [31:0]                   program_data_low;
@@ -81,7 +83,9 @@ module cluster_registers
   logic                          read_clk;
   logic [ENGINE_INDEX_BITS-1:0]  engine_index;
 
-  // handshake: access, then acknowledge a cycle later so read data is settled
+  // handshake: access, then acknowledge a cycle later so read data is settled;
+  // a program word write is acknowledged only once every action store holds the
+  // word, and a core reset before then clears the count, so it is never acknowledged
   assign access = request & ahb_ready & !access_done & !acknowledge;
   assign write_now = access & request_write;
 
@@ -89,13 +93,19 @@ module cluster_registers
     if (!rst_n) begin
       access_done <= 1'b0;
       acknowledge <= 1'b0;
+      program_wait <= '0;
     end else if (!request) begin
       access_done <= 1'b0;
       acknowledge <= 1'b0;
+      program_wait <= '0;
     end else begin
       if (access)
         access_done <= 1'b1;
-      if (access_done)
+      if (program_word_write)
+        program_wait <= WAIT_BITS'(PROGRAM_WRITE_CYCLES - 1);
+      else if (program_wait != '0)
+        program_wait <= program_wait - 1'b1;
+      if (access_done && program_wait == '0)
         acknowledge <= 1'b1;
     end
   end

@@ -64,6 +64,12 @@ package sequencer_pkg;
   // core reset is held this many clk cycles after the synchronized rst_n rises
   localparam int RESET_STRETCH_CYCLES = 32;
 
+  // the last column's action stores write a program word at the clk edge this many
+  // cycles after the edge at which the register block's broadcast register takes
+  // it: the spine register, the column stages, the engine's pin register, its
+  // write buffer and the store's write
+  localparam int PROGRAM_WRITE_CYCLES = COLUMNS + 4;
+
   // front end waits this many hclk cycles after hresetn rises before a new transfer
   localparam int AHB_RESET_HOLDOFF_CYCLES = 8;
 
