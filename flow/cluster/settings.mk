@@ -2,7 +2,7 @@ THREADS := 8
 # set here, since an outer make exports the engine's constraints
 FLOW_SDC := $(CURDIR)/constraints/sequencer_cluster/flow.sdc
 LAYOUT_STAGES := floorplan scan_swap power_grid global_place spares scan_stitch place
-ROUTE_STAGES := cts route final
+ROUTE_STAGES := cts route port_eco final
 CHECKED_STAGE := place
 
 # engine views, written from the engine's database by flow/engine/abstract.tcl
@@ -153,6 +153,16 @@ ENGINE_HOP_FLAVOUR :=
 ROUTE_HOLD_OPTIONS :=
 VARIABLES.route := $(VIEW_VARIABLES) ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN \
   SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT ENGINE_HOP_FLAVOUR ROUTE_HOLD_OPTIONS
+
+# port paths on the routed wires, timed by the functional mode's constraints:
+# scan_in[5] missed setup at SS by 42.9 ps at sign-off behind four hold buffers,
+# with 88.8 ps of hold at FF (port-eco-01). Sign-off read that path 19.5 ps
+# below the flow, hence the target.
+PORT_ECO_SDC := $(CURDIR)/constraints/sequencer_cluster/func.sdc
+PORT_ECO_SETUP_TARGET := 40
+PORT_ECO_HOLD_MARGIN := 20
+VARIABLES.port_eco := $(VIEW_VARIABLES) ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS PORT_ECO_SDC PORT_ECO_SETUP_TARGET \
+  PORT_ECO_HOLD_MARGIN
 
 # fill and final reports, fillers of each threshold flavour for its implant
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

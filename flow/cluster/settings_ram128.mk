@@ -16,7 +16,7 @@ ROUTE_HOLD_OPTIONS := $(HOLD_REPAIR_MISSED_ONLY)
 # hold on the routed wires
 # The detailed route took two shift paths between hclk registers 1.7 and 5.8 ps
 # under their hold at FF (r128-cluster-03), after the global routes had met it.
-ROUTE_STAGES := cts route hold_eco final
+ROUTE_STAGES := cts route hold_eco port_eco final
 ROUTED_HOLD_MARGIN := 4
 ROUTED_HOLD_CELL := HB1xp67_ASAP7_75t_R
 ROUTED_HOLD_ROUNDS := 3
