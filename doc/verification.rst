@@ -93,7 +93,11 @@ Run                                 What it checks                              
                                     and ``out_ready`` is high from the first cycle after it, and AHB
                                     transfers are issued from the first ``hclk`` cycle: ERROR while
                                     the core is held, OKAY after, a refused write has no effect, and
-                                    the registers read their reset values.
+                                    the registers read their reset values. Then 72 program writes
+                                    at 623 cut by ``rst_n`` falling 0 to 23 cycles after the
+                                    address phase, at three phases of ``hclk`` (below). After OKAY
+                                    each of eight vectors, one in every engine, must run the new
+                                    word, and after ERROR either word.
 ``+test=ahb_reset``                 ``hresetn`` alone asserted with traffic running. It is asserted       R4, S3
                                     during reads at seven phases, each 0.37 of an ``hclk`` period into a
                                     cycle, and then at a random time in the first, second or third
@@ -135,6 +139,11 @@ Run                                 What it checks                              
                                     and once it is released the vectors must leave in the arbiter's
                                     round-robin order over the engines that still hold one. Single
                                     vectors between the four rounds move both round robins on.
+                                    Then 12,000 cycles of steady back-pressure on a 30-action
+                                    program, with a vector offered in every cycle and ``out_ready``
+                                    high in one cycle of every four. Every vector must leave within
+                                    6,355 cycles of its last beat (below), and all once the ingress
+                                    stops.
 ``+test=limits``                    First the pick-order pass from the reset state (below), in which      R6
                                     thread 0 of slot 0 must leave every engine ahead of thread 1. Then
                                     all 128 threads of the cluster loaded with CONTROL enable clear,
@@ -155,8 +164,18 @@ Run                                 What it checks                              
                                     with three threads on bank 0 and five on bank 3 against the
                                     other slot's eight on bank 0, and the first vector of that slot
                                     must leave each engine within 2,831 cycles. Each engine's
-                                    action counter then reads over 65,535.
+                                    action counter then reads over 65,535. Last, ACTION_LIMIT is
+                                    lowered from 200 to 50 under one-action loops that have run
+                                    about 100 actions, first with one vector and then with one in
+                                    each half of every engine. Each must leave after 50 to 200
+                                    actions, with exactly one limit event.
 ==================================  ====================================================================  ========
+
+``+operations=NAME`` added to ``+test=workload`` serves measurements alone and is in no list of
+runs. It replaces the random programs by straight programs of 45 and 60 actions of one operation
+(``set``, ``add`` or ``compare``) or of compares and adds in turn (``compare_add``), in which a
+compare goes on to the next word either way, or keeps them (``reference``). Phase 1 then also
+prints each engine's actions per 1,000 cycles and the vectors taken a cycle.
 
 The limit of 280 cycles in ``limits`` is the sum of two actions (14 cycles),
 the 16 unload reads at 12 cycles each (192), one grant for each of the eight
@@ -208,6 +227,70 @@ fails when thread 1 of slot 0 leaves any engine first.
 
 Tags are drawn by multiplying a running count by an odd constant, so every
 bit of the tag is exercised and no tag repeats within 65,536 vectors.
+
+Lowered action limit
+--------------------
+
+Each loop of the lowered-limit pass at the end of ``limits`` adds one to bits 975:960 of the
+vector, so the field counts the thread's actions. ACTION_LIMIT is written to 50 about 700 cycles
+after the last vector is taken, when every thread has passed 50 actions. The interface leaves
+free whether a thread ends under the old or the new limit (Ports, links and registers, section
+Where requests meet), so the model accepts any limit from 50 to 200 for these vectors, and
+LIMIT_EVENTS must grow by exactly one for each. A count compared with the limit for equality
+alone runs on until its 10 bits wrap round to the new limit, after 1,074 actions.
+
+Program write cut by a core reset
+---------------------------------
+
+In ``core_reset`` the word at 623 is written first, and then a second word, whose set action
+differs only in its immediate, is written with ``rst_n`` falling ``N`` ``clk`` cycles after the
+address phase of its PROGRAM_DATA_HIGH transfer, for ``N`` from 0 to 23. ``rst_n`` is held for
+8 cycles and the first access after the reset is checked as in the rest of the run. ACTION_LIMIT 1
+and START_POINTER 623 are then written and eight vectors sent, and every ACTIONS_ENGINE register
+must read 1, so that each engine has run one of them. After OKAY each vector must show the new
+word (Ports, links and registers, section Resets at the AHB port). After ERROR the model accepts
+either word for each vector, and the sweep must see both responses.
+
+The acknowledge and the core reset reach the front end through synchronizers of equal depth, so
+the front end answers OKAY only when one of its ``hclk`` edges samples the acknowledge between
+its rise and the reset. Because ``hclk`` is three ``clk`` periods, a sweep of ``N`` on its own
+samples the register block at one phase of every three ``clk`` cycles, and an acknowledge that
+comes one or two cycles too early could escape it. The sweep is therefore made three times, with
+the low phase of ``hclk`` after the request rises stretched by 0, 1 and 2 ``clk`` periods.
+The earlier acknowledge (Results) shows how much this matters: at the first phase alone the
+sweep finds a single failing write, in which two engines keep the old word, and the case of six
+engines appears only at the second.
+
+Steady back-pressure
+--------------------
+
+The bound on the time from a vector's last beat to its departure in ``egress_order`` follows from
+what a half of an engine holds and from the egress rate. With ``out_ready`` high in one cycle of
+every four, the egress takes a vector every 16 cycles. Once an unload buffer's request is
+counted, the arbiter's round robin over the engines and the engine's service of its two halves
+in request order put at most 15 other vectors ahead of it, so its grant comes within 16 x 16 =
+256 cycles. With its 16 reads of at most 12 cycles (192) and 16 cycles of pipeline, one unload of
+a half takes at most 464 cycles. A half holds eight threads, a load buffer and an unload buffer,
+and a finished thread waits for at most seven unloads of other threads of its half (Ports, links
+and registers, section Where requests meet).
+
+==========================================================================  ===============
+Part of the wait                                                            Cycles
+==========================================================================  ===============
+two credits, one for each vector that the ingress buffer holds              2 x 464
+a free thread in its half                                                   464
+loading                                                                     22
+30 actions of at most 7 + 16 cycles, as in the pick passes                  690
+the unload in progress when it finishes, then seven other threads           8 x 464
+its own unload                                                              464
+16 beats of the egress buffer at four cycles each, and the output pipeline  64 + 11
+total                                                                       6,355
+==========================================================================  ===============
+
+The worst vector of the run waits 2,606 cycles, close to ten unloads of its half at one grant in
+16. When each unload buffer took the lowest finished thread of its half, threads 1 to 7 of a half
+kept their finished vectors for as long as the ingress stayed busy, and the oldest waited 12,078
+cycles.
 
 Checks in every run
 -------------------
@@ -267,37 +350,64 @@ wrong action word.
 Results
 -------
 
-All runs pass on the RTL in the simulator and in Verilator (``--binary --timing``), at the
-default ``clk`` period. The eleven runs take about 17 s together in Verilator on one core each,
-``limits`` 5.0 s and ``priming`` 4.8 s of that, and ``ahb_reset`` under 1 s.
+All runs pass on the RTL in sign-off's bench check in Verilator (``--binary --timing``), at the
+default ``clk`` period. The eleven runs take 10.0 s together on one core each, ``priming`` 2.9 s,
+``limits`` 2.2 s and ``core_reset`` 1.8 s of that. Earlier benches were also run in the simulator
+on the base RTL. With the tests of the lowered limit, the cut program write and the steady
+back-pressure, only revision B was run there (see Revision B bench). Each program word write
+now waits for the stores, so the runs that load programs take longer than on the RTL of commit
+1dd2b49 (``priming`` 104,563 cycles against 95,310, ``workload`` 17,132 against 16,463).
 
 ==============================  ===========  ==================================================
 Run                             Cycles       Figures
 ==============================  ===========  ==================================================
-``workload``                    16,463       phase 1: 750 vectors in 3,000 cycles, 44.5 actions
+``workload``                    17,132       phase 1: 750 vectors in 3,000 cycles, 44.5 actions
                                              a vector; phase 2: 59.5 actions a vector, engines
-                                             at 1,693 to 1,703 actions per 1,000 cycles
-``backpressure +seed=1``        6,731        618 vectors
-``backpressure +seed=2``        6,539        480 vectors
-``single``                      10,611       144 vectors
-``core_reset``                  10,362       8 resets, 269 vectors
-``ahb_reset``                   10,749       26 AHB resets, 1,757 vectors, 4 of 12 cut program
+                                             at 1,691 to 1,711 actions per 1,000 cycles
+``backpressure +seed=1``        6,806        519 vectors
+``backpressure +seed=2``        6,117        506 vectors
+``single``                      10,737       144 vectors
+``core_reset``                  61,937       8 resets, 838 vectors; cut program writes end
+                                             with ERROR up to 15, 16 and 14 cycles and with
+                                             OKAY from 16, 17 and 15 cycles at the three
+                                             phases
+``ahb_reset``                   11,178       26 AHB resets, 1,818 vectors, 4 of 12 cut program
                                              writes carried out
-``program``                     20,952       85 vectors, 14,031 actions
-``ahb_rules``                   9,775        371 transfers, 34 ERROR responses
-``priming``                     62,405       176 vectors, 84,744 actions
-``egress_order``                10,194       74 vectors, all 48 dealt ones in round-robin order
-``limits``                      68,851       1,920 vectors, 626,880 actions; pick order:
+``program``                     21,129       85 vectors, 14,031 actions
+``ahb_rules``                   9,909        371 transfers, 34 ERROR responses
+``priming``                     104,563      240 vectors, 115,837 actions
+``egress_order``                24,652       970 vectors, the dealt ones in round-robin
+                                             order; steady back-pressure: 896 vectors, the
+                                             worst out 2,606 cycles after its last beat
+``limits``                      71,397       1,937 vectors, 628,644 actions; pick order:
                                              thread 0 of slot 0 out 64 cycles ahead of
                                              thread 1 in every engine; short programs out
                                              after 222 cycles; pick passes: short programs
-                                             out after 337 to 357 cycles, loaded vectors
+                                             out after 338 to 357 cycles, loaded vectors
                                              after 551 to 578, the first vector of the
-                                             slot on two banks after 2,474
+                                             slot on two banks after 2,475; lowered limit:
+                                             vectors out after 100 to 108 actions
 ==============================  ===========  ==================================================
 
-The worst engine runs 1,693 actions per 1,000 cycles, against 1,768 from the throughput
+The worst engine runs 1,691 actions per 1,000 cycles, against 1,768 from the throughput
 estimate, which assumes evenly drawn operations and no compare skips.
+
+The three newest tests were run on the RTL of commit 1dd2b49, before the action limit, the
+unload order and the program-write acknowledge were changed, and each fails its run there:
+
+=================  =========================================================================
+Run                First failures on the earlier RTL
+=================  =========================================================================
+``limits``         ``tag 1f0d word 15: expected 23c178186d1e0032 seen 23c178186d1e0432``,
+                   then ``vector 0 left after 1074 actions with ACTION_LIMIT lowered from 200
+                   to 50, expected 50 to 200``, for all 17 vectors
+``core_reset``     ``tag fe85 word 8: expected 9fb7fc9402b0cf03 seen 9fb7fca802b0cf03
+                   (versions 1 to 1)``. Six of the 72 cut writes end with OKAY while 2 to 6
+                   engines keep the old word: 10 cycles at every phase, 9 at the second and
+                   third, and 8 at the second, where engines 2 to 7 keep it
+``egress_order``   ``vector f766 left 12078 cycles after its last beat under steady
+                   back-pressure, more than 6355``, for 112 vectors, the worst 12,110
+=================  =========================================================================
 
 Runs that fail are listed in ``tb/pending``, which is empty.
 
@@ -355,6 +465,18 @@ word that was in flight, which the specification allows (Ports, links and regist
 Resets at the AHB port). Inverting bit 2 of the 3-bit wait count maps the count 0, 1, 2, ... 7
 onto 4, 1, 6, 3, 0, 5, 2, 7, so the skip still comes after exactly eight cycles of waiting, and
 that mutant is equivalent.
+
+With the changed action limit, unload order and program-write acknowledge and the tests above,
+sign-off's draw at the cluster caught 29 of 30 and 20 of 20, with lines at 99.7% and branches
+at 99.1%, and at the engine 30 of 30 and 17 of 20, with the three survivors above and lines and
+branches at 100%. An engine mutant of the new unload order, one bit of the index of the chosen
+thread inverted, failed the steady back-pressure pass with vectors out after 12,334 cycles. The
+cluster's survivor inverts bit 2 of the program write's wait count as it counts down, so the
+count runs 7, 2, 5, 0 and the acknowledge comes four cycles early. Applied by hand, it passes
+the cut-write sweep at all three phases: the earliest write ending with OKAY moves from 15 to 11
+cycles, and every engine still holds the new word after each OKAY. An acknowledge that early is
+still late enough for the stores, and at the ports the change shows only as fewer wait states,
+whose number the interface leaves free, so no test answers it.
 
 The 128-word derivative
 -----------------------
@@ -552,8 +674,21 @@ caught 29 of 30 and 17 of 20, with the engine survivors listed under Mutants abo
 runs then take 14.0 s of simulation in sign-off's bench check, and coverage of the patched RTL
 is 99.4% of lines and 98.7% of branches.
 
+With the tests of the lowered limit, the cut program write and the steady back-pressure, the
+patch was refreshed for the moved lines and changes none of them. The twelve runs then pass in
+sign-off's bench check on the patched copy, in 10.5 s of simulation, ``core_reset`` in 62,003
+cycles, ``egress_order`` in 24,652 and ``limits`` in 71,331. Those three also pass in the
+simulator in four states (``make eco-simulate``), with the same outcomes of the cut program
+writes, the same worst wait of 2,606 cycles and vectors that leave after 100 to 108 actions
+under the lowered limit.
+
 Open items
 ----------
+
+The bench's ``hclk`` is three ``clk`` periods to within 2 ps, so, apart from the stretched passes
+of the cut-write sweep, every run samples the clock crossings at one alignment of the two clocks,
+however far they drift. Sign-off's gate-level runs were not repeated with the tests of the lowered
+limit, the cut program write and the steady back-pressure.
 
 A draw of mutants at the derivative's engine with another seed left three survivors that no
 test answers yet: bit 1 of the constant in ``wait_count == 3'd7`` inverted in the load buffer,

@@ -2,7 +2,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
 
 --- a/tb/sequencer_cluster_tb.sv
 +++ b/tb/sequencer_cluster_tb.sv
-@@ -308,6 +308,66 @@
+@@ -322,6 +322,66 @@
      vectors_out_count++;
    endfunction
  
@@ -69,7 +69,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
    // departure order and cycle of every tag
    logic [15:0] departure_order [$];
    longint departure_cycle [int];
-@@ -325,6 +385,8 @@
+@@ -339,6 +399,8 @@
      cycle <= cycle + 1;
      if (vector_done) begin
        check_output(departed_vector, departed_tag);
@@ -78,7 +78,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
        departure_order.push_back(departed_tag);
        departure_cycle[departed_tag] = cycle;
      end
-@@ -358,6 +420,7 @@
+@@ -372,6 +434,7 @@
        vectors_out_count = 0;
        limit_count = 0;
        actions_count = '0;
@@ -86,7 +86,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      end else begin
        reset_low_cycles = 0;
        if (since_rise < 1000)
-@@ -407,13 +470,51 @@
+@@ -421,13 +484,51 @@
        fail($sformatf("%s (%h): read %h, expected %h", what, addr, data, value));
    endtask
  
@@ -139,7 +139,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      if (status[STATUS_BUSY] === 1'b1 && last_nonzero_time < earliest)
        fail($sformatf("STATUS busy set with no vector inside between %0t and %0t", address_time, done_time));
      if (status[STATUS_BUSY] === 1'b0 && last_zero_time < earliest)
-@@ -429,6 +530,18 @@
+@@ -443,6 +544,18 @@
      check_status(status, u_ahb.item_address_time[0], u_ahb.item_done_time[0]);
    endtask
  
@@ -158,7 +158,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
    // program broadcast, pipelined on the bus
    task automatic load_program(input int base, input logic [63:0] words [$]);
      int index;
-@@ -623,8 +736,9 @@
+@@ -655,8 +768,9 @@
      for (int e = 0; e < 8; e++)
        reg_expect(REG_THREADS_ENGINE + 16'(4 * e), 32'd0, $sformatf("THREADS_ENGINE_%0d", e));
      read_status(status);
@@ -170,7 +170,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
    endtask
  
    // first access actions_after a core reset: ERROR while the core is held, then OKAY
-@@ -1087,6 +1201,7 @@
+@@ -1238,6 +1352,7 @@
      logic [31:0] status;
      logic [31:0] threads;
      logic [31:0] total;
@@ -178,7 +178,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
  
      // status while loaded, waiting and empty
      make_program(10'h300, 12, 0, 1'b0, words);
-@@ -1094,12 +1209,12 @@
+@@ -1245,12 +1360,12 @@
      load_program(10'h300, words);
      configure(10'h300, 10'd0, 1'b0);
      read_status(status);
@@ -193,7 +193,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
        fail($sformatf("STATUS %h with a vector loaded and CONTROL enable clear, expected busy and live", status));
      total = '0;
      for (int e = 0; e < 8; e++) begin
-@@ -1112,12 +1227,12 @@
+@@ -1263,12 +1378,12 @@
      reg_write(REG_CONTROL, 32'd1);
      wait_cycles(400);
      read_status(status);
@@ -208,7 +208,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
        fail($sformatf("STATUS %h after the vector left", status));
  
      // program writes around the first accepted and the last departing beat
-@@ -1126,6 +1241,7 @@
+@@ -1277,6 +1392,7 @@
      variant_words.push_back(words[5]);
      versions_completed = 0;
      versions_issued = 0;
@@ -216,7 +216,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      for (int i = 0; i < 24; i++) begin
        logic [63:0] word;
        int offset;
-@@ -1149,6 +1265,10 @@
+@@ -1300,6 +1416,10 @@
          u_sink.hold = 1'b1;
          send(random_vector());
          wait_cycles(250);
@@ -227,7 +227,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
          fork
            begin
              wait_cycles(20 + offset);
-@@ -1160,10 +1280,14 @@
+@@ -1311,10 +1431,14 @@
              read_status(status);
            end
          join
@@ -242,7 +242,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
  
      // a loop ended by the action limit
      make_program(10'h380, 5, 0, 1'b1, loop_words);
-@@ -1174,21 +1298,21 @@
+@@ -1325,21 +1449,21 @@
      drain(4000);
      reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS after looping programs");
      read_status(status);
@@ -269,7 +269,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_write(REG_STATUS, 32'h2);
  
      // limit of one, and a limit past the last action
-@@ -1201,7 +1325,7 @@
+@@ -1352,7 +1476,7 @@
      for (int i = 0; i < 4; i++)
        send(random_vector());
      drain(2000);
@@ -278,7 +278,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS");
  
      // program writes while threads are live, outside the running program
-@@ -1213,10 +1337,14 @@
+@@ -1364,10 +1488,14 @@
      if (status[STATUS_LIVE] !== 1'b1)
        fail($sformatf("STATUS %h while threads run, expected live", status));
      make_program(10'h200, 16, 2, 1'b0, words);
@@ -293,7 +293,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      drain(8000);
      configure(10'h200, 10'd0, 1'b1);
      for (int i = 0; i < 16; i++)
-@@ -1269,7 +1397,7 @@
+@@ -1420,7 +1548,7 @@
        reg_expect(read_only, 32'h0, "read-only register after a write");
      end
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -302,7 +302,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_write(REG_START_POINTER, 32'h0);
      reg_write(REG_ACTION_LIMIT, 32'h0);
  
-@@ -1799,6 +1927,140 @@
+@@ -2239,6 +2367,140 @@
      check_counters(1'b0);
    endtask
  
@@ -443,7 +443,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
    initial begin
      real watchdog_ns;
      void'($value$plusargs("test=%s", test_name));
-@@ -1912,6 +2174,15 @@
+@@ -2352,6 +2614,15 @@
        finish_bench();
      end
    end

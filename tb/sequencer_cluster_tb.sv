@@ -197,11 +197,18 @@ module sequencer_cluster_tb;
     end
   end
 
+  // a run may stretch one low phase of hclk, to move its edges against clk
+  real hclk_stretch_ns = 0.0;
+
   initial begin
     #0.417;
     forever begin
       #(hclk_period_ns / 2.0);
       hclk = ~hclk;
+      if (hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -210,6 +217,9 @@ module sequencer_cluster_tb;
   int expected_low [int];
   logic [9:0] expected_start [int];
   logic [9:0] expected_limit [int];
+
+  // a limit lowered while the vector ran, so that it may end under either value
+  int lowered_limit [int];
 
   logic [9:0] model_start = '0;
   logic [9:0] model_limit = '0;
@@ -265,6 +275,7 @@ module sequencer_cluster_tb;
     bit unprimed;
     bit matched;
     int high;
+    int limit_low;
 
     if (!expected_input.exists(tag)) begin
       fail($sformatf("vector tagged %h left the cluster but is not expected (never sent, already out or dropped)", tag));
@@ -272,23 +283,26 @@ module sequencer_cluster_tb;
     end
     matched = 1'b0;
     high = (variant_address >= 0) ? versions_issued : expected_low[tag];
+    limit_low = lowered_limit.exists(tag) ? lowered_limit[tag] : int'(expected_limit[tag]);
     for (int version = expected_low[tag]; version <= high && !matched; version++) begin
       if (variant_address >= 0)
         program_image[variant_address] = variant_words[version];
-      run(expected_input[tag], tag, expected_start[tag], expected_limit[tag], result, result_tag,
-          actions, limit_event, last_at_limit, unprimed);
-      if (version == expected_low[tag])
-        first_result = result;
-      if (unprimed)
-        fail($sformatf("tag %h: the program reads an action word that was never written", tag));
-      if (last_at_limit)
-        fail($sformatf("tag %h: last action coincides with the limit, which this bench avoids", tag));
-      if (result === data) begin
-        matched = 1'b1;
-        actions_count += 32'(actions);
-        limit_count += int'(limit_event);
-        measured_vectors++;
-        measured_actions += actions;
+      for (int limit = limit_low; limit <= int'(expected_limit[tag]) && !matched; limit++) begin
+        run(expected_input[tag], tag, expected_start[tag], 10'(limit), result, result_tag,
+            actions, limit_event, last_at_limit, unprimed);
+        if (version == expected_low[tag] && limit == limit_low)
+          first_result = result;
+        if (unprimed)
+          fail($sformatf("tag %h: the program reads an action word that was never written", tag));
+        if (last_at_limit)
+          fail($sformatf("tag %h: last action coincides with the limit, which this bench avoids", tag));
+        if (result === data) begin
+          matched = 1'b1;
+          actions_count += 32'(actions);
+          limit_count += int'(limit_event);
+          measured_vectors++;
+          measured_actions += actions;
+        end
       end
     end
     if (variant_address >= 0)
@@ -506,6 +520,24 @@ module sequencer_cluster_tb;
     end
   endfunction
 
+  // straight programs of one operation, or of compares and adds in turn, for rate
+  // measurements. A compare goes on to the next word whether it is taken or not.
+  function automatic void make_uniform_program(input int base, input int length, input string operations,
+                                               output logic [63:0] words [$]);
+    words.delete();
+    for (int i = 0; i < length; i++) begin
+      logic [1:0] operation;
+      case (operations)
+        "set": operation = OP_SET;
+        "add": operation = OP_ADD;
+        "compare": operation = OP_COMPARE;
+        default: operation = (i % 2 == 0) ? OP_COMPARE : OP_ADD;
+      endcase
+      words.push_back(action_word(operation, base + i + 1, i == length - 1, pick(0, 1023), pick(1, 32),
+                                  next_random() ^ (next_random() << 16)));
+    end
+  endfunction
+
   // waits
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -700,10 +732,26 @@ module sequencer_cluster_tb;
     int beats_before;
     int vectors;
     int worst;
-    make_program(0, 49, 8, 1'b0, words);
-    load_program(0, words);
-    make_program(256, 64, 8, 1'b0, words);
-    load_program(256, words);
+    string operations;
+    bit measuring;
+
+    // +operations=set, add, compare or compare_add measures programs of those
+    // operations alone, and +operations=reference the reference programs
+    measuring = $value$plusargs("operations=%s", operations);
+    if (measuring && operations != "set" && operations != "add" && operations != "compare" &&
+        operations != "compare_add" && operations != "reference")
+      fail($sformatf("no operations named %s", operations));
+    if (measuring && operations != "reference") begin
+      make_uniform_program(0, 45, operations, words);
+      load_program(0, words);
+      make_uniform_program(256, 60, operations, words);
+      load_program(256, words);
+    end else begin
+      make_program(0, 49, 8, 1'b0, words);
+      load_program(0, words);
+      make_program(256, 64, 8, 1'b0, words);
+      load_program(256, words);
+    end
     configure(10'd0, 10'd0, 1'b1);
 
     // phase 1, 45 actions a vector, full link rate
@@ -712,11 +760,20 @@ module sequencer_cluster_tb;
     wait_cycles(1200);
     measured_vectors = 0;
     measured_actions = 0;
+    if (measuring)
+      read_engine_actions(start_actions, start_time);
     beats_before = u_source.beats_accepted;
     wait_cycles(3000);
     vectors = (u_source.beats_accepted - beats_before) / 4;
     $display("workload phase 1: %0d vectors taken in 3000 cycles, %0.1f actions a vector",
              vectors, real'(measured_actions) / real'(measured_vectors > 0 ? measured_vectors : 1));
+    if (measuring) begin
+      read_engine_actions(end_actions, end_time);
+      for (int e = 0; e < 8; e++)
+        $display("workload phase 1, %s: engine %0d %0d actions per 1000 cycles", operations, e,
+                 int'(1000.0 * real'(end_actions[e] - start_actions[e]) * clk_period_ns / (end_time[e] - start_time[e])));
+      $display("workload phase 1, %s: %0.4f vectors a cycle", operations, real'(vectors) / 3000.0);
+    end
     if (vectors < 3000 / 4 - 1)
       fail($sformatf("phase 1 took %0d vectors in 3000 cycles, less than one every four cycles", vectors));
     generator_enable = 1'b0;
@@ -902,6 +959,100 @@ module sequencer_cluster_tb;
     u_sink.ready_percent = 100;
     drain(10000);
     check_counters(1'b0);
+    program_write_resets();
+    check_counters(1'b1);
+  endtask
+
+  // a program write with rst_n falling 0 to 23 clk cycles after its address phase.
+  // OKAY means that every engine's store holds the new word, and after ERROR each
+  // engine may hold either word. Because hclk is three clk periods, the front end
+  // would sample the core's acknowledge at one phase alone, so the sweep is repeated
+  // with an hclk cycle after the request stretched by one and by two clk periods.
+  localparam logic [9:0] CUT_ADDRESS = 10'd623;
+  localparam int CUT_DELAYS = 24;
+  localparam int CUT_PHASES = 3;
+
+  task automatic program_write_resets();
+    logic [63:0] words [$];
+    logic [31:0] actions [8];
+    realtime sample_time [8];
+    int okay_count;
+    int error_count;
+    okay_count = 0;
+    error_count = 0;
+    for (int step = 0; step < CUT_PHASES * CUT_DELAYS; step++) begin
+      int delay;
+      int phase;
+      logic [63:0] old_word;
+      logic [63:0] new_word;
+      logic resp;
+      int offset;
+      int errors_before;
+      realtime rise_time;
+      delay = step % CUT_DELAYS;
+      phase = step / CUT_DELAYS;
+      offset = 64 * pick(0, 15) + pick(0, 48);
+      old_word = action_word(OP_SET, CUT_ADDRESS + 1, 1'b0, offset, 16, 32'hA000 + step);
+      new_word = action_word(OP_SET, CUT_ADDRESS + 2, 1'b0, offset, 16, 32'h5000 + step);
+      words.delete();
+      words.push_back(old_word);
+      load_program(CUT_ADDRESS, words);
+      reg_write(REG_PROGRAM_ADDRESS, 32'(CUT_ADDRESS));
+      reg_write(REG_PROGRAM_DATA_LOW, new_word[31:0]);
+      fork
+        u_ahb.write(REG_PROGRAM_DATA_HIGH, new_word[63:32], resp);
+        begin
+          do
+            @(posedge hclk);
+          while (!(ahb_hsel === 1'b1 && ahb_htrans == NONSEQ && ahb_hready === 1'b1));
+          repeat (delay) @(posedge clk);
+          #(0.2 * clk_period_ns);
+          rst_n = 1'b0;
+        end
+        begin
+          do
+            @(posedge hclk);
+          while (!(ahb_hsel === 1'b1 && ahb_htrans == NONSEQ && ahb_hready === 1'b1));
+          // the request rises at the second edge after the address phase
+          repeat (2) @(posedge hclk);
+          #(0.1 * clk_period_ns);
+          hclk_stretch_ns = phase * clk_period_ns;
+        end
+      join
+      while (reset_low_cycles < MINIMUM_RESET_CYCLES)
+        @(posedge clk);
+      #(0.3 * clk_period_ns);
+      rst_n = 1'b1;
+      rise_time = $realtime;
+      access_after_core_reset(rise_time);
+
+      // one vector to each engine, one action each
+      variant_address = CUT_ADDRESS;
+      variant_words.delete();
+      variant_words.push_back(old_word);
+      variant_words.push_back(new_word);
+      versions_issued = 1;
+      versions_completed = (resp === 1'b0) ? 1 : 0;
+      configure(CUT_ADDRESS, 10'd1, 1'b1);
+      errors_before = errors;
+      for (int i = 0; i < 8; i++)
+        send(random_vector());
+      drain(3000);
+      read_engine_actions(actions, sample_time);
+      for (int e = 0; e < 8; e++)
+        if (actions[e] !== 32'd1)
+          fail($sformatf("engine %0d ran %0d actions for eight vectors after a core reset, expected 1", e, actions[e]));
+      $display("program write with rst_n falling %0d cycles after its address phase, hclk stretched by %0d: %s, %0d errors",
+               delay, phase, (resp === 1'b0) ? "OKAY" : "ERROR", errors - errors_before);
+      if (resp === 1'b0)
+        okay_count++;
+      else
+        error_count++;
+    end
+    variant_address = -1;
+    if (okay_count == 0 || error_count == 0)
+      fail($sformatf("program writes cut by a core reset ended %0d times with OKAY and %0d times with ERROR, expected both",
+                     okay_count, error_count));
   endtask
 
   // AHB reset alone during reads, with traffic running
@@ -1593,7 +1744,74 @@ module sequencer_cluster_tb;
                          dealt_engine[departure_order[i]], previous, expected));
       end
     end
+    unload_fairness();
     check_counters(1'b0);
+  endtask
+
+  // out_ready high in one cycle of every four, set between edges
+  bit quarter_ready = 1'b0;
+
+  always @(negedge clk)
+    if (quarter_ready)
+      u_sink.hold = (cycle % 4 != 0);
+
+  // A vector waits for at most 12 unloads of a half: two for the credits that
+  // dispatch it, one for a free thread, the one in progress when it finishes and seven
+  // other threads. An unload takes at most 192 cycles of reads, 16 of pipeline and 16
+  // grants of 16 cycles. Add 22 cycles to load, 30 actions of at most 23 cycles and 75
+  // cycles through the egress buffer.
+  localparam logic [9:0] STEADY_START = 10'h180;
+  localparam int STEADY_ACTIONS = 30;
+  localparam int STEADY_CYCLES = 12000;
+  localparam int UNLOAD_CYCLES = 192 + 16 + 16 * 16;
+  localparam int STEADY_BOUND = 12 * UNLOAD_CYCLES + 22 + STEADY_ACTIONS * 23 + 75;
+
+  task automatic unload_fairness();
+    logic [63:0] words [$];
+    logic [15:0] first_count;
+    logic [15:0] end_count;
+    longint worst;
+    int vectors;
+    int over;
+    make_program(STEADY_START, STEADY_ACTIONS, 0, 1'b0, words);
+    load_program(STEADY_START, words);
+    configure(STEADY_START, 10'd0, 1'b1);
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+    first_count = tag_counter;
+    quarter_ready = 1'b1;
+    generator_depth = 2;
+    generator_enable = 1'b1;
+    wait_cycles(STEADY_CYCLES);
+    generator_enable = 1'b0;
+    end_count = tag_counter;
+    quarter_ready = 1'b0;
+    u_sink.hold = 1'b0;
+    drain(20000);
+
+    worst = 0;
+    vectors = 0;
+    over = 0;
+    for (logic [15:0] count = first_count; count != end_count; count++) begin
+      logic [15:0] tag;
+      longint waited;
+      tag = (count * 16'h9E3B) ^ 16'h5A3C;
+      if (!accept_cycle.exists(tag) || !departure_cycle.exists(tag)) begin
+        fail($sformatf("vector %h offered under steady back-pressure was not taken or never left", tag));
+        continue;
+      end
+      waited = departure_cycle[tag] - accept_cycle[tag];
+      vectors++;
+      if (waited > worst)
+        worst = waited;
+      if (waited > STEADY_BOUND) begin
+        over++;
+        fail($sformatf("vector %h left %0d cycles after its last beat under steady back-pressure, more than %0d",
+                       tag, waited, STEADY_BOUND));
+      end
+    end
+    $display("steady back-pressure: %0d vectors, worst %0d cycles from last beat to departure, bound %0d, %0d over",
+             vectors, worst, STEADY_BOUND, over);
   endtask
 
   // pick fairness: seven looping threads and one short program in each slot,
@@ -1893,6 +2111,70 @@ module sequencer_cluster_tb;
              earliest_gap, latest_gap, cycle - enable_cycle);
   endtask
 
+  // one-action loops that count their actions in a field of word 15
+  localparam logic [9:0] COUNT_LOOP = 10'h3F0;
+  localparam int COUNT_OFFSET = 960;
+  localparam int COUNT_LIMIT = 200;
+  localparam int LOWERED_LIMIT = 50;
+
+  int counted_actions [int];
+
+  always @(posedge clk)
+    if (vector_done && lowered_limit.exists(departed_tag))
+      counted_actions[departed_tag] = int'(departed_vector[COUNT_OFFSET +: 16]);
+
+  // ACTION_LIMIT lowered from 200 to 50 once the loops have run about 100 actions.
+  // A count compared for equality alone wraps round to the new limit after 1,074.
+  task automatic lower_limit(input int vectors);
+    logic [63:0] words [$];
+    logic [15:0] tags [$];
+    logic [31:0] events_before;
+    logic [31:0] events_after;
+    int fewest;
+    int most;
+    words.delete();
+    words.push_back(action_word(OP_ADD, COUNT_LOOP, 1'b0, COUNT_OFFSET, 16, 32'h1));
+    load_program(COUNT_LOOP, words);
+    configure(COUNT_LOOP, 10'(COUNT_LIMIT), 1'b1);
+    reg_read(REG_LIMIT_EVENTS, events_before);
+    counted_actions.delete();
+    for (int i = 0; i < vectors; i++) begin
+      logic [1023:0] vector;
+      vector = random_vector();
+      vector[COUNT_OFFSET +: 16] = '0;
+      send(vector);
+      lowered_limit[sent_tag] = LOWERED_LIMIT;
+      tags.push_back(sent_tag);
+    end
+    while (u_source.pending() > 0)
+      @(posedge clk);
+    wait_cycles(700);
+    reg_write(REG_ACTION_LIMIT, 32'(LOWERED_LIMIT));
+    model_limit = 10'(LOWERED_LIMIT);
+    drain(12000);
+    reg_read(REG_LIMIT_EVENTS, events_after);
+
+    fewest = 1 << 30;
+    most = 0;
+    foreach (tags[i]) begin
+      if (counted_actions.exists(tags[i])) begin
+        fewest = (counted_actions[tags[i]] < fewest) ? counted_actions[tags[i]] : fewest;
+        most = (counted_actions[tags[i]] > most) ? counted_actions[tags[i]] : most;
+      end
+      if (!counted_actions.exists(tags[i]))
+        fail($sformatf("vector %0d under a lowered limit never left", i));
+      else if (counted_actions[tags[i]] > COUNT_LIMIT || counted_actions[tags[i]] < LOWERED_LIMIT)
+        fail($sformatf("vector %0d left after %0d actions with ACTION_LIMIT lowered from %0d to %0d, expected %0d to %0d",
+                       i, counted_actions[tags[i]], COUNT_LIMIT, LOWERED_LIMIT, LOWERED_LIMIT, COUNT_LIMIT));
+      lowered_limit.delete(tags[i]);
+    end
+    if (events_after - events_before != 32'(vectors))
+      fail($sformatf("%0d limit events for %0d vectors under a lowered limit, expected one each",
+                     events_after - events_before, vectors));
+    $display("limit lowered from %0d to %0d: %0d vectors, actions %0d to %0d, %0d limit events", COUNT_LIMIT,
+             LOWERED_LIMIT, vectors, fewest, most, events_after - events_before);
+  endtask
+
   // programs ended on the action limit in every thread of every engine
   task automatic test_limits();
     logic [63:0] words [$];
@@ -1950,6 +2232,8 @@ module sequencer_cluster_tb;
       end
     end
     test_pick_fairness();
+    lower_limit(1);
+    lower_limit(16);
     reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS after limits in every thread");
     reg_write(REG_STATUS, 32'h2);
     check_counters(1'b0);
