@@ -119,7 +119,9 @@ action with bit 51 set, or when the thread has executed the action limit
 (``ACTION_LIMIT``, where 0 means 1,024), counting the action that reaches
 it. The action count of a thread is 10 bits wide. A program that ends on the
 limit leaves the cluster as it stands at that point, with its tag, and counts
-one limit event (``LIMIT_EVENTS`` and ``STATUS`` bit 1).
+one limit event (``LIMIT_EVENTS`` and ``STATUS`` bit 1). An action with bit 51
+set that also reaches the limit ends the program normally and counts no limit
+event.
 
 
 Engine
@@ -315,10 +317,20 @@ A write to ``PROGRAM_DATA_HIGH`` makes the register block send the word
 ``{PROGRAM_DATA_HIGH, PROGRAM_DATA_LOW}`` at ``PROGRAM_ADDRESS`` to all eight
 action stores at once. It enters the column pipeline at the dispatcher's
 output stage, beside the load beats, and reaches column ``c`` in the same
-cycle as a beat dispatched with it. ``PROGRAM_ADDRESS`` then increments. The
-AHB response is given only after the word has entered the pipeline. An
+cycle as a beat dispatched with it. ``PROGRAM_ADDRESS`` then increments. An
 engine keeps the word in its one-word write buffer and writes it within two
 cycles of its arrival, so the top needs no back-pressure.
+
+The register block acknowledges the write at the edge at which the last
+column's stores write the word, ``PROGRAM_WRITE_CYCLES`` (8) ``clk`` edges
+after its broadcast register takes it: the spine register, four column
+stages, the engine's pin register, its write buffer and the store's write.
+Other accesses are acknowledged a cycle after the access. A core reset
+before that edge clears the count, so the write is never acknowledged and
+its transfer ends with ERROR. The column stages and the engines' pin
+registers and write buffers are cleared by the core reset as it follows the
+word down the columns, so an acknowledge given earlier could report a word
+that some stores never received.
 
 AHB-Lite front end and register block
 -------------------------------------
@@ -402,7 +414,7 @@ Traffic keeps running and the registers keep their values. The register
 block completes any access in progress and drops its acknowledge when the
 request falls. The acknowledge synchronizer into the front end is not
 cleared by ``hresetn``. After ``hresetn`` rises, the front end holds any new
-transfer in wait states for 8 ``hclk`` cycles and until it sees the
+served transfer in wait states for 8 ``hclk`` cycles and until it sees the
 acknowledge low, so an acknowledge left from the old transfer can never
 complete a new one.
 

@@ -475,8 +475,13 @@ cluster's survivor inverts bit 2 of the program write's wait count as it counts 
 count runs 7, 2, 5, 0 and the acknowledge comes four cycles early. Applied by hand, it passes
 the cut-write sweep at all three phases: the earliest write ending with OKAY moves from 15 to 11
 cycles, and every engine still holds the new word after each OKAY. An acknowledge that early is
-still late enough for the stores, and at the ports the change shows only as fewer wait states,
-whose number the interface leaves free, so no test answers it.
+still late enough for the stores. The specification (Header-vector action sequencer cluster,
+section Program broadcast) fixes the acknowledge at the edge at which the last column's stores write the word, so the ``ahb_rules``
+run now checks that a program write waits at least ``(PROGRAM_WRITE_CYCLES - 1)`` clk periods
+more than a plain write, rounded down to whole hclk cycles (2). With the survivor applied by
+hand that run fails::
+
+  ERROR cycle 2498: program write acknowledged after 7 wait states, a plain write after 6, expected 2 more
 
 The 128-word derivative
 -----------------------

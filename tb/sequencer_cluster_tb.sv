@@ -1384,6 +1384,8 @@ module sequencer_cluster_tb;
     logic resp;
     logic [15:0] unmapped [10];
     logic [15:0] wrap_start;
+    int plain_waits;
+    int extra_waits;
     unmapped = '{16'h002C, 16'h0030, 16'h003C, 16'h0080, 16'h00A0, 16'h0100, 16'h0400, 16'h1000, 16'h8000, 16'hFFFC};
 
     // register map
@@ -1409,8 +1411,16 @@ module sequencer_cluster_tb;
     end
     reg_write(REG_PROGRAM_ADDRESS, 32'h3FF);
     reg_write(REG_PROGRAM_DATA_LOW, 32'h0000_0001);
+    plain_waits = u_ahb.item_waits[0];
     reg_write(REG_PROGRAM_DATA_HIGH, 32'hC00F_F000);
     write_word(1023, 64'hC00F_F000_0000_0001);
+
+    // A program write is acknowledged PROGRAM_WRITE_CYCLES - 1 clk cycles after
+    // a plain write would be, so it waits that many hclk cycles longer, rounded down.
+    extra_waits = int'($floor((PROGRAM_WRITE_CYCLES - 1) * clk_period_ns / hclk_period_ns));
+    if (u_ahb.item_waits[0] - plain_waits < extra_waits)
+      fail($sformatf("program write acknowledged after %0d wait states, a plain write after %0d, expected %0d more",
+                     u_ahb.item_waits[0], plain_waits, extra_waits));
     reg_expect(REG_PROGRAM_DATA_HIGH, 32'hC00F_F000, "PROGRAM_DATA_HIGH");
     reg_expect(REG_PROGRAM_ADDRESS, 32'h0, "PROGRAM_ADDRESS after a program write at 1023");
     for (int i = 0; i < 5; i++) begin
