@@ -115,7 +115,8 @@ Clocks and resets
        constraints allow 30 ps of uncertainty for setup and 8 ps for hold.
    * - ``hclk``
      - 3.333 ns (300 MHz) in functional use, 10 ns in scan shift,
-       asynchronous to ``clk``, with 100 ps of uncertainty.
+       asynchronous to ``clk``, with 100 ps of uncertainty. It may stop
+       between transfers, and traffic does not need it.
    * - ``rst_n``
      - Active low and asynchronous at the pin, held low for at least 8
        cycles of ``clk``, because the cluster takes up to five cycles to
@@ -135,8 +136,8 @@ survives it, except that a program word whose write ended with ERROR must
 be written again.
 
 A reset of the AHB domain alone leaves traffic running. After ``hresetn``
-rises, the first transfer is held in wait states for at least 8 ``hclk``
-cycles.
+rises, the first served transfer is held in wait states for at least 8
+``hclk`` cycles.
 
 
 Clock balancing

@@ -451,7 +451,13 @@ the egress output register in the same cycle, so every beat is offered
 until it is taken and is taken once.
 
 Vectors leave in any order, and the tag identifies them. The cluster keeps
-up with one vector every four cycles at 45 actions a packet.
+up with one vector every four cycles on the reference workload, 45 actions
+a packet with the four operations in equal shares (Header-vector action
+sequencer cluster, section Throughput). Programs of one operation alone
+(sets, adds, compares, or compares and adds) take one vector in 4.14 to
+4.21 cycles at 45 actions, 1,323 to 1,368 actions per 1,000 cycles an
+engine, and run above 1,400 actions per 1,000 cycles on every engine at 60
+actions (run function-04).
 
 On an idle cluster with ``out_ready`` high, the last beat of a vector that
 runs ``n`` actions leaves ``65 + 7n`` cycles after its last beat was taken,
@@ -521,9 +527,11 @@ Resets at the AHB port
 
 * While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
   OKAY.
-* After ``hresetn`` rises, a transfer is accepted in the first cycle, and
-  its data phase is held in wait states for at least 8 ``hclk`` cycles and
-  until the front end sees the acknowledge of any earlier transfer low.
+* After ``hresetn`` rises, a transfer is accepted in the first cycle. A
+  served transfer has its data phase held in wait states for at least 8
+  ``hclk`` cycles and until the front end sees the acknowledge of any
+  earlier transfer low. A refused transfer ends with its two-cycle ERROR at
+  once.
 * A reset of the AHB domain alone leaves traffic running and the registers
   unchanged. An access that had reached the register block completes
   there.
@@ -533,9 +541,10 @@ Resets at the AHB port
   core reset through a synchronizer. A transfer that ends with OKAY has been
   carried out.
 * The core reset clears the registers but not the action stores. A program
-  word whose broadcast had already left the register block when the core
-  reset asserted may have reached some action stores, although its
-  transfer ends with ERROR.
+  write (a write to ``PROGRAM_DATA_HIGH``) ends with OKAY only when every
+  engine's action store holds the word. A program word whose broadcast had
+  already left the register block when the core reset asserted may have
+  reached some action stores, although its transfer ends with ERROR.
 
 
 Registers
@@ -738,23 +747,34 @@ Where requests meet
        threads already in an engine
      - Which of those threads start, or end, under the old or the new value
        is free. Every vector whose first beat moves after the write's AHB
-       response uses the new value.
+       response uses the new value. The action that brings a thread's count
+       to the limit or past it ends the program, so a thread whose count is
+       already at or past a lowered limit ends at its next action, with one
+       limit event.
    * - an AHB access and a core reset
      - The access ends with ERROR, and a write is not carried out (see
        Resets at the AHB port for a program word already broadcast).
    * - grants and egress buffer space
      - A grant is given only when the egress buffer has room for the beats
        in flight plus one vector, so no beat is lost whatever ``out_ready``
-       does.
+       does. The buffer holds 15 beats behind the output register, so with
+       ``out_ready`` held low four vectors are granted.
+   * - finished threads of one half of an engine
+     - The half's unload buffer takes them in round-robin order of their
+       numbers within the half (0 to 7), starting after the thread it
+       unloaded last, and from thread 0 after a core reset. A finished thread
+       is therefore unloaded after at most seven unloads of other threads of
+       its half.
    * - two engines finish in the same cycle
      - Both requests are counted. Each grant goes to the first engine after
        the one granted last, counting upwards from it and wrapping from 7 to
        0, that has a counted request. Vectors leave in the order of their
        grants, so their order depends on when each request is counted.
+       After a core reset it counts from engine 0.
    * - a vector and several engines with load credits
      - The dispatcher gives the vector to the first engine after the one
        served last, counting upwards from it and wrapping from 7 to 0, that
-       holds a counted credit.
+       holds a counted credit. After a core reset it counts from engine 0.
    * - two vectors for one engine
      - The dispatcher counts the engine's credits and may have at most two
        vectors outstanding at it, one for each load buffer.

@@ -238,6 +238,10 @@ through the project's clock-gate wrapper, whose test enable is ``scan_en``.
 Throughput
 ==========
 
+The rates below are stated for the reference workload: programs of 45
+actions a packet in which the four operations (compare, mask, add and set)
+come in equal shares.
+
 A thread is picked at most once in 7 cycles, so 1.4 actions per cycle need
 1.4 x 7 = 9.8, that is ten threads with actions in flight. Ten threads give
 10 / 7 = 1.43 actions per cycle. The peak of two actions a cycle would need
