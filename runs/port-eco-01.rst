@@ -61,3 +61,15 @@ three tops. The grade's four ``scan_out`` paths that the flow reads at -5 to
 meets them with its own reference register. The flow's own hold view, with
 its extra margins on the ports, reads -7.2 ps (grade) and -7.8 ps
 (derivative) at FF after the stage; sign-off's hold met on both.
+
+The project's cell check then failed the base top on spare reach, which the
+requirements set at 25 um from every flop to a group::
+
+  FAIL spare_reach: 10618 flops, farthest 25.3 um from a group centre (at most 25 um); 1 flops beyond, such as u_column_0.load_data\[123\]$_DFF_P_
+
+The spares stage had left that flop at most 18.5 um from a group, so it
+moved 6.8 um in the later placement and repair, more than the 3 um margin
+that the stage keeps. The margin is now 8 um (``SPARE_MARGIN``), with which
+the stage places 60 groups where 37 reached every flop, still 90 in all for
+the 2% share, and the farthest flop starts 13.5 um from a group. The three
+tops were laid out again from the spares stage on.

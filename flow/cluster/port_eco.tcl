@@ -90,10 +90,40 @@ foreach port $ports {
   }
 }
 
-# take them out and route the joined nets again
-if {[llength $removed] > 0} {
+# Input paths under the hold floor at the fast corner get one delay cell in
+# front of their register, where the setup slack at the slow corner allows it.
+# The route stage's hold repair met them on global routes, against the flow's
+# constraints.
+set delay_cell [lindex [get_lib_cells $::env(PORT_ECO_HOLD_CELL)] 0]
+set floor $::env(PORT_ECO_HOLD_FLOOR)
+set padded {}
+foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs -no_clocks] \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $floor] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set setup_path [lindex [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1] 0]
+  if {$setup_path ne "" && [get_property $setup_path slack] < $::env(PORT_ECO_SETUP_TARGET) + $::env(PORT_ECO_HOLD_CELL_DELAY)} {
+    puts [format "port eco: %s at %.1f ps of hold, setup too short to pad" [get_full_name $pin] [get_property $path slack]]
+    continue
+  }
+  lappend padded [list $pin [get_property $path slack]]
+}
+
+# take them out, put the delay cells in and route the changed nets again
+if {[llength $removed] > 0 || [llength $padded] > 0} {
   global_route -start_incremental
-  remove_buffers [get_cells $removed]
+  if {[llength $removed] > 0} {
+    remove_buffers [get_cells $removed]
+  }
+  set count 0
+  foreach item $padded {
+    lassign $item pin slack
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name port_hold_$count -net_name port_hold_$count
+    puts [format "port eco: delay cell before %s at %.1f ps of hold" [get_full_name $pin] $slack]
+    incr count
+  }
   detailed_placement
   check_placement
   global_route -end_incremental
@@ -106,6 +136,12 @@ set after [port_slacks $ports]
 
 set file [open $reports/port_eco.rpt w]
 puts $file [format "port paths under %.1f ps of setup at slow, hold at fast (ps), %d hold buffers taken out" $target [llength $removed]]
+puts $file [format "input paths under %.1f ps of hold at fast: %d delay cells put in" $floor [llength $padded]]
+foreach item $padded {
+  lassign $item pin slack
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1] 0]
+  puts $file [format "  %-44s hold %7.1f -> %7.1f" [get_full_name $pin] $slack [get_property $path slack]]
+}
 foreach {port setup hold} $before {port_after setup_after hold_after} $after {
   puts $file [format "  %-16s setup %7.1f -> %7.1f   hold %7.1f -> %7.1f" $port $setup $setup_after $hold $hold_after]
 }

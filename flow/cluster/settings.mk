@@ -86,7 +86,9 @@ SPARE_SHARE := 0.02
 # the cells grew by 1.50 from the spares to the routed top in cluster-07, and by 1.31 in cluster-09
 SPARE_AREA_GROWTH := 1.55
 SPARE_REACH := 25
-SPARE_MARGIN := 3
+# A flop moved 6.8 um from the spares stage to the routed top laid out from
+# the mended RTL, to 25.3 um from its group (port-eco-01), past a margin of 3.
+SPARE_MARGIN := 8
 SPARE_BESIDE := u_registers.limit_seen u_registers.vectors_inside
 # the sticky flag's set, clear and hold take three NOR4 beside the status bits
 SPARE_STATUS_GROUP := SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NAND4xp75_ASAP7_75t_R 1 \
@@ -161,8 +163,13 @@ VARIABLES.route := $(VIEW_VARIABLES) ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS SLE
 PORT_ECO_SDC := $(CURDIR)/constraints/sequencer_cluster/func.sdc
 PORT_ECO_SETUP_TARGET := 40
 PORT_ECO_HOLD_MARGIN := 20
+# Input paths under 12 ps of hold at FF get a delay cell: at the grade, sign-off
+# read ahb_hwdata[8] at -7.7 ps where this stage read -2.2 ps (port-eco-01).
+PORT_ECO_HOLD_FLOOR := 12
+PORT_ECO_HOLD_CELL := HB1xp67_ASAP7_75t_R
+PORT_ECO_HOLD_CELL_DELAY := 50
 VARIABLES.port_eco := $(VIEW_VARIABLES) ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS PORT_ECO_SDC PORT_ECO_SETUP_TARGET \
-  PORT_ECO_HOLD_MARGIN
+  PORT_ECO_HOLD_MARGIN PORT_ECO_HOLD_FLOOR PORT_ECO_HOLD_CELL PORT_ECO_HOLD_CELL_DELAY
 
 # fill and final reports, fillers of each threshold flavour for its implant
 FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
