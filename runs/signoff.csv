@@ -74,34 +74,34 @@ sequencer_cluster_ram128,setup_slack_ns,0.021748
 sequencer_cluster_ram128,synth_cells,21019
 sequencer_cluster_ram128,timed_endpoints,49236
 sequencer_cluster_ram128,wire_length_um,586812
-sequencer_engine,bench_cycles,16463
-sequencer_engine,bench_worst_engine_actions_per_kcycle,1693
-sequencer_engine,cell_area_um2,3752.38
-sequencer_engine,core_area_um2,13633.9
-sequencer_engine,die_area_um2,14160.9
+sequencer_engine,bench_cycles,17132
+sequencer_engine,bench_worst_engine_actions_per_kcycle,1691
+sequencer_engine,cell_area_um2,3754.5
+sequencer_engine,core_area_um2,13642.2
+sequencer_engine,die_area_um2,14169.3
 sequencer_engine,excepted_endpoints,0
 sequencer_engine,exceptions,4
-sequencer_engine,hold_slack_ns,0.006407
+sequencer_engine,hold_slack_ns,0.000789
 sequencer_engine,period_ns,1.111
-sequencer_engine,power_mw,42.5498
-sequencer_engine,setup_slack_ns,0.068563
-sequencer_engine,synth_cells,16241
-sequencer_engine,timed_endpoints,28508
-sequencer_engine,wire_length_um,182673
-sequencer_engine_1ghz,bench_cycles,16797
-sequencer_engine_1ghz,bench_worst_engine_actions_per_kcycle,1695
-sequencer_engine_1ghz,cell_area_um2,3752.12
+sequencer_engine,power_mw,42.4
+sequencer_engine,setup_slack_ns,0.058724
+sequencer_engine,synth_cells,16315
+sequencer_engine,timed_endpoints,28532
+sequencer_engine,wire_length_um,185607
+sequencer_engine_1ghz,bench_cycles,17894
+sequencer_engine_1ghz,bench_worst_engine_actions_per_kcycle,1692
+sequencer_engine_1ghz,cell_area_um2,3809.86
 sequencer_engine_1ghz,core_area_um2,13633.9
 sequencer_engine_1ghz,die_area_um2,14160.9
 sequencer_engine_1ghz,excepted_endpoints,0
 sequencer_engine_1ghz,exceptions,4
-sequencer_engine_1ghz,hold_slack_ns,0.00179
+sequencer_engine_1ghz,hold_slack_ns,0.009019
 sequencer_engine_1ghz,period_ns,1
-sequencer_engine_1ghz,power_mw,47.1348
-sequencer_engine_1ghz,setup_slack_ns,0.049332
-sequencer_engine_1ghz,synth_cells,16185
-sequencer_engine_1ghz,timed_endpoints,28508
-sequencer_engine_1ghz,wire_length_um,179194
+sequencer_engine_1ghz,power_mw,47.0175
+sequencer_engine_1ghz,setup_slack_ns,0.024973
+sequencer_engine_1ghz,synth_cells,16357
+sequencer_engine_1ghz,timed_endpoints,28532
+sequencer_engine_1ghz,wire_length_um,178863
 sequencer_engine_1ghz_eco,bench_cycles,16787
 sequencer_engine_1ghz_eco,bench_worst_engine_actions_per_kcycle,1661
 sequencer_engine_1ghz_eco,cell_area_um2,3752.12
@@ -130,17 +130,17 @@ sequencer_engine_eco,setup_slack_ns,0.051247
 sequencer_engine_eco,synth_cells,16256
 sequencer_engine_eco,timed_endpoints,28508
 sequencer_engine_eco,wire_length_um,183807
-sequencer_engine_ram128,bench_cycles,16463
-sequencer_engine_ram128,bench_worst_engine_actions_per_kcycle,1693
-sequencer_engine_ram128,cell_area_um2,3790.3
-sequencer_engine_ram128,core_area_um2,13846.6
-sequencer_engine_ram128,die_area_um2,14377.5
+sequencer_engine_ram128,bench_cycles,17132
+sequencer_engine_ram128,bench_worst_engine_actions_per_kcycle,1691
+sequencer_engine_ram128,cell_area_um2,3821.72
+sequencer_engine_ram128,core_area_um2,13879.2
+sequencer_engine_ram128,die_area_um2,14410.9
 sequencer_engine_ram128,excepted_endpoints,0
 sequencer_engine_ram128,exceptions,4
-sequencer_engine_ram128,hold_slack_ns,0.004901
+sequencer_engine_ram128,hold_slack_ns,0.003997
 sequencer_engine_ram128,period_ns,1.111
-sequencer_engine_ram128,power_mw,39.5267
-sequencer_engine_ram128,setup_slack_ns,0.053264
-sequencer_engine_ram128,synth_cells,16539
-sequencer_engine_ram128,timed_endpoints,29116
-sequencer_engine_ram128,wire_length_um,187983
+sequencer_engine_ram128,power_mw,39.4611
+sequencer_engine_ram128,setup_slack_ns,0.074895
+sequencer_engine_ram128,synth_cells,16654
+sequencer_engine_ram128,timed_endpoints,29140
+sequencer_engine_ram128,wire_length_um,194795
