@@ -27,6 +27,12 @@ PIN_CLOCK_GAP := 0.5
 PIN_DEPTH := 0.144
 VARIABLES.floorplan := ROUTED_UTILIZATION ROUTED_CELL_GROWTH CORE_ASPECT DIE_MARGIN \
   MACRO_STACK_GAP MACRO_HALO ACTION_MACRO ACTION_MACROS TAP_DISTANCE TAP_CELL PIN_EDGE_MARGIN PIN_CLOCK_GAP PIN_DEPTH
+# The outline stays release 1.1's: the rule above gave the mended RTL a core one
+# site wider, which would move every engine, pin and strap of the top and the
+# block that the chip has placed. CORE_SIZE fixes the core, and the floorplan
+# reports the share of it that the cells take.
+CORE_SIZE := 89.532 152.280
+VARIABLES.floorplan += CORE_SIZE
 
 # power grid
 M5_STRAP_WIDTH := 0.12

@@ -1,7 +1,3 @@
-# floorplan: release 1.1's core, so that the die, macros and pins stay as released
-CORE_SIZE := 89.532 152.280
-VARIABLES.floorplan += CORE_SIZE
-
 # hold on the routed wires
 # The memories' write inputs need 50 ps of hold behind a later clock, and the
 # detailed route left one of them 1.8 ps short here and 3.4 ps short in sign-off

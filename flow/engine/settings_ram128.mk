@@ -4,6 +4,12 @@ GRADE_VARIABLES += MACRO_MASTERS
 ACTION_MACRO := fakeram7_128x64
 ACTION_MACROS := 8
 
+# floorplan: release 1.3's core, so that the derivative's die, macros and pins
+# stay as released. Sized by the base's rule, the mended RTL took one row more,
+# and the top's north row then sat on another phase of the M6 tracks, where the
+# router left 65 shorts and spacing faults along the engines' pin edge.
+CORE_SIZE := 90.288 153.360
+
 
 # Abutted, a macro's first pin lies 0.048 um from its neighbour's M4
 # obstruction, which left two spacing faults at each joint of the west column.
