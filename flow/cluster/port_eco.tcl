@@ -111,8 +111,22 @@ foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs -
   lappend padded [list $pin [get_property $path slack]]
 }
 
+# Engine inputs that the flat timing check finds earlier than the minimum input
+# delay of the engine's views, which the top's timing against those views does
+# not see, get a delay cell too.
+set engine_padded {}
+if {[info exists ::env(PORT_ECO_ENGINE_PINS)]} {
+  foreach name $::env(PORT_ECO_ENGINE_PINS) {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "port eco: engine pin $name not found"
+    }
+    lappend engine_padded $pin
+  }
+}
+
 # take them out, put the delay cells in and route the changed nets again
-if {[llength $removed] > 0 || [llength $padded] > 0} {
+if {[llength $removed] > 0 || [llength $padded] > 0 || [llength $engine_padded] > 0} {
   global_route -start_incremental
   if {[llength $removed] > 0} {
     remove_buffers [get_cells $removed]
@@ -122,6 +136,11 @@ if {[llength $removed] > 0 || [llength $padded] > 0} {
     lassign $item pin slack
     insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name port_hold_$count -net_name port_hold_$count
     puts [format "port eco: delay cell before %s at %.1f ps of hold" [get_full_name $pin] $slack]
+    incr count
+  }
+  foreach pin $engine_padded {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name port_hold_$count -net_name port_hold_$count
+    puts "port eco: delay cell before engine pin [get_full_name $pin]"
     incr count
   }
   detailed_placement
@@ -141,6 +160,11 @@ foreach item $padded {
   lassign $item pin slack
   set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1] 0]
   puts $file [format "  %-44s hold %7.1f -> %7.1f" [get_full_name $pin] $slack [get_property $path slack]]
+}
+puts $file [format "engine inputs named for the engines' minimum input delay: %d delay cells put in" [llength $engine_padded]]
+foreach pin $engine_padded {
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1] 0]
+  puts $file [format "  %-44s hold %7.1f after" [get_full_name $pin] [get_property $path slack]]
 }
 foreach {port setup hold} $before {port_after setup_after hold_after} $after {
   puts $file [format "  %-16s setup %7.1f -> %7.1f   hold %7.1f -> %7.1f" $port $setup $setup_after $hold $hold_after]

@@ -32,3 +32,9 @@ ENGINE_HOP_FLAVOUR := L
 # inputs 12 to 30 ps over their hold at FF, which their setup at SS lacked
 # (grade-cluster-05)
 ROUTE_HOLD_OPTIONS := $(HOLD_REPAIR_MISSED_ONLY)
+
+# Flat timing at FF put scan_in[5] of engine 2 36.4 ps after the engine's mean
+# register clock, against the 40 ps that the engine's views assume; every other
+# engine input was 46 ps or more. The port stage puts a delay cell before it.
+PORT_ECO_ENGINE_PINS := u_engine_2/scan_in[5]
+VARIABLES.port_eco += PORT_ECO_ENGINE_PINS
