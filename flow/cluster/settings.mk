@@ -102,7 +102,11 @@ VARIABLES.spares := $(VIEW_VARIABLES) SPARE_GROUP SPARE_STATUS_GROUP SPARE_READ_
 # scan chains: one for each engine chain and row on clk, and one on hclk
 ENGINE_CHAINS := 8
 SCAN_TAIL_WIDTH := 30
-SCAN_HEAD_FLOPS := 0
+# Each chain starts on its own flop nearest its pin. From heads further in,
+# scan_in[2] and scan_in[6] missed setup in mission mode at SS by 34.0 and
+# 32.9 ps on the routed top, with no hold buffer to take off them, once the
+# engines were back on release 1.1's outline (port-eco-01).
+SCAN_HEAD_FLOPS := 1
 VARIABLES.scan_stitch := $(VIEW_VARIABLES) ENGINE_CHAINS SCAN_TAIL_WIDTH SCAN_HEAD_FLOPS
 
 # placement and timing repair
