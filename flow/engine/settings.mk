@@ -1,6 +1,6 @@
 THREADS := 8
 LAYOUT_STAGES := floorplan scan_swap power_grid global_place spares scan_stitch place
-ROUTE_STAGES := cts route final
+ROUTE_STAGES := cts route hold_eco final
 CHECKED_STAGE := global_place
 VARIABLES.checks :=
 
@@ -131,3 +131,14 @@ VARIABLES.report := REPORT_PATHS SLVT_LIMIT LATE_CHANGE_FROM LATE_CHANGE_TO LATE
 
 # equivalence of the stitched netlist
 SCAN_OUTPUTS := scan_out
+
+# hold on the routed wires
+# Sign-off read the write data of an action-store macro (bank 1, wd_in[41]) at
+# -1.9 ps of hold at FF, where the flow read +0.4 ps, the only endpoint under
+# 1 ps. The load_data inputs that follow at 2.0 to 2.8 ps met sign-off's hold,
+# and a delay cell there would cost their setup, hence the margin of 1 ps.
+ROUTED_HOLD_MARGIN := 1
+ROUTED_HOLD_CELL := HB1xp67_ASAP7_75t_R
+ROUTED_HOLD_ROUNDS := 1
+VARIABLES.hold_eco := ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTED_HOLD_MARGIN ROUTED_HOLD_CELL \
+  ROUTED_HOLD_ROUNDS
