@@ -75,6 +75,13 @@ PLACE_DENSITY := 0.55
 CELL_PAD := 1
 VARIABLES.global_place := $(VIEW_VARIABLES) ENGINE_COLUMNS EDGE_PIN_LAYERS NORTH_PIN_LAYERS \
   NORTH_CENTRE_PINS PIN_EDGE_MARGIN PLACE_DENSITY CELL_PAD
+# pins: release 1.1's, from the table written by scripts/pin_table.py, so that
+# the chip's wires to the block stay as released. Placed afresh on the mended
+# RTL, 958 pin places and shapes of the top differed from release 1.1's.
+PIN_TABLE := $(CURDIR)/flow/cluster/pins_release_1.1.tsv
+VARIABLES.global_place += PIN_TABLE
+PIN_TABLE_HASH := $(firstword $(shell sha256sum $(PIN_TABLE)))
+VARIABLES.global_place += PIN_TABLE_HASH
 
 # spare cells
 # the kit has no 2:1 mux, so AO22 with a spare inverter on the select serves

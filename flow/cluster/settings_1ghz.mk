@@ -8,12 +8,6 @@ VARIABLES.floorplan += FIXED_OUTLINE
 # mission mode missed by 9.1 ps from a first flop 320 um away (grade-cluster-01)
 SCAN_HEAD_FLOPS := 1
 
-# pins: release 1.1's, from the table written by scripts/pin_table.py
-PIN_TABLE := $(CURDIR)/flow/cluster/pins_release_1.1.tsv
-VARIABLES.global_place += PIN_TABLE
-PIN_TABLE_HASH := $(firstword $(shell sha256sum $(PIN_TABLE)))
-VARIABLES.global_place += PIN_TABLE_HASH
-
 # clock tree: out_ready enables the output register's clock gate in the cycle it
 # arrives, and with the gate's 272 registers four buffers deep the gate was
 # clocked 331 ps ahead of the mean (grade-cluster-02)

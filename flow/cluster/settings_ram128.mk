@@ -3,6 +3,10 @@
 export MACRO_MASTERS := fakeram7_128x64 fakeregfile_128x64
 GRADE_VARIABLES += MACRO_MASTERS
 
+# pins: the placer's, on the derivative's wider die, which the base's table does not fit
+PIN_TABLE :=
+VARIABLES.global_place := $(filter-out PIN_TABLE PIN_TABLE_HASH,$(VARIABLES.global_place))
+
 # scan chains: each starts on its own flop nearest its pin. Chains 1 and 3 began
 # on flops about 350 um from their pins, and their scan inputs missed the 60%
 # budget in mission mode by 89 and 109 ps (r128-cluster-01), as at the 1 GHz grade.
