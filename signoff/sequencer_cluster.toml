@@ -107,6 +107,6 @@ scheme = "qualified"
 from = ["u_registers.read_data*"]
 reason = "loaded before the acknowledge rises and held while the request stays up"
 
-# each engine at the workload power of its own passing run (release-1.5, 42.40 mW at TT)
+# each engine at the workload power of its own passing run (release-1.5, 42.48 mW at TT)
 [power.macro_mw]
-sequencer_engine = 42.4
+sequencer_engine = 42.5

@@ -1,4 +1,4 @@
-# written by scripts/engine_power.py from the engine's sign-off run grade-eco-engine-01:
-# 47.10 mW at TT on the workload, rounded up to 0.1 mW
+# written by scripts/engine_power.py from the engine's sign-off run release-1.5:
+# 47.01 mW at TT on the workload, rounded up to 0.1 mW
 [power.macro_mw]
-sequencer_engine = 47.2
+sequencer_engine = 47.1

@@ -114,9 +114,9 @@ scheme = "qualified"
 from = ["u_registers.read_data*"]
 reason = "loaded before the acknowledge rises and held while the request stays up"
 
-# each engine at the workload power of its own passing run (eco-engine-01, 42.58 mW at TT)
+# each engine at the workload power of its own passing run (release-1.5, 42.46 mW at TT)
 [power.macro_mw]
-sequencer_engine = 42.4
+sequencer_engine = 42.5
 
 # outline of the base, and metal only
 [[goal]]

@@ -1,4 +1,4 @@
 # written by scripts/engine_power.py from the engine's sign-off run release-1.5:
-# 39.46 mW at TT on the workload, rounded up to 0.1 mW
+# 39.33 mW at TT on the workload, rounded up to 0.1 mW
 [power.macro_mw]
-sequencer_engine = 39.5
+sequencer_engine = 39.4
