@@ -305,7 +305,7 @@ results name their record in runs/.
        in run release-1.2 (no difference); the same check found 660 moved
        pins on grade-cluster-01 and 1 nm pin shapes on grade-cluster-06.
    * - G2
-     - The ``out_ready`` fix aimed at logic that the frozen RTL does not
+     - The ``out_ready`` fix aimed at logic that the RTL does not
        have. ``out_ready`` drives the enable of the output register's clock
        gate and about ten state flops, and the enable is checked against the
        gate's own clock pin, which runs ahead of the registers' mean arrival,

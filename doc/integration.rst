@@ -151,7 +151,7 @@ The engines' registers count as their clock pins plus the engine view's own
 insertion delay. The spread is the largest difference between two registers
 of one clock, which is the skew that chip-level timing of the ports sees.
 The figures come from ``make clock-corners-cluster`` on the routed top of
-release 1.1, which writes the early edge as well.
+release 1.5, which writes the early edge as well.
 
 .. list-table::
    :header-rows: 1
@@ -163,26 +163,26 @@ release 1.1, which writes the early edge as well.
      - ``hclk`` registers
      - ``hclk`` spread
    * - SS
-     - 660.2, 672.0, 691.2
-     - 681.5, 682.8, 686.3
-     - 31.0
-     - 288.7, 299.1, 304.4
-     - 15.6
+     - 670.8, 683.0, 702.1
+     - 683.0, 684.0, 685.4
+     - 31.3
+     - 279.9, 282.5, 285.9
+     - 6.0
    * - TT
-     - 471.2, 482.2, 497.3
-     - 492.7, 494.2, 497.2
-     - 26.1
-     - 199.5, 210.3, 214.9
-     - 15.3
+     - 480.1, 490.4, 507.0
+     - 494.2, 495.0, 496.4
+     - 26.9
+     - 196.0, 198.4, 202.8
+     - 6.8
    * - FF
-     - 361.6, 372.7, 385.2
-     - 387.6, 389.2, 391.8
-     - 30.1
-     - 148.5, 159.2, 163.1
-     - 14.6
+     - 368.3, 379.3, 394.2
+     - 386.6, 387.4, 388.7
+     - 26.0
+     - 147.6, 149.8, 154.7
+     - 7.1
 
 Every input of both clock networks, buffers and clock gates included, stays
-within 60 ps of slew at TT (47.6 ps at worst, a feed buffer of the spine).
+within 60 ps of slew at TT (53.9 ps at worst, a driver of tap 3).
 The port budgets of the interface specification count from the mean clock
 arrival at the cluster's port registers.
 
@@ -354,9 +354,9 @@ The static drop limit of 2.5% per rail, measured from the bumps, is divided
 into 0.75% inside each engine and 1.75% in the cluster's own grid, because the
 two drops add. Drop in the package and the bumps themselves is outside
 this budget. On the workload run at TT, each engine draws 42.5 mW and the
-whole cluster 356.1 mW, of which the top's own cells draw 15.3 mW, and the
-worst static drop is 1.30% of the supply on VSS and 1.11% on VDD (run
-release-1.1).
+whole cluster 355.2 mW, of which the top's own cells draw 15.2 mW, and the
+worst static drop is 1.29% of the supply on VSS and 1.11% on VDD (run
+release-1.5).
 The macros' share rests on their stated power and typical-only views, so
 these figures are estimates.
 
@@ -365,7 +365,7 @@ The 1 GHz grade
 ===============
 
 Release 1.2 adds a second speed grade of the cluster for a faster part of
-the chip, with ``clk`` at 1.000 ns. It is built from the same frozen RTL as
+the chip, with ``clk`` at 1.000 ns. It is built from the same RTL as
 the 900 MHz base and drops into the same place in the chip floorplan. Its
 configurations are ``sequencer_engine_1ghz`` and ``sequencer_cluster_1ghz``,
 and ``make handoff-1ghz`` writes its views into
@@ -404,12 +404,13 @@ What differs
   drivers must meet it.
 - The timing views are new: every arc of both levels, and the clock
   insertion of the table below.
-- Power at TT on the workload: 47.1 mW per engine (42.5 mW at 900 MHz) and
-  394.8 mW for the whole cluster (356.1 mW), of which the top's own cells
-  draw 17.2 mW (15.3 mW). The worst static drop is 1.44% of the supply on
-  VSS and 1.23% on VDD (1.30% and 1.11%), under the same bump plan.
-- Threshold mix by cell count: the engine has 3.4% SLVT (1.0% at
-  900 MHz) and the top 3.4% (3.6%). Leakage rises with it.
+- Power at TT on the workload: 47.0 mW per engine (42.5 mW at 900 MHz) and
+  393.7 mW for the whole cluster (355.2 mW), of which the top's own
+  cells draw 16.9 mW (15.2 mW). The worst static drop is 1.43% of the
+  supply on VSS and 1.23% on VDD (1.29% and 1.11%), under the same
+  bump plan.
+- Threshold mix by cell count: the engine has 0.8% SLVT (1.4% at 900 MHz)
+  and the top 3.0% (3.8%).
 - Function: the grade has the base's function, without revision B's
   changes. A compare on an all-ones field falls through to the next action
   as in release 1.1, and ``STATUS`` bit 3 always reads 0. A chip that mixes
@@ -429,26 +430,26 @@ and max over the registers, ps, as in section Clock balancing:
      - ``hclk`` registers
      - ``hclk`` spread
    * - SS
-     - 641.4, 656.6, 683.5
-     - 665.5, 667.0, 668.1
-     - 42.0
-     - 324.9, 330.6, 337.9
-     - 13.0
+     - 661.1, 678.5, 694.2
+     - 683.6, 686.6, 688.8
+     - 33.2
+     - 309.0, 310.8, 313.3
+     - 4.2
    * - TT
-     - 459.8, 471.6, 493.2
-     - 480.7, 481.3, 481.9
-     - 33.5
-     - 228.2, 232.0, 238.8
-     - 10.6
+     - 475.8, 487.6, 500.4
+     - 490.1, 493.0, 495.2
+     - 24.7
+     - 216.5, 218.7, 220.1
+     - 3.7
    * - FF
-     - 355.1, 364.7, 383.2
-     - 376.4, 377.0, 377.6
-     - 28.1
-     - 170.2, 174.9, 181.5
-     - 11.3
+     - 367.3, 377.4, 389.0
+     - 382.5, 385.2, 387.2
+     - 21.7
+     - 163.1, 165.4, 167.1
+     - 4.0
 
 Every input of both clock networks stays within 60 ps of slew at TT
-(56.1 ps at worst, a leaf driver of tap 3).
+(48.7 ps at worst, the clock buffer of column 0).
 
 
 Revision B at the 1 GHz grade
@@ -522,8 +523,8 @@ What differs
 
 - The outline. The engine is 92.448 x 155.520 um (release 1.1: 91.692 x
   154.440 um) and the cluster's die 404.784 x 361.260 um (402.732 x
-  359.100 um), both derived from the derivative's own synthesis at 53%
-  routed utilization and 1.7:1. The engines' column pitch on the placement
+  359.100 um), both release 1.3's, which the derivative's synthesis gave at
+  53% routed utilization and 1.7:1 and which now stay fixed. The engines' column pitch on the placement
   grid leaves channels of 11.7 um (12.0 um).
 - Pin positions. The same pin rules spread the pins over the longer edges,
   so every pin moves. On the engine's south edge ``clk`` stands at x =
@@ -531,10 +532,10 @@ What differs
 - Macros. Each engine holds 8 ``fakeram7_128x64`` and 2
   ``fakeregfile_128x64``, the cluster 80 macros (48). Each action macro is
   clocked through a clock gate of its own.
-- Power at TT on the workload: 39.5 mW per engine (42.5 mW) and 332.1 mW
-  for the whole cluster (356.1 mW), of which the top's own cells draw 15.3
-  mW. The worst static drop is 1.18% on VSS and 0.91% on VDD (1.30% and
-  1.11%), under the same bump pitch. These rest on the macros' stated power
+- Power at TT on the workload: 39.3 mW per engine (42.5 mW) and 330.2 mW
+  for the whole cluster (355.2 mW), of which the top's own cells draw
+  15.0 mW. The worst static drop is 1.17% on VSS and 0.90% on VDD
+  (1.29% and 1.11%), under the same bump pitch. These rest on the macros' stated power
   and typical-only views and are estimates.
 - The timing views are new: every arc of both levels, and the clock
   insertion below.
@@ -553,23 +554,23 @@ mean and max over the registers, ps, as in section Clock balancing:
      - ``hclk`` registers
      - ``hclk`` spread
    * - SS
-     - 648.1, 660.6, 674.0
-     - 668.1, 669.3, 671.6
-     - 25.9
-     - 336.3, 342.2, 346.7
-     - 10.4
+     - 646.0, 657.9, 672.2
+     - 665.4, 668.6, 671.8
+     - 26.2
+     - 332.7, 337.9, 349.0
+     - 16.2
    * - TT
-     - 463.0, 473.8, 484.5
-     - 482.0, 483.5, 485.8
-     - 22.8
-     - 233.9, 238.8, 244.3
-     - 10.4
+     - 463.5, 472.7, 483.9
+     - 480.7, 483.0, 484.8
+     - 21.4
+     - 233.8, 237.0, 244.6
+     - 10.8
    * - FF
-     - 354.2, 366.3, 375.8
-     - 375.8, 377.4, 379.5
-     - 25.3
-     - 175.2, 179.7, 185.5
-     - 10.3
+     - 356.1, 365.8, 375.4
+     - 374.4, 376.2, 377.5
+     - 21.4
+     - 175.1, 178.7, 184.4
+     - 9.4
 
 Every input of both clock networks stays within 60 ps of slew at TT
-(59.8 ps at worst, a driver of tap 1).
+(48.4 ps at worst, a driver of tap 3).

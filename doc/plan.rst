@@ -507,7 +507,10 @@ buffers to their causes (run hold-01), and the routed cells then stood at
 3,370.8) / 0.53 = 13,625 um2, or 89.53 x 152.28 um. The core is rounded to
 whole sites and rows of 0.27 um. The engine's block outline adds a margin of
 1.08 um (four rows) on every side of the core and has no ring, so it is
-91.69 x 154.44 um.
+91.69 x 154.44 um. This core is now fixed (``CORE_SIZE``), so that an RTL
+change that moves the formula's result by a site or a row moves neither the
+engine's pins nor the top; the utilization check holds the routed engine
+within 50 to 56% of it (52.7% in run release-1.5).
 
 The east column's pins face west, so their distance from the vertical
 routing tracks moves with the core's width. A core 0.22 um narrower (factor
@@ -935,12 +938,10 @@ below M1.
 RTL freeze
 ==========
 
-The RTL is frozen at commit c06f6fc, the last change to ``rtl/``. The
-reports of the first full pass (runs engine-04 and cluster-05), the
-four-state and scan checks and the late-change rehearsal call for no further
-RTL change. From here on an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit, and coverage is part of
-continuous integration.
+The RTL is that of commit 7667215, the last change to ``rtl/``. An RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit, and a new layout run or ECO of every configuration built
+from it; coverage is part of continuous integration.
 
 
 The 1 GHz grade
@@ -948,7 +949,7 @@ The 1 GHz grade
 
 A second speed grade runs ``clk`` at 1.000 ns for a faster part of the same
 chip. Its configurations are ``sequencer_engine_1ghz`` and
-``sequencer_cluster_1ghz``. It is built from the frozen RTL, with the same
+``sequencer_cluster_1ghz``. It is built from the base's RTL, with the same
 testbench, the same flow scripts and the same constraint files as the
 900 MHz base, so it has the base's function. Revision B's two changes stay on
 the base. ``hclk``, the shift mode and every other limit are the base's; the
@@ -1225,7 +1226,7 @@ Banks
 
 Only the bank wrapper ``action_store_bank`` changes. The derivative's wrapper
 keeps the base wrapper's module name and ports, so every module above it is
-the frozen RTL. It lies in a folder of its own that only the derivative's
+the base's RTL. It lies in a folder of its own that only the derivative's
 design files name, because the base's file lists are rebuilt from every file
 under ``rtl/``. make writes the derivative's design files from the locked
 ones, with that file and the macro list substituted (``make
@@ -1306,8 +1307,10 @@ cells, 3,443.1 um2 after the scan swap, and its macros take 8 x 361.2 + 2 x
 280.9 = 3,451.0 um2. With the base's growth of 1.13 from scan netlist to
 routing, (3,443.1 x 1.13 + 3,451.0) / 0.53 = 13,852 um2 gives a core of
 90.288 x 153.360 um on the placement grid and a die of 92.448 x 155.520 um
-(14,378 um2). The cluster's die follows from the base's rules at 404.784 x
-361.260 um (146,232 um2).
+(14,378 um2), which is now fixed as the base's is. The cluster's die follows
+from the base's rules at 404.784 x 361.260 um (146,232 um2). The north row's
+height above the M6 tracks follows the engine's height: a row taller, the
+router left 65 faults along the north row's pin edge.
 
 The two macro columns stay on the west and east edges with their pin edges
 facing the centre. From the pin edge north each column holds the header-vector

@@ -466,12 +466,12 @@ Resets at the AHB port). Inverting bit 2 of the 3-bit wait count maps the count 
 onto 4, 1, 6, 3, 0, 5, 2, 7, so the skip still comes after exactly eight cycles of waiting, and
 that mutant is equivalent.
 
-With the changed action limit, unload order and program-write acknowledge and the tests above,
-sign-off's draw at the cluster caught 29 of 30 and 20 of 20, with lines at 99.7% and branches
-at 99.1%, and at the engine 30 of 30 and 17 of 20, with the three survivors above and lines and
-branches at 100%. An engine mutant of the new unload order, one bit of the index of the chosen
-thread inverted, failed the steady back-pressure pass with vectors out after 12,334 cycles. The
-cluster's survivor inverts bit 2 of the program write's wait count as it counts down, so the
+With the tests above, sign-off's draws in run release-1.5 caught 30 of 30 and 17 of 20 at every
+engine, leaving the three survivors above, with lines and branches at 100%, and 30 of 30 and
+20 of 20 at each top, with lines at 99.7% and branches at 99.1%. An engine mutant of the new
+unload order, one bit of the index of the chosen thread inverted, failed the steady
+back-pressure pass with vectors out after 12,334 cycles. An earlier draw at the cluster on the
+mended RTL caught 29 of 30. Its survivor inverts bit 2 of the program write's wait count as it counts down, so the
 count runs 7, 2, 5, 0 and the acknowledge comes four cycles early. Applied by hand, it passes
 the cut-write sweep at all three phases: the earliest write ending with OKAY moves from 15 to 11
 cycles, and every engine still holds the new word after each OKAY. An acknowledge that early is
@@ -515,7 +515,7 @@ reads or only on enabled cycles (read data is defined only in the cycle after
 a read).
 
 One further draw at the derivative's engine (``--seed 2``) caught 28 of 30
-and 19 of 20 and left three survivors in the frozen RTL, which were not
+and 19 of 20 and left three survivors in the RTL of release 1.3, which were not
 followed up in release 1.3 and stand under Open items.
 
 Revision B bench
@@ -692,8 +692,8 @@ Open items
 
 The bench's ``hclk`` is three ``clk`` periods to within 2 ps, so, apart from the stretched passes
 of the cut-write sweep, every run samples the clock crossings at one alignment of the two clocks,
-however far they drift. Sign-off's gate-level runs were not repeated with the tests of the lowered
-limit, the cut program write and the steady back-pressure.
+however far they drift. Sign-off's gate-level runs passed with the tests of the lowered limit, the cut program write and
+the steady back-pressure at every level of run release-1.5 whose run finished.
 
 A draw of mutants at the derivative's engine with another seed left three survivors that no
 test answers yet: bit 1 of the constant in ``wait_count == 3'd7`` inverted in the load buffer,

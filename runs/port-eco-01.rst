@@ -73,3 +73,59 @@ that the stage keeps. The margin is now 8 um (``SPARE_MARGIN``), with which
 the stage places 60 groups where 37 reached every flop, still 90 in all for
 the 2% share, and the farthest flop starts 13.5 um from a group. The three
 tops were laid out again from the spares stage on.
+
+Two additions, and the layouts on the released outlines
+--------------------------------------------------------
+
+At the grade, sign-off's slack check then read ``ahb_hwdata[8]`` at -7.7 ps
+of hold at FF, where the stage read -2.2 ps after the buffers came off. The
+stage now puts a delay cell (``HB1xp67``, about 50 ps) before each input path
+under 12 ps of hold at FF whose setup at SS can take it
+(``PORT_ECO_HOLD_FLOOR``). It also takes a list of engine pins
+(``PORT_ECO_ENGINE_PINS``): flat timing at FF on the grade put ``scan_in[5]``
+of engine 2 36.4 ps after the engine's mean register clock, against the
+40 ps that the engine's views assume, which the top's own timing against those
+views does not see, and the project's flat timing check failed. That pin is
+the only engine input under its budget (the next, ``program_data[26]`` of
+engine 2, is at 46.3 ps against 45), and the grade names it.
+
+The engines then went back to their released outlines (release 1.1's core
+for the base and the grade, release 1.3's for the derivative), and the base
+top's chains start on the flop nearest their pins, as the grade's and the
+derivative's do: from heads deep in the spine, ``scan_in[2]`` and
+``scan_in[6]`` had missed setup at SS in the flow by 34.0 and 32.9 ps with no
+hold buffer to take off. With those heads the stage took 15 hold buffers off
+the base's scan inputs. The base top then took release 1.1's pin table, as
+the grade does, and was laid out again. The stage did this on the three final
+tops (the flow's figures, at SS and FF, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - sequencer_cluster
+     - sequencer_cluster_1ghz
+     - sequencer_cluster_ram128
+   * - hold buffers taken out
+     - none: no port path under 40 ps of setup
+     - 23 (16 scan inputs listed)
+     - 1 (``scan_in[2]``)
+   * - worst listed scan input, setup before and after
+     -
+     - -11.5 -> +33.1 (``scan_in[0]``)
+     - +34.3 -> +49.2
+   * - delay cells on input paths
+     - none
+     - 2: ``request_write_data[8]`` -2.2 -> +9.6, ``state[0]`` -1.1 -> +15.1
+     - 1: ``request_write_data[7]`` +11.6 -> +37.4
+   * - delay cells on engine pins
+     - none
+     - 1: ``u_engine_2/scan_in[5]``, hold +40.8 after
+     - none
+
+After the engine pin's cell, flat timing at FF on the grade puts the earliest
+engine scan input 48.4 ps after its engine's clock (``u_engine_1/scan_in[6]``)
+and passes. Sign-off's slack check on the grade's and the derivative's tops
+(``--only slack``) passed with +23.2 and +50.9 ps of setup and +2.8 and
++5.1 ps of hold; the whole sign-off runs of run release-1.5 give the figures
+of all three.

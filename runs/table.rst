@@ -574,3 +574,24 @@ something has its own record in this folder.
      - 0
      - 3,752 engine, 6,844 cluster (respin)
      - release-1.4.rst
+   * - port-eco-01
+     - ``sequencer_cluster``, ``sequencer_cluster_1ghz``, ``sequencer_cluster_ram128``
+     - routed tops of the mended RTL, port stage, sign-off's slack check (``--only slack``) on the grade and
+       the derivative
+     - +23.2 grade, +50.9 derivative
+     - 0
+     - +2.8 grade, +5.1 derivative
+     - 0
+     - 0
+     - 6,792.5 grade, 6,763.3 derivative
+     - port-eco-01.rst
+   * - release-1.5
+     - all ten configurations
+     - the mended RTL laid out again in the working checkout, whole sign-off runs with ``--record``
+     - +71.4 engine, +53.9 cluster (base)
+     - 0
+     - +4.7 engine, +6.3 cluster (base)
+     - 0
+     - 0
+     - 3,761.1 engine, 6,821.9 cluster (base)
+     - release-1.5.rst
