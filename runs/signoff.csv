@@ -29,21 +29,21 @@ sequencer_cluster_1ghz,setup_slack_ns,0.02317
 sequencer_cluster_1ghz,synth_cells,21041
 sequencer_cluster_1ghz,timed_endpoints,49248
 sequencer_cluster_1ghz,wire_length_um,581564
-sequencer_cluster_1ghz_eco,bench_cycles,16787
-sequencer_cluster_1ghz_eco,bench_worst_engine_actions_per_kcycle,1661
-sequencer_cluster_1ghz_eco,cell_area_um2,6843.87
+sequencer_cluster_1ghz_eco,bench_cycles,17887
+sequencer_cluster_1ghz_eco,bench_worst_engine_actions_per_kcycle,1658
+sequencer_cluster_1ghz_eco,cell_area_um2,6792.54
 sequencer_cluster_1ghz_eco,core_area_um2,144621
 sequencer_cluster_1ghz_eco,die_area_um2,144621
-sequencer_cluster_1ghz_eco,excepted_endpoints,856
+sequencer_cluster_1ghz_eco,excepted_endpoints,868
 sequencer_cluster_1ghz_eco,exceptions,12
-sequencer_cluster_1ghz_eco,hold_slack_ns,0.002662
+sequencer_cluster_1ghz_eco,hold_slack_ns,0.002815
 sequencer_cluster_1ghz_eco,max_delays_ns,0.9
 sequencer_cluster_1ghz_eco,period_ns,1
-sequencer_cluster_1ghz_eco,power_mw,394.83
-sequencer_cluster_1ghz_eco,setup_slack_ns,0.015219
-sequencer_cluster_1ghz_eco,synth_cells,21014
-sequencer_cluster_1ghz_eco,timed_endpoints,49240
-sequencer_cluster_1ghz_eco,wire_length_um,588492
+sequencer_cluster_1ghz_eco,power_mw,393.728
+sequencer_cluster_1ghz_eco,setup_slack_ns,0.024385
+sequencer_cluster_1ghz_eco,synth_cells,21074
+sequencer_cluster_1ghz_eco,timed_endpoints,49252
+sequencer_cluster_1ghz_eco,wire_length_um,581715
 sequencer_cluster_eco,bench_cycles,17120
 sequencer_cluster_eco,bench_worst_engine_actions_per_kcycle,1656
 sequencer_cluster_eco,cell_area_um2,6821.92
