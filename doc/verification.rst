@@ -693,7 +693,7 @@ Open items
 The bench's ``hclk`` is three ``clk`` periods to within 2 ps, so, apart from the stretched passes
 of the cut-write sweep, every run samples the clock crossings at one alignment of the two clocks,
 however far they drift. Sign-off's gate-level runs passed with the tests of the lowered limit, the cut program write and
-the steady back-pressure at every level of run release-1.5 whose run finished.
+the steady back-pressure at every level of run release-1.5.
 
 A draw of mutants at the derivative's engine with another seed left three survivors that no
 test answers yet: bit 1 of the constant in ``wait_count == 3'd7`` inverted in the load buffer,

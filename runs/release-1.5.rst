@@ -13,18 +13,17 @@ Mutants), and the rules that now hold are in the interface specification.
 The base, revision B, the 1 GHz grade, revision B at the grade and the
 128-word derivative were laid out again from synthesis, and revision B's two
 changes were made again on the new base and grade with the same scripts and
-patches. Nine of the ten levels then passed a whole sign-off run; the top
-of revision B at the grade has no finished run yet (section Not run).
+patches. Each of the ten levels then passed a whole sign-off run.
 
 How it was run
 --------------
 
 The runs were made in the working checkout on 2026-12-23 from 05:55 to
-10:49 UTC, with ``build/`` a link to a folder under ``/var/cache``, and not in
+11:38 UTC, with ``build/`` a link to a folder under ``/var/cache``, and not in
 a clean clone. Each level was built with ``make signoff-build`` and ``make
 signoff-build-eco`` (the grade and the derivative with ``LEVEL=`` their top),
 and each configuration's whole sign-off ran as ``signoff run --record -j N
---out build/signoff/NAME signoff/NAME.toml`` with N = 3 for an engine and 4
+--out build/signoff/NAME signoff/NAME.toml`` with N = 3 for an engine and 4 to 10
 for a top, up to five runs side by side on 15 cores. Each top's run started
 after its engine's run had passed and the top's configuration had taken the
 engine's power from it (``scripts/engine_power.py``). The runs were made
@@ -130,9 +129,9 @@ Verdicts
      - 29 passed; not applicable: antenna, faults, levels, rebuilt, record
      - mutants, 3,962 s
    * - ``sequencer_cluster_1ghz_eco``
-     - not run
-     -
-     -
+     - SIGNOFF PASS
+     - 30 passed; not applicable: antenna, faults, rebuilt, record
+     - drc, 3,241 s
    * - ``sequencer_engine_ram128``
      - SIGNOFF PASS
      - 28 passed; not applicable: antenna, faults, frozen, levels, rebuilt, record
@@ -143,8 +142,7 @@ Verdicts
      - drc, 8,022 s
 
 The longest check's figure is its end, in seconds from the run's start, so
-it is about the run's length. A configuration marked not run had no finished
-whole run in this release. Each top's levels check read its engine's run
+it is about the run's length. Each top's levels check read its engine's run
 above. The engines' runs gave the power that the tops' configurations take:
 42.5 mW for the base and revision B, 47.1 mW for the grade and its respin,
 39.4 mW for the derivative.
@@ -206,6 +204,12 @@ power and typical-only views):
      - 47.0, 0.41%
      - 19,427
      - 100%, 85%; 100.0%, 100.0%
+     - 1,658
+   * - ``sequencer_cluster_1ghz_eco``
+     - +24.4 / +2.8
+     - 393.7, 1.43%
+     - 41,927
+     - 100%, 100%; 99.7%, 99.1%
      - 1,658
    * - ``sequencer_engine_ram128``
      - +80.7 / +1.6
@@ -338,10 +342,10 @@ Not run
 - Sign-off's drc draws 36 of the engine's 160 windows and 296 of the top's
   1,476 at a run; no other draw (``--seed``) and no ``make drc-windows`` run
   was made for these layouts.
-- The top of revision B at the grade (``sequencer_cluster_1ghz_eco``) had
-  no finished whole run when this record was written. Its first run was
-  stopped by the machine's memory limit and two more were stopped by hand to
-  give the other tops memory; the fourth started at 10:43 UTC.
+- The first whole runs of the base top and of the top of revision B at the
+  grade were stopped by the machine's memory limit, and further runs of the
+  respun tops were stopped by hand to give the others memory; each was run
+  again in full, and only the finished runs above count.
 
 Open items
 ----------
