@@ -454,10 +454,9 @@ Vectors leave in any order, and the tag identifies them. The cluster keeps
 up with one vector every four cycles on the reference workload, 45 actions
 a packet with the four operations in equal shares (Header-vector action
 sequencer cluster, section Throughput). Programs of one operation alone
-(sets, adds, compares, or compares and adds) take one vector in 4.14 to
-4.21 cycles at 45 actions, 1,323 to 1,368 actions per 1,000 cycles an
-engine, and run above 1,400 actions per 1,000 cycles on every engine at 60
-actions (run function-04).
+(sets, adds, compares, or compares and adds) sustain at least one vector in
+4.3 cycles at 45 actions; at 60 actions they run above 1,400 actions per
+1,000 cycles on every engine (run function-04).
 
 On an idle cluster with ``out_ready`` high, the last beat of a vector that
 runs ``n`` actions leaves ``65 + 7n`` cycles after its last beat was taken,
