@@ -1392,7 +1392,12 @@ A field bit is tapped on its QN where every cell that the QN drives keeps
 existing inverter of it, a true copy. At most 16 true copies are taken in a
 slot (``ECO_TRUE_COPIES``), because a seventeenth adds a NAND4 and its
 collecting gate and 17 copies in a slot already give 29 gates. A bit that has
-no true copy is tapped on its QN.
+no true copy is tapped on its QN. A true copy whose slack does not cover its
+tap's cost and 20 ps more (``ECO_TAP_RESERVE``) is tapped through a spare
+pair next to it, a NOR2 with one input on the tie and an INVx2, which also
+takes the copy's loads that keep 150 ps, so that the copy drives one gate
+input in their place (two gates; at the grade, field bit 0 of slot 0, run
+grade-eco-engine-02).
 
 Tap costs add up along the adder's carry chain, so a rule that judges each
 tap alone is not enough. Before routing, the script reports every tap with

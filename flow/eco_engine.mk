@@ -16,10 +16,12 @@ ECO_TAP_SLACK := 150
 # group's 55, 1 and 37 ps shared evenly.
 ECO_TAP_COST := 0:28.7 1:17.0 2-7:6.9 8-15:0.2 16-31:2.4
 ECO_TRUE_COPIES := 16
+# a true copy under its tap's cost and this reserve is tapped through a spare pair
+ECO_TAP_RESERVE := 20
 # what the same tree took from each slot's compare path at 900 MHz (eco-engine-01)
 ECO_COMPARE_COST := 32.6 81.2
 VARIABLES.eco_engine := TIMING_CORNERS ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS SPARE_SLOTS LATE_CHANGE_SLACK \
-  ECO_GATE_LIMIT ECO_TAP_SLACK ECO_TAP_COST ECO_TRUE_COPIES ECO_COMPARE_COST SETUP_MARGIN
+  ECO_GATE_LIMIT ECO_TAP_SLACK ECO_TAP_COST ECO_TRUE_COPIES ECO_TAP_RESERVE ECO_COMPARE_COST SETUP_MARGIN
 
 .PHONY: eco-engine gds-engine-eco engine-eco-views synth-engine-eco equivalence-engine-eco
 

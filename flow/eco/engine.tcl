@@ -415,6 +415,46 @@ set slot_gates [dict create]
 foreach plan $plans {
   lassign $plan slot label gate operation operation_pins decoder_master inverted true spares
 
+  # A true copy whose slack does not cover its tap's cost and the reserve keeps
+  # only its critical loads. A spare pair next to it, a NOR2 with one input on
+  # the tie as an inverter and an INVx2 after it, takes the tap and the copy's
+  # quiet loads, so that the copy drives one gate input in their place.
+  set kept {}
+  foreach tap $true {
+    lassign $tap net inst kind slack bit
+    if {$slack >= [tap_cost $bit] + $::env(ECO_TAP_RESERVE)} {
+      lappend kept $tap
+      continue
+    }
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set calm 1
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [pin_slack $output] < $::env(ECO_TAP_SLACK)} {
+          set calm 0
+        }
+      }
+      if {$calm} {
+        lappend moved $iterm
+      }
+    }
+    set inverted_copy [spare_gate $spares NOR2x1_ASAP7_75t_R [list $inst] [list $net] ${label}_field_${bit}_inverted]
+    set loads [lmap iterm $moved {$iterm getInst}]
+    set shield [spare_gate $spares INVx2_ASAP7_75t_R [concat [list [lindex $inverted_copy 1]] $loads] \
+      [list [lindex $inverted_copy 0]] ${label}_field_${bit}_copy]
+    foreach iterm $moved {
+      connect [$iterm getInst] [[$iterm getMTerm] getName] [lindex $shield 0]
+    }
+    lappend kept [list [lindex $shield 0] [lindex $shield 1] true $slack $bit]
+    lappend ::tap_report [format "%s: field bit %d, copy %s at %.1f ps under cost %.1f ps and reserve %s ps: tapped through %s and %s, which also take %d quiet loads (%s)" \
+      $slot $bit [$net getName] $slack [tap_cost $bit] $::env(ECO_TAP_RESERVE) [[lindex $inverted_copy 1] getName] \
+      [[lindex $shield 1] getName] [llength $moved] [join [lmap iterm $moved {pin_name $iterm}] {, }]]
+  }
+  set true $kept
+
   # all ones: NOR4 of four QN nets, NAND4 of four true copies
   set index 0
   set ones {}
