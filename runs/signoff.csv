@@ -112,7 +112,7 @@ sequencer_engine_1ghz_eco,exceptions,4
 sequencer_engine_1ghz_eco,hold_slack_ns,0.009019
 sequencer_engine_1ghz_eco,period_ns,1
 sequencer_engine_1ghz_eco,power_mw,47.0073
-sequencer_engine_1ghz_eco,setup_slack_ns,0.000812
+sequencer_engine_1ghz_eco,setup_slack_ns,0.015315
 sequencer_engine_1ghz_eco,synth_cells,16358
 sequencer_engine_1ghz_eco,timed_endpoints,28532
 sequencer_engine_1ghz_eco,wire_length_um,179958
