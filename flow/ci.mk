@@ -155,21 +155,55 @@ picture-ram128:
 	$(PYTHON_EXE) scripts/layout_picture.py --gds $(CURDIR)/build/sequencer_engine_ram128/final.gds --macro-lef $(MACRO_LEFS) \
 	  --cell-colour 4a7fbf --image $(CURDIR)/doc/images/engine_ram128_routed.png --width 1000
 
-# Every level to GDS, its whole sign-off run, and the project's own checks on
-# the routed layouts. The base and the respin build one after the other, and
-# their runs may then go side by side (SIGNOFF_PARALLEL=-j2): each top waits
-# for its engine's run, whose report its levels check reads.
+# Every configuration: its levels to GDS, the whole sign-off run of each of the
+# ten levels, and the project's own checks on every routed level. The
+# configurations build one after another, and the runs may then go side by side
+# (SIGNOFF_PARALLEL=-j4). Each top waits for its engine's run, whose report its
+# levels check reads, and for the check of the engine power that its
+# configuration takes from that run. At most SIGNOFF_TOP_SLOTS tops run at once,
+# since a top's run holds up to 10 GB.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?=
+SIGNOFF_TOP_SLOTS ?= 3
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+SIGNOFF_ENGINES := sequencer_engine sequencer_engine_eco sequencer_engine_1ghz_eco sequencer_engine_1ghz \
+  sequencer_engine_ram128
 
 .PHONY: signoff signoff-build signoff-build-eco signoff-runs signoff-own-checks signoff-own-checks-eco
 .PHONY: signoff-run-engine signoff-run-cluster signoff-run-engine-eco signoff-run-cluster-eco signoff-eco
+.PHONY: signoff-levels
 signoff:
 	$(MAKE) --no-print-directory signoff-build signoff-build-eco
-	$(MAKE) --no-print-directory $(SIGNOFF_PARALLEL) signoff-runs
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz signoff-build signoff-build-eco
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_ram128 signoff-build
+	$(MAKE) --no-print-directory $(SIGNOFF_PARALLEL) signoff-levels
 	$(MAKE) --no-print-directory signoff-own-checks signoff-own-checks-eco
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz signoff-own-checks dropin-check
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz signoff-own-checks-eco
+	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_ram128 signoff-own-checks
+
+# every engine's run first, so that a free job takes an engine before a top
+signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_ENGINES) $(subst engine,cluster,$(SIGNOFF_ENGINES)))
+
+define signoff_level_engine
+.PHONY: signoff-level-$(1)
+signoff-level-$(1):
+	$$(SIGNOFF_RUN) signoff/$(1).toml --out build/signoff/$(1)
+endef
+
+# a top takes the first free slot, a lock file beside the runs
+define signoff_level_top
+.PHONY: signoff-level-$(2)
+signoff-level-$(2): signoff-level-$(1)
+	$(if $(wildcard signoff/$(2).engine_power.toml),python3 scripts/engine_power.py build/signoff/$(1)/report.json \
+	  signoff/$(2).engine_power.toml --check --run $(1))
+	@mkdir -p build/signoff; while :; do for slot in $$$$(seq $$(SIGNOFF_TOP_SLOTS)); do \
+	  flock -n -E 75 build/signoff/.top-slot-$$$$slot $$(SIGNOFF_RUN) signoff/$(2).toml --out build/signoff/$(2); \
+	  status=$$$$?; [ $$$$status -eq 75 ] || exit $$$$status; done; sleep 60; done
+endef
+$(foreach engine,$(SIGNOFF_ENGINES),$(eval $(call signoff_level_engine,$(engine))))
+$(foreach engine,$(SIGNOFF_ENGINES),$(eval $(call signoff_level_top,$(engine),$(subst engine,cluster,$(engine)))))
 
 signoff-build: $(if $(GRADE),grade-design-$(GRADE))
 	$(MAKE) --no-print-directory route-engine gds-engine engine-views
