@@ -595,3 +595,14 @@ something has its own record in this folder.
      - 0
      - 3,761.1 engine, 6,821.9 cluster (base)
      - release-1.5.rst
+   * - grade-eco-engine-02
+     - ``sequencer_engine_1ghz_eco``
+     - field bit 0's tap of slot 0 through a spare pair that also takes the copy's quiet loads, 28 gates;
+       sign-off's timing group with the record (``--only timing``), own checks of the respin
+     - +15.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     -
+     - grade-eco-engine-02.rst
