@@ -158,10 +158,11 @@ picture-ram128:
 # Every configuration: its levels to GDS, the whole sign-off run of each of the
 # ten levels, and the project's own checks on every routed level. The
 # configurations build one after another, and the runs may then go side by side
-# (SIGNOFF_PARALLEL=-j4). Each top waits for its engine's run, whose report its
-# levels check reads, and for the check of the engine power that its
-# configuration takes from that run. At most SIGNOFF_TOP_SLOTS tops run at once,
-# since a top's run holds up to 10 GB.
+# (SIGNOFF_PARALLEL=-j4). A top's levels check reads its engine's run, and its
+# configuration may take the engine's power from that run. Tops start once every
+# engine's run has ended, and at most SIGNOFF_TOP_SLOTS of them run at once: a
+# top's run holds up to 10 GB and an engine's 6 GB, and three tops beside an
+# engine's run ran the machine out of memory.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?=
@@ -183,7 +184,6 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_1ghz signoff-own-checks-eco
 	$(MAKE) --no-print-directory LEVEL=sequencer_cluster_ram128 signoff-own-checks
 
-# every engine's run first, so that a free job takes an engine before a top
 signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_ENGINES) $(subst engine,cluster,$(SIGNOFF_ENGINES)))
 
 define signoff_level_engine
@@ -195,7 +195,7 @@ endef
 # a top takes the first free slot, a lock file beside the runs
 define signoff_level_top
 .PHONY: signoff-level-$(2)
-signoff-level-$(2): signoff-level-$(1)
+signoff-level-$(2): $(addprefix signoff-level-,$(SIGNOFF_ENGINES))
 	$(if $(wildcard signoff/$(2).engine_power.toml),python3 scripts/engine_power.py build/signoff/$(1)/report.json \
 	  signoff/$(2).engine_power.toml --check --run $(1))
 	@mkdir -p build/signoff; while :; do for slot in $$$$(seq $$(SIGNOFF_TOP_SLOTS)); do \
