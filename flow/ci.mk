@@ -158,15 +158,23 @@ picture-ram128:
 # Every configuration: its levels to GDS, the whole sign-off run of each of the
 # ten levels, and the project's own checks on every routed level. The
 # configurations build one after another, and the runs may then go side by side
-# (SIGNOFF_PARALLEL=-j4). A top's levels check reads its engine's run, and its
-# configuration may take the engine's power from that run. Tops start once every
-# engine's run has ended, and at most SIGNOFF_TOP_SLOTS of them run at once: a
-# top's run holds up to 10 GB and an engine's 6 GB, and three tops beside an
-# engine's run ran the machine out of memory.
+# (SIGNOFF_PARALLEL=-j5). A top's levels check reads its engine's run, and its
+# configuration may take the engine's power from that run, so tops start once
+# every engine's run has ended. Each run passes the start gate (flow/start_gate.sh)
+# with the memory that it needs free: a run's memory peaks in its first minutes,
+# where its timing runs go side by side (a top at -j 5 held 8 GB and five timing
+# runs of 3 GB each), so the gate stays shut for a while after each start.
+# Three tops started together ran the machine's 47 GB out.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?=
-SIGNOFF_TOP_SLOTS ?= 3
+SIGNOFF_ENGINE_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 6
+SIGNOFF_ENGINE_MEM ?= 14
+SIGNOFF_TOP_MEM ?= 28
+SIGNOFF_ENGINE_HOLD ?= 120
+SIGNOFF_TOP_HOLD ?= 900
+SIGNOFF_GATE = flow/start_gate.sh build/signoff/.start-gate
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 SIGNOFF_ENGINES := sequencer_engine sequencer_engine_eco sequencer_engine_1ghz_eco sequencer_engine_1ghz \
   sequencer_engine_ram128
@@ -189,18 +197,17 @@ signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_ENGINES) $(subst engine,clu
 define signoff_level_engine
 .PHONY: signoff-level-$(1)
 signoff-level-$(1):
-	$$(SIGNOFF_RUN) signoff/$(1).toml --out build/signoff/$(1)
+	$$(SIGNOFF_GATE) $$(SIGNOFF_ENGINE_MEM) $$(SIGNOFF_ENGINE_HOLD) \
+	  $$(SIGNOFF) run -j $$(SIGNOFF_ENGINE_JOBS) $$(SIGNOFF_FLAGS) signoff/$(1).toml --out build/signoff/$(1)
 endef
 
-# a top takes the first free slot, a lock file beside the runs
 define signoff_level_top
 .PHONY: signoff-level-$(2)
 signoff-level-$(2): $(addprefix signoff-level-,$(SIGNOFF_ENGINES))
 	$(if $(wildcard signoff/$(2).engine_power.toml),python3 scripts/engine_power.py build/signoff/$(1)/report.json \
 	  signoff/$(2).engine_power.toml --check --run $(1))
-	@mkdir -p build/signoff; while :; do for slot in $$$$(seq $$(SIGNOFF_TOP_SLOTS)); do \
-	  flock -n -E 75 build/signoff/.top-slot-$$$$slot $$(SIGNOFF_RUN) signoff/$(2).toml --out build/signoff/$(2); \
-	  status=$$$$?; [ $$$$status -eq 75 ] || exit $$$$status; done; sleep 60; done
+	$$(SIGNOFF_GATE) $$(SIGNOFF_TOP_MEM) $$(SIGNOFF_TOP_HOLD) \
+	  $$(SIGNOFF) run -j $$(SIGNOFF_TOP_JOBS) $$(SIGNOFF_FLAGS) signoff/$(2).toml --out build/signoff/$(2)
 endef
 $(foreach engine,$(SIGNOFF_ENGINES),$(eval $(call signoff_level_engine,$(engine))))
 $(foreach engine,$(SIGNOFF_ENGINES),$(eval $(call signoff_level_top,$(engine),$(subst engine,cluster,$(engine)))))
