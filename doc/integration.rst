@@ -471,11 +471,13 @@ What differs from the grade:
   ``STATUS`` bit 3 is the sticky flag, as in revision B at 900 MHz.
 - Nets: in each engine, the 64 tapped field nets (QN or an existing
   inverter of it), the two compare decode nets at the pointer select, the
-  tie nets of the spare groups used and 25 new nets; in the top, the
+  tie nets of the spare groups used and 28 new nets, two of which take the
+  quiet loads of field bit 0's copy in slot 0; in the top, the
   write decode, live count, program word write, reset and read data nets
   that the flag taps, the link of chain 13 that it joins, and 8 new nets.
-  Run grade-eco-engine-01 and run grade-eco-cluster-01 list them.
-- Spare cells: 25 gates in each engine (13 in slot 0, 12 in slot 1), from
+  Runs grade-eco-engine-01, grade-eco-engine-02 and grade-eco-cluster-01
+  list them.
+- Spare cells: 28 gates in each engine (15 in slot 0, 13 in slot 1), from
   the slot and grid groups; in the top, one spare flop and 7 gates of the
   status group and 2 gates of the read group.
 - Scan: chain 13 of the top is one flop longer (the flag). The chain order
