@@ -52,8 +52,8 @@ Verdicts
 
 Each report.json says ``release: true`` and lists no failed check.
 ``signoff/pending`` is empty. Sign-off's lock check did not apply in the
-clone, which stood where no locked copy of the limits lies beside it (there
-is no ../shared/lock, so nothing was compared). ``signoff lock`` in the
+clone, which stood where no locked copy of the limits lies beside it, so
+nothing was compared. ``signoff lock`` in the
 working checkout at the release commit compared the 16 locked files and
 passed. The other checks that do not apply: the base configurations freeze
 nothing (revision B's freeze its base), the kit has no antenna rules, no

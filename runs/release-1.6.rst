@@ -10,9 +10,9 @@ level of the five configurations. The RTL is that of release 1.5.
 How it was run
 --------------
 
-The repository was cloned at 9e5be7b into a new folder beside the shared
-folder of the specification, so that sign-off's lock check compared the
-locked files, with ``build/`` a link to a new, empty folder under
+The repository was cloned at 9e5be7b into a new folder beside the
+specification's locked limits, so that sign-off's lock check compared them,
+with ``build/`` a link to a new, empty folder under
 ``/var/cache``. There, on 15 cores, from 21:15 UTC::
 
   make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_PARALLEL=-j5
