@@ -193,13 +193,16 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
        fail($sformatf("STATUS %h with a vector loaded and CONTROL enable clear, expected busy and live", status));
      total = '0;
      for (int e = 0; e < 8; e++) begin
-@@ -1263,12 +1378,12 @@
+@@ -1263,7 +1378,7 @@
      reg_write(REG_CONTROL, 32'd1);
      wait_cycles(400);
      read_status(status);
 -    if (status !== 32'h1)
 +    if (status !== with_sticky(32'h1))
        fail($sformatf("STATUS %h with a finished vector held at egress, expected busy alone", status));
+     // the held vector leaves one beat at a time: busy falls and VECTORS_OUT counts
+     // at the edge at which its fourth beat moves, and not before. The sink's ready
+@@ -1288,7 +1403,7 @@
      u_sink.hold = 1'b0;
      drain(2000);
      read_status(status);
@@ -208,7 +211,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
        fail($sformatf("STATUS %h after the vector left", status));
  
      // program writes around the first accepted and the last departing beat
-@@ -1277,6 +1392,7 @@
+@@ -1297,6 +1412,7 @@
      variant_words.push_back(words[5]);
      versions_completed = 0;
      versions_issued = 0;
@@ -216,7 +219,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      for (int i = 0; i < 24; i++) begin
        logic [63:0] word;
        int offset;
-@@ -1300,6 +1416,10 @@
+@@ -1320,6 +1436,10 @@
          u_sink.hold = 1'b1;
          send(random_vector());
          wait_cycles(250);
@@ -227,7 +230,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
          fork
            begin
              wait_cycles(20 + offset);
-@@ -1311,10 +1431,14 @@
+@@ -1331,10 +1451,14 @@
              read_status(status);
            end
          join
@@ -242,7 +245,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
  
      // a loop ended by the action limit
      make_program(10'h380, 5, 0, 1'b1, loop_words);
-@@ -1325,21 +1449,21 @@
+@@ -1345,21 +1469,21 @@
      drain(4000);
      reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS after looping programs");
      read_status(status);
@@ -269,7 +272,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_write(REG_STATUS, 32'h2);
  
      // limit of one, and a limit past the last action
-@@ -1352,7 +1476,7 @@
+@@ -1372,7 +1496,7 @@
      for (int i = 0; i < 4; i++)
        send(random_vector());
      drain(2000);
@@ -278,7 +281,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_expect(REG_LIMIT_EVENTS, 32'(limit_count), "LIMIT_EVENTS");
  
      // program writes while threads are live, outside the running program
-@@ -1364,10 +1488,14 @@
+@@ -1384,10 +1508,14 @@
      if (status[STATUS_LIVE] !== 1'b1)
        fail($sformatf("STATUS %h while threads run, expected live", status));
      make_program(10'h200, 16, 2, 1'b0, words);
@@ -293,7 +296,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      drain(8000);
      configure(10'h200, 10'd0, 1'b1);
      for (int i = 0; i < 16; i++)
-@@ -1420,7 +1548,7 @@
+@@ -1450,7 +1578,7 @@
        reg_expect(read_only, 32'h0, "read-only register after a write");
      end
      reg_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -302,7 +305,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
      reg_write(REG_START_POINTER, 32'h0);
      reg_write(REG_ACTION_LIMIT, 32'h0);
  
-@@ -2239,6 +2367,140 @@
+@@ -2269,6 +2397,140 @@
      check_counters(1'b0);
    endtask
  
@@ -443,7 +446,7 @@ Check the all-ones compare and the sticky flag, and hold the STATUS checks to th
    initial begin
      real watchdog_ns;
      void'($value$plusargs("test=%s", test_name));
-@@ -2352,6 +2614,15 @@
+@@ -2382,6 +2644,15 @@
        finish_bench();
      end
    end

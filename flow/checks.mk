@@ -25,7 +25,7 @@ FLAT_INPUT_BUDGETS := 45 40
 .PHONY: four-state four-state-engine four-state-cluster four-state-netlists
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CORNERS)) cell-targets cell-targets-engine cell-targets-cluster
 .PHONY: floorplan-targets crossing-check check-cases check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases \
-  check-crossing-cases hold-buffers check-hold-buffers-cases
+  check-crossing-cases hold-buffers check-hold-buffers-cases check-egress-cases
 
 scripted-checks: scan-shift four-state flat-timing cell-targets crossing-check floorplan-targets
 
@@ -146,7 +146,7 @@ hold-buffers:
 
 # each check fails on its bad input
 check-cases: check-scan-cases check-four-state-cases check-flat-timing-cases check-cell-cases check-crossing-cases check-dropin-cases \
-  check-hold-buffers-cases
+  check-hold-buffers-cases check-egress-cases
 
 check-scan-cases:
 	@mkdir -p $(CHECKS_DIR)/scan_broken
@@ -177,6 +177,25 @@ check-crossing-cases:
 	@if grep -q "BENCH PASS" $(CHECKS_DIR)/crossing_case/sim.log; then echo "the reset crossing was not caught"; exit 1; fi
 	@grep -q "crossing registers changed while hresetn was low" $(CHECKS_DIR)/crossing_case/sim.log
 	@echo "ok: crossing registers that take hresetn fail the assertion"
+
+# The bench's program run on a copy whose egress buffer counts a departure at
+# the first beat of a vector: busy and VECTORS_OUT must show it while the rest
+# of a held vector waits at out_*.
+program_list = python3 -c 'import json, sys; d = json.load(open("$(CLUSTER_DESIGN_FILE)")); \
+  print("\n".join(f.replace("rtl", sys.argv[1], 1) if f.startswith("rtl/") else sys.argv[2] + "/" + f \
+  for f in d["files"] + d["bench"]["files"]))' $(1) $(CURDIR); \
+  for file in $(RTL_MODELS); do echo $(CURDIR)/$$file; done; echo +test=program
+
+check-egress-cases:
+	@rm -rf $(CHECKS_DIR)/egress_case && mkdir -p $(CHECKS_DIR)/egress_case
+	@cp -r rtl $(CHECKS_DIR)/egress_case/rtl
+	patch -s -p1 -d $(CHECKS_DIR)/egress_case < tests/cases/egress_last_beat.patch
+	@{ $(call program_list,$(CHECKS_DIR)/egress_case/rtl); } > $(CHECKS_DIR)/egress_case/files.f
+	@SIMULATE_THREADS=$(CHECK_THREADS) $(SIMULATE) sequencer_cluster_tb $(CHECKS_DIR)/egress_case/sim.log \
+	  $(CHECKS_DIR)/egress_case/files.f > /dev/null || true
+	@if grep -q "BENCH PASS" $(CHECKS_DIR)/egress_case/sim.log; then echo "the early departure was not caught"; exit 1; fi
+	@grep -q "VECTORS_OUT with 1 of the held vector's four beats sent" $(CHECKS_DIR)/egress_case/sim.log
+	@echo "ok: a departure counted at the first beat fails the program run"
 
 # the top's equivalence proof on its placed netlist with the buffer on out_valid inverted
 EQUIVALENCE_CASE_DIR := $(CURDIR)/build/checks/equivalence_case

@@ -1265,6 +1265,26 @@ module sequencer_cluster_tb;
     read_status(status);
     if (status !== 32'h1)
       fail($sformatf("STATUS %h with a finished vector held at egress, expected busy alone", status));
+    // the held vector leaves one beat at a time: busy falls and VECTORS_OUT counts
+    // at the edge at which its fourth beat moves, and not before. The sink's ready
+    // is registered, so a hold released for one clk cycle lets exactly one beat move.
+    for (int beat = 1; beat <= 4; beat++) begin
+      int beats_before;
+      beats_before = u_sink.beats_taken;
+      @(negedge clk);
+      u_sink.hold = 1'b0;
+      @(negedge clk);
+      u_sink.hold = 1'b1;
+      wait_cycles(30);
+      if (u_sink.beats_taken != beats_before + 1 || egress_beat !== 2'(beat))
+        fail($sformatf("beat %0d of the held vector did not move alone", beat));
+      read_status(status);
+      if (status[STATUS_BUSY] !== (beat < 4))
+        fail($sformatf("STATUS %h with %0d of the held vector's four beats sent, expected busy %0d",
+                       status, beat, beat < 4));
+      reg_expect(REG_VECTORS_OUT, 32'(vectors_out_count),
+                 $sformatf("VECTORS_OUT with %0d of the held vector's four beats sent", beat));
+    end
     u_sink.hold = 1'b0;
     drain(2000);
     read_status(status);
