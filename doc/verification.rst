@@ -112,7 +112,10 @@ Run                                 What it checks                              
                                     must be unchanged. The words at 0x100 to 0x10F are then run against
                                     the model. Traffic must keep flowing and match the model.
 ``+test=program``                   STATUS with a vector loaded but not started (busy, live), with a      R6
-                                    finished vector held at egress (busy alone) and empty. Program
+                                    finished vector held at egress (busy alone) and empty. The held
+                                    vector is then let out one beat at a time, and after each beat
+                                    STATUS and VECTORS_OUT are read: busy stays 1 and the count
+                                    stays put until the fourth beat has moved. Program
                                     writes issued from 18 cycles before to 15 cycles after a
                                     vector's first accepted beat and its last departing beat, each
                                     followed by a STATUS read. Loops ended by the action limit (37,
@@ -482,6 +485,20 @@ more than a plain write, rounded down to whole hclk cycles (2). With the survivo
 hand that run fails::
 
   ERROR cycle 2498: program write acknowledged after 7 wait states, a plain write after 6, expected 2 more
+
+A copy whose egress buffer counts a departure when a vector's first beat moves at ``out_*``
+instead of its fourth (the last-beat constant of the egress buffer set to four, which reads 0 in
+its two bits) passes the ten other runs. With ``out_ready`` high its busy falls three cycles
+early, inside the three ``clk`` cycles before a STATUS read's address phase over which the bench
+accepts a busy of 0, and VECTORS_OUT reaches the same totals. The program run lets a held vector
+out one beat at a time, and on that copy it fails with nine errors, three at each of the first
+three beats (run function-05)::
+
+  ERROR cycle 1856: STATUS 00000000 with 1 of the held vector's four beats sent, expected busy 1
+  ERROR cycle 1883: VECTORS_OUT with 1 of the held vector's four beats sent (0024): read 00000001, expected 00000000
+
+``make check-egress-cases``, one of the failing cases in ``make ci``, applies that change to a copy
+of the RTL and requires the failure.
 
 The 128-word derivative
 -----------------------
