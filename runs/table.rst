@@ -617,3 +617,14 @@ something has its own record in this folder.
      - 0
      - 3,761.1 engine, 6,821.9 cluster (base)
      - release-1.6.rst
+   * - release-1.7
+     - all ten configurations
+     - ``make signoff`` from a clean clone at ae77093 with the release bars: every level built, ten whole sign-off
+       runs, own checks; bench with the beat-by-beat check of the ``program`` run
+     - +71.4 engine, +53.9 cluster (base)
+     - 0
+     - +4.7 engine, +6.3 cluster (base)
+     - 0
+     - 0
+     - 3,761.1 engine, 6,821.9 cluster (base)
+     - release-1.7.rst
